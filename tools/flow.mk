@@ -11,3 +11,9 @@ routability = $(layout) tools/routability.tcl
 tool-check:
 	@for tool in "$(SYNTHESIS_EXE)" "$(LAYOUT_EXE)" "$(SIMULATOR)"; do \
 		test -n "$$tool" || { echo "a tool named in tools/README.rst is not installed"; exit 1; }; done
+
+# global routing leaves no overflow when the total of its final congestion table is 0 and no later incremental
+# route finds an edge short of tracks (edges over the adjusted capacity that still have free tracks do not count)
+grt_overflow_clear = awk '/Final congestion report/ { final = 1 } final && /^Total/ { total = $$NF } \
+	final && /all have free tracks/ { total = 0 } final && /[1-9][0-9]* edges short of tracks/ { short = 1 } \
+	END { exit !(final && total == 0 && !short) }' $(1)
