@@ -45,8 +45,12 @@ export SKIP_REPORT_METRICS = 1
 
 # clock tree
 export FLOW_SDC = constraints/func.sdc
+export PRE_CTS_TCL = flow/cts_prepare.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = flow/cts.tcl
+
+# global route
+export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
 # repair margins, at both corners
 export SETUP_SLACK_MARGIN = 0
@@ -54,3 +58,4 @@ export HOLD_SLACK_MARGIN = 10
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
+export POST_FINAL_REPORT_TCL = flow/final_timing.tcl

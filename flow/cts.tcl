@@ -1,3 +1,5 @@
+source flow/clock_plan.tcl
+
 # constraints after the tree
 # port budgets count from the mean clock arrival at the registers, which exists only once the tree is built, so the
 # constraints are read again before timing repair

@@ -10,7 +10,12 @@ proc bound_slvt {bound margin} {
         set master [$inst getMaster]
         if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_WELLTAP"} continue
         incr cells
-        if {[string match *_ASAP7_75t_SL [$master getName]]} { lappend fast $inst }
+        if {![string match *_ASAP7_75t_SL [$master getName]]} continue
+        # the clock tree keeps its cells, since its arrivals are set by them
+        if {[$inst isDoNotTouch]} continue
+        set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
+        if {$output ne "" && [get_property $output is_clock]} continue
+        lappend fast $inst
     }
     set excess [expr {[llength $fast] - int($bound * $cells)}]
     set swapped 0

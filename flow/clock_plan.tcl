@@ -1,0 +1,425 @@
+# the flow sources this file inside a procedure, so the names that the procedures below share are made global
+global block db dbu delay_cell sink_cell tune_cells tuned
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+
+# arrival targets at the slow corner, in ps
+# the estimate of placed clock wires reads about 13 ps later than the extracted routed tree, and 20 ps later at the
+# macros, whose branches are long, so the targets below are the routed ones plus that bias
+set estimate_bias 13
+set macro_bias 8
+set target_in_port [expr {381 + $estimate_bias}]
+set target_in_other [expr {401 + $estimate_bias}]
+set target_crossing [expr {420 + $estimate_bias}]
+set target_div2 [expr {424 + $estimate_bias}]
+set target_divided_port [expr {450 + $estimate_bias}]
+set target_divided_port_crossing [expr {447 + $estimate_bias}]
+set target_port_near [expr {434 + $estimate_bias}]
+# clock pin slew at the slow corner, so that the typical corner stays under the kit's 60 ps
+set ::clock_slew_limit 75
+set delay_cell BUFx4_ASAP7_75t_L
+set sink_cell BUFx6f_ASAP7_75t_L
+set macro_cell BUFx12f_ASAP7_75t_L
+set tuned {}
+set tune_cells {}
+foreach flavour {R L} {
+    foreach size {2 3 4 6f 8 12f} { lappend tune_cells BUFx${size}_ASAP7_75t_$flavour }
+}
+
+# clock arrival midway between early and late of the rising edge at one corner
+proc clock_arrival {pin {scene slow}} {
+    with_output_to_variable text { report_arrival -scene $scene [get_pins $pin] }
+    if {![regexp {\^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { return "" }
+    expr {($early + $late) / 2}
+}
+
+proc pin_name {iterm} { return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+proc plain_name {inst} { string map {\\ {}} [$inst getName] }
+proc is_tree_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+proc is_clock_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+
+proc output_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return NULL
+}
+
+proc feed_net {net} { [[[$net getFirstOutput] getInst] findITerm A] getNet }
+
+proc net_arrival {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { return [clock_arrival [pin_name $iterm]] }
+    }
+    return ""
+}
+
+# register and macro clock pins on a net
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[is_tree_buffer $inst] || [is_clock_gate $inst]} continue
+        lappend sinks $iterm
+    }
+    return $sinks
+}
+
+# nets below a net that drive sinks, through buffers and the gates not listed in stop
+proc leaf_nets {net {through_gates 0} {stop {}}} {
+    set found {}
+    if {[llength [clock_sinks $net]]} { lappend found $net }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [$inst getName] in $stop} continue
+        if {[is_tree_buffer $inst] || ($through_gates && [is_clock_gate $inst])} {
+            lappend found {*}[leaf_nets [[output_of $inst] getNet] $through_gates $stop]
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {iterms} {
+    set total 0.0
+    set count 0
+    foreach iterm $iterms {
+        set arrival [clock_arrival [pin_name $iterm]]
+        if {$arrival eq ""} continue
+        set total [expr {$total + $arrival}]
+        incr count
+    }
+    expr {$count ? $total / $count : 0.0}
+}
+
+proc location_of {inst} {
+    global dbu
+    lassign [$inst getLocation] x y
+    list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+proc centre_of {iterms} {
+    global dbu
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] px py
+        set x [expr {$x + $px}]
+        set y [expr {$y + $py}]
+    }
+    set n [llength $iterms]
+    list [expr {$x / $n / double($dbu)}] [expr {$y / $n / double($dbu)}]
+}
+
+# the cell of a delay that brings its probe closest to the target, the wires as estimated
+proc tune_cell {inst probe target} {
+    global db tune_cells tuned
+    dict set tuned [$inst getName] [list $probe $target]
+    set output [get_pins [$inst getName]/[[[output_of $inst] getMTerm] getName]]
+    set best ""
+    foreach cell $tune_cells {
+        $inst swapMaster [$db findMaster $cell]
+        set arrival [clock_arrival $probe]
+        set slew [get_property $output slew_max_rise]
+        set miss [expr {abs($arrival - $target) + ($slew > $::clock_slew_limit ? 1000 + $slew : 0)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $cell
+            set best_miss $miss
+            set best_arrival $arrival
+        }
+    }
+    $inst swapMaster [$db findMaster $best]
+    return $best_arrival
+}
+
+# a chain of delay cells behind the driver of a net, until the probes reach the target
+proc delay_behind {net_name target probes} {
+    global block dbu delay_cell
+    set net [$block findNet $net_name]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { set driver $iterm } }
+    }
+    lassign [[$driver getInst] getLocation] x y
+    set place [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set arrival [mean_arrival $probes]
+    set added 0
+    set last ""
+    while {$target - $arrival > 5} {
+        set before $arrival
+        set last [insert_buffer -net [get_nets $net_name] -buffer_cell $delay_cell -location $place \
+            -buffer_name clock_delay -net_name clock_delay]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $probes]
+        incr added
+    }
+    if {$last ne ""} {
+        set cell [$block findInst [get_full_name $last]]
+        set probe [pin_name [lindex $probes 0]]
+        tune_cell $cell $probe [expr {$target + [clock_arrival $probe] - $arrival}]
+        dict unset ::tuned [$cell getName]
+        set arrival [mean_arrival $probes]
+        # the shortest delay cell can overshoot by more than the chain without it falls short
+        if {$arrival - $target > $target - $before} {
+            set extra [get_cells [get_full_name $last]]
+            # remove_buffers without a cell would strip every buffer in the design
+            if {[llength $extra] != 1} { error "clock plan: lost the last delay cell behind $net_name" }
+            remove_buffers $extra
+            estimate_parasitics -placement
+            set arrival [mean_arrival $probes]
+            incr added -1
+        }
+    }
+    puts "clock plan: $added delay cells behind $net_name, probes at [format %.1f $arrival] ps"
+}
+
+# one delay cell between each leaf and the sinks of a group on it
+proc delay_group {leaves wanted target} {
+    global block delay_cell
+    set added {}
+    foreach leaf $leaves {
+        set pins [lmap iterm [clock_sinks $leaf] { expr {[group_of $iterm] eq $wanted ? $iterm : [continue]} }]
+        if {![llength $pins]} continue
+        set arrival [clock_arrival [pin_name [lindex $pins 0]]]
+        if {$arrival eq "" || $target - $arrival < 8} continue
+        set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [lmap iterm $pins { pin_name $iterm }]] \
+            -location [centre_of $pins] -buffer_name clock_group -net_name clock_group]
+        lappend added [list [get_full_name $buffer] [pin_name [lindex $pins 0]]]
+    }
+    if {![llength $added]} return
+    detailed_placement
+    estimate_parasitics -placement
+    set arrivals {}
+    foreach entry $added {
+        lassign $entry buffer probe
+        lappend arrivals [tune_cell [$block findInst $buffer] $probe $target]
+    }
+    puts "clock plan: [llength $added] delay cells for $wanted registers,\
+        [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+}
+
+# a cell of its own for some sinks, fed from the first net up the tree from their leaf that is early enough
+proc own_cell {name pins feed target} {
+    global block db sink_cell
+    while {[net_arrival $feed] > $target - 25} {
+        set driver [[$feed getFirstOutput] getInst]
+        if {![is_tree_buffer $driver]} break
+        set feed [feed_net $feed]
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $sink_cell] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    lassign [centre_of $pins] x y
+    $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# clock roots
+# the clock gates are held by dont_touch against resizing, which also bars a cell behind them, so the hold is lifted
+# while the plan edits the tree
+set gates [lmap inst [$block getInsts] { expr {[is_clock_gate $inst] ? [$inst getName] : [continue]} }]
+unset_dont_touch [get_cells $gates]
+set root_net [[[$block findBTerm ck_in] getNet] getName]
+set divided_gates {u_clocks.u_gate_div2.u_icg u_clocks.u_gate_div4.u_icg}
+
+proc group_of {iterm} {
+    set name [plain_name [$iterm getInst]]
+    expr {[dict exists $::clock_groups $name] ? [dict get $::clock_groups $name] : "other"}
+}
+
+# leaves by clock
+set leaves_in [leaf_nets [$block findNet $root_net] 1 $divided_gates]
+set leaves_divided {}
+foreach gate $divided_gates {
+    lappend leaves_divided {*}[leaf_nets [[output_of [$block findInst $gate]] getNet] 1]
+}
+proc probes {leaves wanted} {
+    set found {}
+    foreach leaf $leaves {
+        foreach iterm [clock_sinks $leaf] {
+            if {[group_of $iterm] eq $wanted} {
+                lappend found $iterm
+                break
+            }
+        }
+    }
+    return $found
+}
+
+# macro clock pins back on the register tree
+# a macro's clock pin lies at a corner of its pin edge, often far from any leaf of its clock, so each macro gets a
+# branch of two cells: the first beside the driver of a net of the register tree, the second beside the macro's pins;
+# the branch feeds from the level of the tree that clocks the macro closest to the crossing registers of its domain;
+# the delays ahead of the tree that come after it move macro and registers alike
+proc place_beside {inst other} {
+    $inst setLocation {*}[$other getLocation]
+    $inst setPlacementStatus PLACED
+}
+set macro_branches {}
+dict for {gate pins} $::macro_clock_pins {
+    set gate_net [[output_of [$block findInst $gate]] getNet]
+    set target [expr {[mean_arrival [probes [leaf_nets $gate_net 1] crossing]] + \
+        4 + $macro_bias}]
+    set leaves [leaf_nets [[output_of [$block findInst $gate]] getNet]]
+    set by_macro {}
+    foreach pin $pins {
+        lassign [split $pin /] inst_name mterm
+        dict lappend by_macro $inst_name $mterm
+    }
+    dict for {inst_name mterms} $by_macro {
+        set macro [$block findInst $inst_name]
+        set iterms [lmap mterm $mterms { $macro findITerm $mterm }]
+        lassign [[lindex $iterms 0] getAvgXY] ok px py
+        set best ""
+        foreach leaf $leaves {
+            lassign [[[$leaf getFirstOutput] getInst] getLocation] x y
+            set distance [expr {abs($x - $px) + abs($y - $py)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $leaf
+                set best_distance $distance
+            }
+        }
+        set index [llength $macro_branches]
+        set feed [feed_net $best]
+        set first [odb::dbInst_create $block [$db findMaster $delay_cell] clock_macro_feed_$index]
+        set second [odb::dbInst_create $block [$db findMaster $macro_cell] clock_macro_$index]
+        set wire [odb::dbNet_create $block clock_macro_feed_$index]
+        set net [odb::dbNet_create $block clock_macro_$index]
+        $wire setSigType CLOCK
+        $net setSigType CLOCK
+        [$first findITerm A] connect $feed
+        [$first findITerm Y] connect $wire
+        [$second findITerm A] connect $wire
+        [$second findITerm Y] connect $net
+        foreach iterm $iterms { $iterm connect $net }
+        place_beside $first [[$feed getFirstOutput] getInst]
+        $second setLocation [expr {int($px)}] [expr {int($py)}]
+        $second setPlacementStatus PLACED
+        lappend macro_branches [list $first $second [pin_name [lindex $iterms 0]] $target]
+    }
+}
+estimate_parasitics -placement
+proc feed_from {first feed} {
+    [$first findITerm A] disconnect
+    [$first findITerm A] connect $feed
+    place_beside $first [[$feed getFirstOutput] getInst]
+    estimate_parasitics -placement
+}
+set macro_pins {}
+foreach branch $macro_branches {
+    lassign $branch first second probe target
+    set feed [[$first findITerm A] getNet]
+    set best $feed
+    set best_miss [expr {abs([clock_arrival $probe] - $target)}]
+    while {[clock_arrival $probe] > $target - 15} {
+        set driver [[$feed getFirstOutput] getInst]
+        if {![is_tree_buffer $driver]} break
+        set feed [feed_net $feed]
+        feed_from $first $feed
+        set miss [expr {abs([clock_arrival $probe] - $target)}]
+        if {$miss < $best_miss} {
+            set best $feed
+            set best_miss $miss
+        }
+    }
+    if {$best ne $feed} { feed_from $first $best }
+    lappend macro_pins [list $first $second $probe $target]
+}
+puts "clock plan: [llength $macro_branches] macros back on the register tree"
+detailed_placement
+estimate_parasitics -placement
+
+# common delay ahead of the whole tree, for the bulk of the ck_in registers
+delay_behind $root_net $target_in_other [probes $leaves_in other]
+
+# divided clocks behind their gates, for the bulk of the divided registers
+foreach gate $divided_gates target [list $target_div2 $target_crossing] {
+    set net [[output_of [$block findInst $gate]] getNet]
+    delay_behind [$net getName] $target [probes [leaf_nets $net 1] crossing]
+}
+
+# crossing registers of ck_in and the divided port registers
+delay_group $leaves_in crossing $target_crossing
+delay_group $leaves_divided port_divided $target_divided_port
+delay_group $leaves_divided port_divided_crossing $target_divided_port_crossing
+delay_group $leaves_divided port_near $target_port_near
+
+# ck_in port registers and the counter, ahead of the bulk on cells of their own
+set by_feed {}
+foreach leaf $leaves_in {
+    set pins [lmap iterm [clock_sinks $leaf] { expr {[group_of $iterm] eq "port_in" ? $iterm : [continue]} }]
+    if {[llength $pins]} { dict lappend by_feed [[feed_net $leaf] getName] {*}$pins }
+}
+set port_cells {}
+dict for {feed_name pins} $by_feed {
+    set buffer [own_cell clock_port_[llength $port_cells] $pins [$block findNet $feed_name] $target_in_port]
+    lappend port_cells [list $buffer [pin_name [lindex $pins 0]]]
+}
+detailed_placement
+estimate_parasitics -placement
+set arrivals [lmap entry $port_cells { tune_cell {*}$entry $target_in_port }]
+puts "clock plan: [llength $port_cells] cells for the ck_in port registers,\
+    [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+
+# macros with the crossing registers
+set arrivals {}
+foreach entry $macro_pins {
+    lassign $entry first second probe
+    set clock [lindex [lmap clock [get_property [get_pins $probe] clocks] { get_name $clock }] 0]
+    set target [expr {($clock eq "ck_div2" ? $target_div2 + 4 : $target_crossing + 4) + $macro_bias}]
+    set arrival [tune_cell $second $probe $target]
+    if {abs($arrival - $target) > 4} { set arrival [tune_cell $first $probe $target] }
+    set added 0
+    while {$target - $arrival > 6 && $added < 3} {
+        set wire [[output_of $first] getNet]
+        set extra [insert_buffer -net [get_nets [$wire getName]] -buffer_cell $delay_cell \
+            -location [location_of $first] -buffer_name clock_macro_delay -net_name clock_macro_delay]
+        estimate_parasitics -placement
+        set first [$block findInst [get_full_name $extra]]
+        set arrival [tune_cell $first $probe $target]
+        incr added
+    }
+    lappend arrivals $arrival
+}
+puts "clock plan: macros [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+
+# a later cell changes the load of a leaf that an earlier one hangs on, so every cell off its target is tuned again
+detailed_placement
+estimate_parasitics -placement
+set retuned 0
+dict for {name entry} $tuned {
+    lassign $entry probe target
+    if {abs([clock_arrival $probe] - $target) > 3} {
+        tune_cell [$block findInst $name] $probe $target
+        incr retuned
+    }
+}
+puts "clock plan: $retuned of [dict size $tuned] cells tuned again"
+detailed_placement
+estimate_parasitics -placement
+
+# the tree is held as planned
+# timing repair takes out buffers and resizes cells that lie on clock paths too, which would undo the plan, so every
+# cell of the tree is held by dont_touch from here on
+proc tree_cells {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && ([is_tree_buffer $inst] || [is_clock_gate $inst])} {
+            lappend found [$inst getName] {*}[tree_cells [[output_of $inst] getNet]]
+        }
+    }
+    return $found
+}
+set held [tree_cells [$block findNet $root_net]]
+set_dont_touch [get_cells $held]
+puts "clock plan: [llength $held] cells of the tree held"
+
