@@ -45,8 +45,9 @@ place_fixed $params1 [expr {$params_left + $params_width + $channel}] $params_bo
 foreach bank {even odd} y [list $north_y $core_bottom] {
     foreach inst [find_macros_like fakeregfile_128x64 u_stats.u_${bank}*] {
         set index [bank_index $inst]
-        # a pin edge a few nm short of an M5 track leaves its pins no clean access, so each pair starts 12 nm past one
-        set x [expr {floor(($stats_left + ($index / 2) * ($pair_width + $channel)) / 0.048) * 0.048 + 0.012}]
+        # a pin edge a few nm short of an M5 track leaves its pins no clean access, and so does one 8 nm past an M3
+        # track on the mirrored macro, so each pair starts 12 nm past a point where both track grids meet
+        set x [expr {floor(($stats_left + ($index / 2) * ($pair_width + $channel)) / 0.144) * 0.144 + 0.012}]
         if {$index % 2} {
             place_fixed $inst [expr {$x + $regfile_width}] $y MY
         } else {
