@@ -1,6 +1,7 @@
 BUILD ?= build
 STATES ?= 16
-NUM_CORES ?= 8
+# the thread count is fixed, since placement and routing results depend on it
+NUM_CORES := 8
 
 include tools/flow.mk
 
@@ -59,6 +60,68 @@ place: floorplan
 $(REPORTS)/3_routability.rpt: $(RESULTS)/3_place.odb
 	ODB=$< REPORT=$@ $(routability) > $(basename $@).log 2>&1
 	tail -3 $(basename $@).log
+
+# stages after placement
+# a stage runs again only when the content of its inputs changes: each keeps a list of checksums of its inputs and
+# settings, and the list is rewritten, so that its date moves, only when a checksum differs
+STAMPS = $(DESIGN_DIR)/stamps
+STAGE_SETTINGS = flow/config.mk tools/flow.mk $(SDC_FUNC)
+STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/clock_plan.tcl flow/cts.tcl \
+	flow/vt_bound.tcl
+STAGE_INPUTS_grt = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/vt_bound.tcl
+STAGE_INPUTS_route = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
+STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_rc.tcl flow/final_timing.tcl
+# global routing must leave no overflow, and every clock at both corners must be within this much of its target
+# before detailed routing starts, in ps
+ROUTE_START_SLACK = -20
+
+.PHONY: cts grt route final FORCE
+FORCE:
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(STAGE_INPUTS_$*) $(STAGE_SETTINGS) > $@.new
+	@echo "threads $(NUM_CORES) route start $(ROUTE_START_SLACK)" >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
+
+$(STAMPS)/cts.sum: place
+$(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb
+
+cts: $(RESULTS)/4_cts.odb
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(FLOW) do-cts
+	$(MAKE) $(RESULTS)/4_1_cts.def
+	STAGE=4_cts $(FLOW) run RUN_SCRIPT=flow/timing_summary.tcl RUN_LOG_NAME_STEM=4_timing > /dev/null
+	grep -E "^(slow|fast) " $(DESIGN_DIR)/logs/4_timing.log
+
+grt: $(RESULTS)/5_1_grt.odb
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(FLOW) do-5_1_grt
+	$(MAKE) $(RESULTS)/5_1_grt.def
+	STAGE=5_1_grt $(FLOW) run RUN_SCRIPT=flow/timing_summary.tcl RUN_LOG_NAME_STEM=5_1_timing > /dev/null
+	grep -E "^(slow|fast) " $(DESIGN_DIR)/logs/5_1_timing.log
+
+# detailed routing starts only from a global route without overflow and with timing nearly met
+route: $(RESULTS)/5_route.odb
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(call grt_overflow_clear,$(DESIGN_DIR)/logs/5_1_grt.log) || { echo "global routing left overflow"; false; }
+	awk '/^(slow|fast) / && $$5 < $(ROUTE_START_SLACK) { print "too far from timing:", $$0; bad = 1 } END { exit bad }' \
+		$(DESIGN_DIR)/logs/5_1_timing.log
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MAKE) $(RESULTS)/5_2_route.def $(RESULTS)/5_3_fillcell.def
+
+# metal fill, extraction and the final report at both corners, the final netlist, DEF and GDS
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/6_final.gds: $(STAMPS)/final.sum
+	$(FLOW) do-finish
+	$(FLOW) do-gds
+	$(MAKE) $(RESULTS)/6_1_fill.def
 
 $(RESULTS)/%.def: $(RESULTS)/%.odb
 	ODB=$< DEF=$@ $(layout) flow/write_def.tcl > $@.log 2>&1
