@@ -208,7 +208,8 @@ proc own_cell {name pins feed target} {
         set feed [feed_net $feed]
     }
     set buffer [odb::dbInst_create $block [$db findMaster $sink_cell] $name]
-    set net [odb::dbNet_create $block $name]
+    # a net may not share its cell's name, since the netlist declares both in one name space
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
@@ -291,8 +292,8 @@ dict for {gate pins} $::macro_clock_pins {
         set feed [feed_net $best]
         set first [odb::dbInst_create $block [$db findMaster $delay_cell] clock_macro_feed_$index]
         set second [odb::dbInst_create $block [$db findMaster $macro_cell] clock_macro_$index]
-        set wire [odb::dbNet_create $block clock_macro_feed_$index]
-        set net [odb::dbNet_create $block clock_macro_$index]
+        set wire [odb::dbNet_create $block clock_macro_feed_net_$index]
+        set net [odb::dbNet_create $block clock_macro_net_$index]
         $wire setSigType CLOCK
         $net setSigType CLOCK
         [$first findITerm A] connect $feed
