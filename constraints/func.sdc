@@ -17,16 +17,17 @@ set_clock_uncertainty -setup 81.6 [get_clocks ck_div4]
 set_clock_uncertainty -hold 8 [get_clocks ck_div4]
 
 # scan interface
-# functional mode keeps the test enables of the clock gates shut
-set_case_analysis 0 [get_ports test_mode]
-# the layout flow sets SCAN_EN_FREE, so that scan_en is an ordinary net there and repair builds its buffer tree
-if {![info exists ::env(SCAN_EN_FREE)]} {
+# the layout flow sets SCAN_PORTS_FREE: scan_en and test_mode are then ordinary nets there, so that repair builds
+# their buffer trees, and scan_in gets the hold budget below
+if {![info exists ::env(SCAN_PORTS_FREE)]} {
+    # functional mode keeps the test enables of the clock gates shut
+    set_case_analysis 0 [get_ports test_mode]
     # functional mode keeps every scan mux on its data input
     set_case_analysis 0 [get_ports scan_en]
+    # scan_in reaches only SI pins, which scan_en keeps off the data path here, so its paths are timed in shift mode
+    # alone
+    set_case_analysis 0 [get_ports {scan_in[*]}]
 }
-# scan_in reaches only SI pins, which scan_en keeps off the data path here, so it is held too and its paths are timed
-# in shift mode alone
-set_case_analysis 0 [get_ports {scan_in[*]}]
 
 source constraints/environment.sdc
 source /opt/signoff/sdc.tcl
@@ -34,6 +35,14 @@ source /opt/signoff/sdc.tcl
 # reader interface
 set ck_in_outside [at_mean_arrival ck_in]
 set_input_delay 290 {*}$ck_in_outside [get_ports {rdr0_sample[*] rdr1_sample[*] rdr_valid}]
+
+# scan inputs in the layout flow
+# the flow times one mode, so the scan inputs are timed there against ck_in with shift mode's zero minimum delay, and
+# hold repair pads their paths to the first register of each chain
+if {[info exists ::env(SCAN_PORTS_FREE)]} {
+    set_input_delay -min 0 {*}$ck_in_outside [get_ports {scan_in[*]}]
+    set_input_delay -max 0 {*}$ck_in_outside [get_ports {scan_in[*]}]
+}
 
 # divider sync
 set_input_delay 340 {*}$ck_in_outside [get_ports div_sync]

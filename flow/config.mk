@@ -3,7 +3,7 @@ export DESIGN_NAME = kelibia_det
 export DESIGN_NICKNAME = kelibia_det
 
 export SDC_FILE = constraints/func.sdc
-export SCAN_EN_FREE = 1
+export SCAN_PORTS_FREE = 1
 
 # libraries
 export ASAP7_USE_VT = LVT RVT SLVT
@@ -38,7 +38,7 @@ export PLACE_PINS_ARGS = -min_distance 4 -min_distance_in_tracks
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY_LB_ADDON = 0.2
-export POST_GLOBAL_PLACE_TCL = flow/vt_bound.tcl
+export POST_GLOBAL_PLACE_TCL = flow/global_place.tcl
 export POST_RESIZE_TCL = flow/vt_bound.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 export SKIP_REPORT_METRICS = 1
