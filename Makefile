@@ -25,12 +25,47 @@ FLOW = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk W
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" SYNTH_NETLIST_FILES=$(NETLIST) $(LAYOUT_TOOL_ARGS) \
 	-o $(RESULTS)/1_2_yosys.v -o $(RESULTS)/1_2_yosys.sdc
 
-.PHONY: synth floorplan place clean
+.PHONY: synth floorplan place cts grt route final clean FORCE
 .SECONDARY:
+FORCE:
+
+# stage checksums
+# a stage runs again only when the content of its inputs changes: each keeps a list of checksums of its inputs and
+# settings, and the list is rewritten, so that its date moves, only when a checksum differs; a new list also removes
+# the results of the stage and of every later one, since the flow itself would keep them by their dates
+STAMPS = $(DESIGN_DIR)/stamps
+STAGE_SETTINGS = flow/config.mk tools/flow.mk
+STAGE_INPUTS_synth = $(RTL_FILES) rtl/files.f $(SDC_FUNC) tools/synth.tcl
+STAGE_INPUTS_floorplan = $(NETLIST) $(SDC_FUNC) flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/plan.tcl \
+	flow/macros.tcl flow/pdn.tcl
+STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place.tcl flow/vt_bound.tcl flow/place_report.tcl
+STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/clock_plan.tcl flow/cts.tcl \
+	flow/vt_bound.tcl
+STAGE_INPUTS_grt = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/vt_bound.tcl
+STAGE_INPUTS_route = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
+STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_rc.tcl flow/final_timing.tcl
+STAGE_RESULTS_synth = 1_*
+STAGE_RESULTS_floorplan = 2_* 3_* 4_* 5_* 6_* route.guide
+STAGE_RESULTS_place = 3_* 4_* 5_* 6_* route.guide
+STAGE_RESULTS_cts = 4_* 5_* 6_* route.guide
+STAGE_RESULTS_grt = 5_* 6_* route.guide
+STAGE_RESULTS_route = 5_2_* 5_3_* 5_route* 6_*
+STAGE_RESULTS_final = 6_*
+# global routing must leave no overflow, and every clock at both corners must be within this much of its target
+# before detailed routing starts, in ps
+ROUTE_START_SLACK = -20
+
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(STAGE_INPUTS_$*) $(if $(filter synth,$*),,$(STAGE_SETTINGS)) > $@.new
+	@echo "states $(STATES) dont use $(DONT_USE)" >> $@.new
+	@$(if $(filter synth,$*),true,echo "threads $(NUM_CORES) route start $(ROUTE_START_SLACK)" >> $@.new)
+	@if cmp -s $@.new $@; then rm $@.new; else echo "$*: inputs changed"; \
+		(cd $(RESULTS) 2>/dev/null && rm -f $(STAGE_RESULTS_$*)); mv $@.new $@; fi
 
 synth: $(NETLIST)
 
-$(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
+$(NETLIST): $(STAMPS)/synth.sum
 	mkdir -p $(SYNTH_DIR) $(RESULTS)
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 SYNTH_DIR=$(SYNTH_DIR) NETLIST=$@ NUM_CORES=$(NUM_CORES) \
 	DESIGN_NAME=$(DESIGN) STATES=$(STATES) RTL_FILES="$(RTL_FILES)" SDC_FUNC=constraints/func.sdc \
@@ -39,55 +74,35 @@ $(NETLIST): $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl
 	grep -E "FLOW-04[0-2]" $(SYNTH_DIR)/synth.log
 
 # The flow takes the netlist and the functional constraints as its synthesis results. It is told that these are
-# old, or it would copy them again on every call and redo every stage, so a new copy removes the database after it.
+# old, or it would copy them again on every call and redo every stage.
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	cp $< $@
-	rm -f $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_2_yosys.sdc: $(SDC_FUNC)
-	mkdir -p $(RESULTS)
+$(RESULTS)/1_2_yosys.sdc: $(NETLIST)
 	cp constraints/func.sdc $@
-	rm -f $(RESULTS)/1_synth.odb
 
-floorplan: $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
+$(STAMPS)/floorplan.sum: $(NETLIST)
+$(STAMPS)/place.sum: $(RESULTS)/2_floorplan.odb
+$(STAMPS)/cts.sum: $(RESULTS)/3_place.odb
+$(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb
+$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb
+$(STAMPS)/final.sum: $(RESULTS)/5_route.odb
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum $(RESULTS)/1_2_yosys.v $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) floorplan
 	$(MAKE) $(foreach stage,$(FLOORPLAN_STAGES),$(RESULTS)/$(stage).def)
 
-place: floorplan
+place: $(RESULTS)/3_place.odb
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(FLOW) place
 	$(MAKE) $(foreach stage,$(PLACE_STAGES),$(RESULTS)/$(stage).def) $(REPORTS)/3_routability.rpt
 
 $(REPORTS)/3_routability.rpt: $(RESULTS)/3_place.odb
 	ODB=$< REPORT=$@ $(routability) > $(basename $@).log 2>&1
 	tail -3 $(basename $@).log
-
-# stages after placement
-# a stage runs again only when the content of its inputs changes: each keeps a list of checksums of its inputs and
-# settings, and the list is rewritten, so that its date moves, only when a checksum differs
-STAMPS = $(DESIGN_DIR)/stamps
-STAGE_SETTINGS = flow/config.mk tools/flow.mk $(SDC_FUNC)
-STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/clock_plan.tcl flow/cts.tcl \
-	flow/vt_bound.tcl
-STAGE_INPUTS_grt = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/vt_bound.tcl
-STAGE_INPUTS_route = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
-STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_rc.tcl flow/final_timing.tcl
-# global routing must leave no overflow, and every clock at both corners must be within this much of its target
-# before detailed routing starts, in ps
-ROUTE_START_SLACK = -20
-
-.PHONY: cts grt route final FORCE
-FORCE:
-
-$(STAMPS)/%.sum: FORCE
-	@mkdir -p $(STAMPS)
-	@sha256sum $(STAGE_INPUTS_$*) $(STAGE_SETTINGS) > $@.new
-	@echo "threads $(NUM_CORES) route start $(ROUTE_START_SLACK)" >> $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$*: inputs changed"; fi
-
-$(STAMPS)/cts.sum: place
-$(STAMPS)/grt.sum: $(RESULTS)/4_cts.odb
-$(STAMPS)/route.sum: $(RESULTS)/5_1_grt.odb
-$(STAMPS)/final.sum: $(RESULTS)/5_route.odb
 
 cts: $(RESULTS)/4_cts.odb
 
@@ -136,7 +151,7 @@ BENCH_RUNS = workload delays sync_slots longest commands collisions reset_in res
 	metrics
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: model cases sim bench ci signoff
+.PHONY: model cases sim bench ci signoff route-gate route-gate-selftest
 
 model:
 	python3 model/test_model.py
@@ -154,13 +169,47 @@ sim:
 bench:
 	signoff run signoff/kelibia_det.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# continuous integration: bench, coverage and mutants, the flow at full size, the early sign-off and the own checks
+# continuous integration: bench, coverage and mutants, the flow at full size through detailed routing, the early
+# sign-off on the placed design and the own checks
 ci:
 	signoff run signoff/kelibia_det.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 	$(MAKE) place
 	signoff run signoff/kelibia_det.toml --early $(RESULTS)/3_5_place_dp.def
 	$(MAKE) check-floorplan check-floorplan-selftest sim-4state sim-4state-selftest sim-scan sim-scan-selftest
+	$(MAKE) final
+	$(MAKE) route-gate route-gate-selftest
 	$(MAKE) equiv equiv-selftest
+
+# every stage from an empty build folder, the whole sign-off and the own checks; every step runs, and any failure
+# fails the target at the end
+signoff:
+	rm -rf $(DESIGN_DIR) $(SIGNOFF_OUT)/full
+	$(MAKE) final
+	@status=0; \
+	signoff run signoff/kelibia_det.toml --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in check-floorplan sim-4state sim-scan clock-report route-gate equiv; do \
+		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
+	exit $$status
+
+# router faults and final slack against the pending list
+ROUTE_GATE = python3 scripts/route_gate.py
+
+route-gate:
+	$(ROUTE_GATE) $(REPORTS)/5_route_drc.rpt $(REPORTS)/6_final_timing.rpt signoff/pending
+
+# the gate on a router report with one fault and a final report with one setup miss, neither of them listed
+route-gate-selftest:
+	@mkdir -p $(BUILD)/checks/route_gate
+	printf 'violation type: Short\n\tsrcs: net:a net:b\n\tbbox = (1.0, 1.0) - (1.1, 1.1) on Layer M3\n' \
+		> $(BUILD)/checks/route_gate/drc.rpt
+	sed '1s/WNS *[-0-9.]* ps  TNS *[-0-9.]* ps *[0-9]* failing/WNS -1.0 ps  TNS -1.0 ps  1 failing/' \
+		$(REPORTS)/6_final_timing.rpt > $(BUILD)/checks/route_gate/timing.rpt
+	: > $(BUILD)/checks/route_gate/pending
+	! $(ROUTE_GATE) $(BUILD)/checks/route_gate/drc.rpt $(BUILD)/checks/route_gate/timing.rpt \
+		$(BUILD)/checks/route_gate/pending > $(BUILD)/checks/route_gate/gate.log
+	grep -q "^FAIL  router faults: 1$$" $(BUILD)/checks/route_gate/gate.log
+	grep -q "^FAIL  setup at slow" $(BUILD)/checks/route_gate/gate.log
+	@echo "route gate selftest: the fault and the setup miss fail the gate"
 
 include tools/equiv.mk
 
