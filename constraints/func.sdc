@@ -36,14 +36,6 @@ source /opt/signoff/sdc.tcl
 set ck_in_outside [at_mean_arrival ck_in]
 set_input_delay 290 {*}$ck_in_outside [get_ports {rdr0_sample[*] rdr1_sample[*] rdr_valid}]
 
-# scan inputs in the layout flow
-# the flow times one mode, so the scan inputs are timed there against ck_in with shift mode's zero minimum delay, and
-# hold repair pads their paths to the first register of each chain
-if {[info exists ::env(SCAN_PORTS_FREE)]} {
-    set_input_delay -min 0 {*}$ck_in_outside [get_ports {scan_in[*]}]
-    set_input_delay -max 0 {*}$ck_in_outside [get_ports {scan_in[*]}]
-}
-
 # divider sync
 set_input_delay 340 {*}$ck_in_outside [get_ports div_sync]
 
@@ -52,6 +44,15 @@ set ck_div4_outside [at_mean_arrival ck_div4]
 set_input_delay 1350 {*}$ck_div4_outside [get_ports {cmd_in_data[*] cmd_in_valid cmd_out_ready}]
 set_output_delay -max 1350 {*}$ck_div4_outside [get_ports {cmd_in_ready cmd_out_data[*] cmd_out_valid}]
 set_output_delay -min 0 {*}$ck_div4_outside [get_ports {cmd_in_ready cmd_out_data[*] cmd_out_valid}]
+
+# inputs in the layout flow
+# the flow times one mode, but shift mode holds every input to a zero minimum delay against ck_shift, so the flow
+# gives each input that minimum too, and times scan_in against ck_in, so that hold repair pads the short paths
+if {[info exists ::env(SCAN_PORTS_FREE)]} {
+    set_input_delay -min 0 {*}$ck_in_outside [get_ports {rdr0_sample[*] rdr1_sample[*] rdr_valid div_sync scan_in[*]}]
+    set_input_delay -max 0 {*}$ck_in_outside [get_ports {scan_in[*]}]
+    set_input_delay -min 0 {*}$ck_div4_outside [get_ports {cmd_in_data[*] cmd_in_valid cmd_out_ready}]
+}
 
 # decisions
 set_output_delay -max 1200 {*}$ck_div4_outside [get_ports {dec_bits[*] dec_mark[*] dec_valid}]

@@ -1,6 +1,6 @@
 # input ports without a buffer
 # port buffering passes by an input whose one load is a logic gate (cmd_out_ready), so every input other than the
-# clock gets its buffer here, beside its pin
+# clock that meets logic gets its buffer here, beside its pin
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 foreach bterm [$block getBTerms] {
@@ -8,7 +8,7 @@ foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
     set bare 0
     foreach iterm [$net getITerms] {
-        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
+        if {![regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} { set bare 1 }
     }
     if {!$bare} continue
     set box [$bterm getBBox]
