@@ -9,7 +9,7 @@ set dbu [$block getDbUnitsPerMicron]
 # macros, whose branches are long, so the targets below are the routed ones plus that bias
 set estimate_bias 13
 set macro_bias 8
-set target_in_port [expr {381 + $estimate_bias}]
+set target_in_port [expr {386 + $estimate_bias}]
 set target_in_other [expr {401 + $estimate_bias}]
 set target_crossing [expr {420 + $estimate_bias}]
 set target_div2 [expr {424 + $estimate_bias}]
