@@ -4,7 +4,7 @@ VIEWS_FROM ?= $(RESULTS)/6_final
 VIEW_CORNERS = ss ff
 VIEW_FILES = $(addprefix $(VIEWS)/$(DESIGN), .gds .v .lef) \
 	$(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_$(corner).spef) \
-	$(addprefix $(VIEWS)/constraints/, func.sdc shift.sdc environment.sdc)
+	$(addprefix $(VIEWS)/constraints/, func.sdc shift.sdc environment.sdc) $(VIEWS)/$(DESIGN)_crossings.txt
 
 flow_setting = $(shell $(FLOW) -s --no-print-directory print-$(1) | sed 's/^$(1): //')
 view_libraries_ss = $(call flow_setting,SLOW_LIB_FILES)
@@ -47,3 +47,11 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_FROM).odb scripts/wr
 		SPEF=$(abspath $(VIEWS)/$(DESIGN)_$*.spef) $(layout) $(CURDIR)/scripts/write_views.tcl > $*.log 2>&1 \
 		|| (tail -20 $(VIEWS_WORK)/$*.log; false)
 	grep -E "^mean clock arrival|^worst slack|^tns" $(VIEWS_WORK)/$*.log
+
+# crossing table, from the clock report of the same layout
+# the report fails while any clock target is missed, but its crossing table is complete either way
+$(VIEWS)/$(DESIGN)_crossings.txt: $(VIEWS_FROM).odb
+	mkdir -p $(VIEWS)
+	$(MAKE) clock-report || true
+	sed -n '/^Crossings (func)/,/^$$/p' $(CHECKS_DIR)/clock/clock.rpt > $@
+	test $$(wc -l < $@) -eq 12

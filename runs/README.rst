@@ -17,4 +17,7 @@ before the clock tree. Records of the runs that decided something are beside thi
    006   b32b53a                   sign-off     met (func) 0 (func)   -30 shift n/a        660     n/a           006
    007   c8a6117                   routing      n/a        n/a        n/a       n/a        605     n/a           007
    008   e0f9319                   sign-off     +11.3 SS   0 (func)   -30 shift n/a        594     15,267 cells  008
+   009   dc13120                   sign-off     +3.7 SS    0          -17 shift none       0       15,491 cells  009
+   010   58b2cf4                   routing      +10.3 SS   0          -15 shift none       0       n/a           010
+   011   58b2cf4 and one-band tree routing      +3.2 SS    0          n/a       none       0       n/a           010
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
