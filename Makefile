@@ -151,7 +151,7 @@ BENCH_RUNS = workload delays sync_slots longest commands collisions reset_in res
 	metrics
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: model cases sim bench ci signoff route-gate route-gate-selftest
+.PHONY: model cases sim bench ci signoff route-gate route-gate-selftest picture
 
 model:
 	python3 model/test_model.py
@@ -190,6 +190,11 @@ signoff:
 	for check in check-floorplan sim-4state sim-scan clock-report route-gate equiv; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
 	exit $$status
+
+# picture of the routed layout for the README: M3 and M4 (GDS layers 30 and 40) with the macros, without the power
+# mesh above them
+picture:
+	GDS=$(RESULTS)/6_final.gds LAYERS="30 40" PIXELS=1000 PNG=runs/layout.png $(PYTHON_EXE) scripts/layout_picture.py
 
 # router faults and final slack against the pending list
 ROUTE_GATE = python3 scripts/route_gate.py
