@@ -183,18 +183,38 @@ count at the same figure.
 Crossing table
 --------------
 
-The worst setup slack, hold slack and launch-to-capture skew for each ordered pair of ck_in, ck_div2 and ck_div4,
-at SS and at FF, are kept with the run records in runs/. The table is filled once the routed layout exists.
+The table gives, for each ordered pair of clocks, the worst setup slack, the worst hold slack and the largest
+launch-to-capture clock skew over the register-to-register paths between them, in func mode. It was measured on
+run 012 (commit eca7f1a) with extracted parasitics and 5% OCV derates, by the clock report (make clock-report),
+which writes the same table into the hand-off views. Skew is the late launch arrival less the early capture
+arrival, less common-path pessimism, and its sign shows which end is later. Figures are in ps.
 
-Not yet measured
-----------------
+.. table:: Crossings in func mode, run 012
 
-The final stage does not exist yet, so none of the following has been measured on the block that will be delivered:
+   ======== ======== ======== ======== ======== ======== ======== ========
+   launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
+   ======== ======== ======== ======== ======== ======== ======== ========
+   ck_in    ck_in    7.0      30.4     67.7     295.2    9.4      38.8
+   ck_in    ck_div2  6.2      61.4     70.8     295.2    19.7     45.2
+   ck_in    ck_div4  75.2     68.0     83.0     340.9    28.2     42.6
+   ck_div2  ck_in    181.6    231.5    -44.8    420.0    121.4    -31.4
+   ck_div2  ck_div2  22.9     38.7     -41.8    484.7    10.9     -26.4
+   ck_div2  ck_div4  256.1    45.7     80.8     694.7    18.5     36.7
+   ck_div4  ck_in    2.6      29.9     -79.7    281.6    18.6     -51.8
+   ck_div4  ck_div2  448.0    97.4     -79.3    860.8    29.7     39.8
+   ck_div4  ck_div4  1373.7   24.5     -72.2    2031.9   8.8      -35.5
+   ======== ======== ======== ======== ======== ======== ======== ========
 
-* setup and hold slack at SS and FF, and the arcs of the timing views built from the routed layout,
-* clock insertion against the targets of 380 and 450 ps, and skew within and between domains,
-* the crossing table,
-* static IR drop against 3% per rail,
-* DRC and LVS of the final GDS,
+Every crossing meets setup and hold at both corners. At SS the skew exceeds the 60 ps limit on seven of the nine
+pairs, because 5% OCV on clock paths that part at the divided-clock gates adds 30 to 40 ps to the nominal
+difference. At FF every pair is within 52 ps. The clock arrivals at the chip's side are those of the port
+registers: ck_in port registers at 379.1 to 382.1 ps and ck_div4 port registers at 436.3 to 451.9 ps at SS.
+
+Not measured
+------------
+
+The following has not been measured on the delivered block:
+
 * the SRAM power, which stays an estimate until the chip's memories and their power views replace the abstract
-  macros.
+  macros, and with it the static IR drop, which rests on those figures,
+* the arcs of the timing views against a chip-level timing run.

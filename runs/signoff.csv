@@ -1,16 +1,16 @@
 name,figure,value
 kelibia_det,bench_latency_cycles,58
 kelibia_det,bench_pass_bits_per_cycle,1
-kelibia_det,cell_area_um2,15394
+kelibia_det,cell_area_um2,15614.9
 kelibia_det,core_area_um2,31206.7
 kelibia_det,die_area_um2,32727.9
-kelibia_det,excepted_endpoints,6
-kelibia_det,exceptions,6
-kelibia_det,hold_slack_ns,-0.03034
+kelibia_det,excepted_endpoints,12
+kelibia_det,exceptions,8
+kelibia_det,hold_slack_ns,0.00847
 kelibia_det,max_delays_ns,0.679
 kelibia_det,period_ns,0.679
-kelibia_det,power_mw,147.292
-kelibia_det,setup_slack_ns,0.01134
+kelibia_det,power_mw,149.911
+kelibia_det,setup_slack_ns,0.007259
 kelibia_det,synth_cells,94527
 kelibia_det,timed_endpoints,79352
-kelibia_det,wire_length_um,577182
+kelibia_det,wire_length_um,577729

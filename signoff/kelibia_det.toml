@@ -38,3 +38,9 @@ scheme = "reset"
 from = ["rst_ck_in_n", "rst_ck_div2_n", "rst_ck_div4_n"]
 modes = ["func"]
 reason = "each reset pin is asynchronous and feeds only its two-register synchronizer in u_clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ck_in_n", "rst_ck_div2_n", "rst_ck_div4_n"]
+modes = ["shift"]
+reason = "the reset pins stay asynchronous to ck_shift in shift mode and feed the same two-register synchronizers, which have no scan bypass"
