@@ -24,7 +24,7 @@ simulate_gates = $(SIMULATOR) sim -nospecify $(CHECKS_DIR)/scan/cells.v $(MACRO_
 FLOORPLAN_LINES = ^(ok|FAIL|PASS|design|core|utilization|chain lengths|Error)
 
 .PHONY: check-floorplan check-floorplan-selftest sim-4state sim-4state-selftest sim-scan sim-scan-selftest
-.PHONY: clock-report clock-report-selftest
+.PHONY: clock-report clock-report-selftest region-report
 
 # floorplan and scan targets: the outline on the floorplan database, the rest on the placed one
 check-floorplan:
@@ -118,3 +118,14 @@ clock-report-selftest:
 	! python3 scripts/clock_report.py $(CHECKS_DIR)/clock_selftest $(CHECKS_DIR)/clock_selftest/clock.rpt > /dev/null
 	grep -E "^FAIL  skew .*u_pairing.branch" $(CHECKS_DIR)/clock_selftest/clock.rpt
 	@echo "clock report selftest: the late register breaks the skew limit"
+
+# utilization by floorplan region on the placed design and at global route
+GRT_DB ?= $(RESULTS)/5_1_grt.odb
+
+region-report:
+	@mkdir -p $(CHECKS_DIR)
+	@for database in $(PLACED_DB) $(GRT_DB); do \
+		DESIGN_FILE=$$database $(check_layout) scripts/region_report.tcl 2>&1 | sed -n '/^region report/,$$p'; done \
+		> $(CHECKS_DIR)/regions.rpt
+	cat $(CHECKS_DIR)/regions.rpt
+	test $$(grep -c "^core " $(CHECKS_DIR)/regions.rpt) -eq 2
