@@ -32,17 +32,17 @@ under runs/ are named by their record.
      - the divider counter as the div_sync port register sits early on the trunk and fails the port-register window
      - serious
      - div_sync has its own port register; the counter is clocked with the ck_in port registers
-     - clock report and sign-off clocks check on the routed layout (run 004 used the stock tree; not yet met)
+     - sign-off clocks check on run 012 passed; clock report on run 012: counter at 381.0 ps and div_sync port register at 380.3 ps, within 380 +/- 10 ps
    * - 5
      - a ck_in register at 390 ps facing a divided register at 450 ps has 77 ps of skew with OCV
      - serious
      - crossing registers in one arrival band in both domains; ck_in port registers off crossing paths
-     - crossing table from the clock report (routed layout; not yet written)
+     - crossing table of run 012 (integration notes): setup and hold met on every pair, but skew with OCV up to 83.0 ps at SS against 60, open in the pending list
    * - 6
      - the west side is 75% full against 66% while the east band is 25%
      - serious
      - u_pairing and u_trellis move into the east band
-     - congestion at global route (run 004: 2 gcell edges over by 2 tracks); per-region utilization not yet reported by a script
+     - region report and congestion at global route on run 012: west and center 71.1%, east band 70.8%, one M2 edge over by one track; the placer left u_pairing and u_trellis west of the band
    * - 7
      - the sync mark can end in any slot, so three of four alignments frame every byte wrongly
      - serious

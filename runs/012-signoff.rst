@@ -36,3 +36,20 @@ The own checks on the same layout: the floorplan and scan targets passed (66.26%
 chains, the route gate passed, and the routed netlist was proven equivalent to the RTL. The clock report failed on
 skew (83.0 ps at SS, 51.8 ps at FF) and on the bands, and met insertion at the ck_in port registers (379.1 to
 382.1 ps); 13 of 190 ck_div4 port registers lie below 440 ps.
+
+The region report (make region-report) and the router's congestion table at global route:
+
+.. code-block:: text
+
+   region              cells um2     free um2     used     (global route)
+   west and center        9926.8      13963.3    71.1%
+   east band              5689.1       8032.9    70.8%
+   east rows               151.4       2963.9     5.1%
+   u_pairing          0.1% of its cell area in the east band
+   u_trellis          4.1% of its cell area in the east band
+   Total          4052540       1013568           25.01%             1 /  0 /  1
+
+After placement both regions are 67.4% full, so the density of design review finding 6 is even. The placer did not
+put u_pairing and u_trellis into the east band, as the plan has them, but the statistics engine fills the band
+instead. No region constraint was added, since the density goal is met and the crossing paths into u_pairing met
+timing.
