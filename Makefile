@@ -187,7 +187,7 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	signoff run signoff/kelibia_det.toml --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in check-floorplan sim-4state sim-scan clock-report route-gate equiv; do \
+	for check in check-floorplan region-report sim-4state sim-scan clock-report route-gate equiv; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
 	exit $$status
 

@@ -579,8 +579,15 @@ def build_collisions():
     case.drain()
     case.step(5)
     case.inject("rst_in")
+    # the reset ends the step but not its load, so this write meets the load and must wait for it
+    spare = random.Random("spare").getrandbits(128)
+    case.param_write(0x3C, spare)
+    case.wait(LOAD_WAIT)
+    case.param_read(0x3C)
     case.reg_read(REG_STATUS)
     signal_pass(case, setup, 40, 1, 200, "disarmed")
+    for p in range(16):
+        case.param_read((5 << 4) | p)
     case.reg_read(REG_STATUS)
 
     # div_sync during a pass, phases agreeing and not
