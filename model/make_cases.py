@@ -577,11 +577,12 @@ def build_collisions():
     case.stage(setup, 40, 1)
     # the ck_div4 reset restarts the drain, which must end before the step for the next reset to meet its load
     case.drain()
+    spare = random.Random("spare")
+    case.param_write(0x3C, spare.getrandbits(128))
     case.step(5)
     case.inject("rst_in")
     # the reset ends the step but not its load, so this write meets the load and must wait for it
-    spare = random.Random("spare").getrandbits(128)
-    case.param_write(0x3C, spare)
+    case.param_write(0x3C, spare.getrandbits(128))
     case.wait(LOAD_WAIT)
     case.param_read(0x3C)
     case.reg_read(REG_STATUS)
