@@ -107,4 +107,9 @@ under runs/ are named by their record.
      - the first plan's arrival bands allow 70 to 85 ps of skew between a port register and a crossing register
      - serious
      - bands redrawn (crossing registers 415 to 430 ps); a second register stage after the reader port registers
-     - clock report (routed layout; not yet met, run 004)
+     - clock report on run 012: insertion met at the ck_in port registers, skew with OCV up to 83.0 ps at SS; not met
+   * - 20
+     - a div_sync rise that moves the phase in the first four cycles of a pass aborts it, but STATUS reads 0x20008 (phase_moved without aborted), since the pass's in_pass pulse is too short for u_command to see on ck_div4
+     - minor
+     - none yet: found after RTL freeze by a scratch bench case; a fix stretches in_pass to a whole ck_div4 period
+     - not covered (listed as open in the README)
