@@ -22,4 +22,5 @@ before the clock tree. Records of the runs that decided something are beside thi
    011   58b2cf4 and one-band tree routing      +3.2 SS    0          n/a       none       0       n/a           010
    012   eca7f1a                   sign-off     +7.3 SS    0          +8.5 FF   none       0       15,615 cells  012
    013   227d119                   mutants      n/a        n/a        n/a       n/a        n/a     n/a           013
+   014   d2ffeac                   sign-off     +7.3 SS    0          +8.5 FF   none       0       15,615 cells  014
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
