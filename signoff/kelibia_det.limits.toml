@@ -88,3 +88,14 @@ min = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 60
+
+# outline frozen with the RTL: 66% starting utilization of the netlist with scan, a 1.6:1 die
+[[goal]]
+figure = "die_area_um2"
+max = 32730
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.595
+max = 1.605
