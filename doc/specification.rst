@@ -24,7 +24,7 @@ Data flow
    ============================ ===================== ===================================================
    instance                     clock                 function
    ============================ ===================== ===================================================
-   u_clocks                     ck_in                 divider counter, divided-clock gates, reset synchronizers
+   u_clocks                     ck_in                 divider counter, its own clock node, reset synchronizers
    u_input                      ck_in                 two register stages on the reader pins, pass framing
    u_align0, u_align1           ck_in, ck_div4        6-tap interpolator per reader, active coefficients
    u_delay                      ck_in, ck_div4        integer delay of the leading reader, active delay and select
@@ -221,57 +221,123 @@ Clocks
    clock      mode    source                                           period    setup uncertainty
    ========== ======= ================================================ ========= ===================
    ck_in      func    port ck_in                                       679 ps    20.4 ps
-   ck_div2    func    u_clocks.u_gate_div2, enabled at odd counts      1358 ps   40.8 ps
-   ck_div4    func    u_clocks.u_gate_div4, enabled at count 3         2716 ps   81.6 ps
+   ck_div2    func    every u_gate_div2 of the clock nodes             1358 ps   40.8 ps
+   ck_div4    func    every u_gate_div4 of the clock nodes             2716 ps   81.6 ps
    ck_shift   shift   port ck_in                                       10 ns     300 ps
    ========== ======= ================================================ ========= ===================
 
 ck_in runs at 679 ps, so that ck_div2 (736.4 MHz) and ck_div4 (368.2 MHz) are no slower than 735 MHz and 368 MHz.
 Hold uncertainty is 8 ps on every clock. The divided clocks are ck_in through clock gates, so their rising edges are
 ck_in edges and every path among the three clocks is a timed synchronous path, at SS and FF, with no false path or
-clock group.
+clock group. ck_div2 and ck_div4 are each declared once, on the outputs of every gate of their kind.
 
-The gate enables come from a 2-bit counter on ck_in, which has no reset. div_sync is captured by a port register and
-edge-detected. With E0 the ck_in edge at which that register first captures a one:
+Divider
+~~~~~~~
+
+The gate enables come from a 2-bit counter on ck_in, which has no reset. div_sync is captured by a port register
+(sync_q) and passes two more registers (sync_prev, sync_late). Every divided-clock gate has its own enable register,
+and every enable register of one kind is loaded from the same decode of the counter's next state, with the clear
+included:
 
 .. code-block:: text
 
-   rise        = sync_q & ~sync_prev
+   rise_next   = sync_q & ~sync_prev
+   rise        = sync_prev & ~sync_late
    count_next  = rise ? 1 : count + 1
-   enable_div2 = count[0] & ~rise
-   enable_div4 = (count == 3) & ~rise
+   enable_div2 <= count_next[0] & ~rise_next
+   enable_div4 <= (count_next == 3) & ~rise_next
 
-So ck_div4 rises at E0+4k and ck_div2 at E0+2k for k >= 1. The controller's divider must rise at E0+4k as well. Any
-edge that the old phase would have given at E0+1 to E0+3 is suppressed, so a realignment only ever lengthens a divided
-period. A div_sync rise that finds the counter at 0 (the phases already agree) changes nothing. A rise at another
-count moves the phase, and aborts a pass in flight. The counter starts unknown, so the reset sequence holds one
-div_sync pulse while rst_ck_in_n is low.
+So each enable register holds, in every cycle, the decode of the counter and rise of that same cycle, and every gate
+of one kind opens on the same ck_in edge, also across a realignment. With E0 the ck_in edge at which sync_q first
+captures a one, ck_div4 rises at E0+1+4k and ck_div2 at E0+1+2k for k >= 1, and the controller's divider must rise
+at E0+1+4k as well. Any edge that the old phase would have given at E0+2 to E0+4 is suppressed, so a realignment
+only ever lengthens a divided period. A div_sync rise that finds the counter at 0 when rise is set (the phases
+already agree) changes nothing. A rise at another count moves the phase, and aborts a pass in flight. The counter
+starts unknown, so the reset sequence holds one div_sync pulse while rst_ck_in_n is low.
 
-In shift mode test_mode is 1, which opens both divided-clock gates and every functional clock gate through their test
+In shift mode test_mode is 1, which opens every divided-clock gate and every functional clock gate through their test
 enables, so every register is clocked by ck_shift and the dividers are bypassed. In func mode test_mode and scan_en
 are 0.
 
+Clock structure
+~~~~~~~~~~~~~~~
+
 The controller's tree reaches its ck_in registers at 380 ps and its divided-clock registers at 450 ps, and these are
-the insertion targets at the port registers of each clock. Between any launch and capture register, within a domain
-and across domains, the skew is at most 60 ps including 5% OCV below the common point. A register that faces a port
-register of the other target cannot meet both, so the tree holds three bands:
+the insertion targets at the port registers of each clock (380 +- 10 ps for the ck_in port registers and the divider
+counter, 450 +- 10 ps for the divided port registers). Between any launch and capture register, within a domain and
+across domains and in both modes, the skew is at most 60 ps including 5% OCV below the common point of the two clock
+paths, after common-path pessimism removal.
 
-.. table:: Clock arrival bands
+OCV acts only on the part of two clock paths that they do not share, so the tree is built to share as much as the
+data flow allows. All padding delay sits on the ck_in trunk ahead of its first branch. The trunk then fans out to one
+clock node for each region below. A node (kd_clock_node) holds a ck_in branch gate, whose enable is tied high, and
+the divided-clock gates that its region needs, all clocked from one net, so the ck_in branch and the divided branches
+of a region have the same cell delay at every corner. Each divided gate has its enable register beside it, clocked
+from the node's ck_in branch. Below each gate come the leaf levels of its region.
 
-   ============================================================= ==============
-   registers                                                     arrival
-   ============================================================= ==============
-   ck_in port registers and the divider counter                  370 to 390 ps
-   other ck_in registers off crossing paths                      385 to 415 ps
-   registers and macros on any path between domains              415 to 430 ps
-   other divided-clock registers off crossing paths              415 to 460 ps
-   divided-clock port registers                                  445 to 455 ps
-   ============================================================= ==============
+.. table:: Clock nodes
 
-A ck_in port register never faces a crossing register, and the second register stage on the reader pins lets the
-reader port registers sit at 380 ps without doing so. A divided-clock port register may capture from a crossing
-register, since 455 - 415 ps with OCV stays within 60 ps. The divided-clock gates tap the ck_in trunk early, and their enable path from the counter has about 500 ps
-of setup margin.
+   ============================= ================================================= ==============
+   node                          units clocked from it                             gates
+   ============================= ================================================= ==============
+   u_clocks.u_node               u_clocks                                          in, div2, div4
+   u_node_front                  u_input, u_align0, u_align1, u_delay, u_joint     in, div4
+   u_bank.u_pair[q].u_node       u_bank.u_pattern[2q] and u_bank.u_pattern[2q+1]   in, div4
+   u_node_hold                   u_hold                                            in, div2, div4
+   u_node_trellis                u_pairing, u_trellis                              in, div2
+   u_node_stats                  u_stats                                           in, div2, div4
+   u_node_params                 u_params                                          in, div4
+   u_node_control                u_command, u_output                               in, div2, div4
+   ============================= ================================================= ==============
+
+The uncommon part of a launch and capture pair inside one region is the gate, the leaf levels and any delay cell
+below the node, about 100 to 150 ps a side, so OCV costs 10 to 15 ps there. A pair across regions adds the trunk's
+fan-out below its first branch, and OCV costs 15 to 25 ps. The bands below are drawn so that the nominal difference
+plus that OCV is at most 55 ps on every pair that can face, which leaves 5 ps for the difference between estimated
+and extracted clock wires.
+
+.. table:: Clock arrival bands (SS, func mode)
+
+   ===== ========================================================== =============
+   group registers                                                  arrival
+   ===== ========================================================== =============
+   A     ck_in port registers, the divider counter                  375 to 385 ps
+   B     enable registers of the clock nodes, other ck_in registers 385 to 405 ps
+   C     registers and macros on any path between domains           410 to 425 ps
+   D     other divided-clock registers                              415 to 440 ps
+   E     divided-clock registers that face a divided port register  430 to 440 ps
+   F     divided-clock port registers on a path between domains     443 to 450 ps
+   G     other divided-clock port registers                         445 to 455 ps
+   ===== ========================================================== =============
+
+.. table:: Facing pairs
+
+   =========== ===================== ================== =========
+   groups      largest nominal gap   OCV (across)       total
+   =========== ===================== ================== =========
+   A and B     30 ps                 20 ps              50 ps
+   B and C     40 ps                 15 ps (in region)  55 ps
+   C and D     30 ps                 20 ps              50 ps
+   C and F     40 ps                 15 ps (in region)  55 ps
+   D and E     25 ps                 20 ps              45 ps
+   E and G     25 ps                 15 ps (in region)  40 ps
+   =========== ===================== ================== =========
+
+A ck_in port register never faces a register of group C: a crossing register that faces one stays in group B, and
+the second register stage on the reader pins lets the reader port registers sit at 380 ps without facing the pass
+framing. A divided port register faces a crossing register only inside u_node_control's region, where the pair is
+held to 40 ps nominal. The enable registers face only the counter's decode (group A) and their gate, and the enable
+path has more than 400 ps of setup margin at SS.
+
+Crossing paths are kept inside a region where the data flow allows. Those that must cross regions (the pass framing
+into u_command, u_command's configuration into the aligners and u_delay, the shadow load bus into the pattern units
+and u_stats, the decisions into u_output and u_stats, the samples of u_hold into u_stats, and the synchronized resets
+and aborts of u_clocks) are listed by region pair in the clock report.
+
+In shift mode every register is clocked by ck_shift through the same tree, so a scan hop is a launch and capture pair
+like any other. Chains keep to one domain, are ordered by region and by band inside each domain, and change region or
+band only where the two registers are within the budget above. No lockup latch is needed while every hop meets hold;
+a latch would serve hold only. The clock report covers every hop.
 
 Resets
 ------
