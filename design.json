@@ -2,6 +2,7 @@
   "top": "kelibia_det",
   "files": [
     "rtl/kd_clock_gate.sv",
+    "rtl/kd_clock_node.sv",
     "rtl/kd_sync.sv",
     "rtl/kd_regfile_128x64.sv",
     "rtl/kd_regfile_64x64.sv",

@@ -1,4 +1,5 @@
 rtl/kd_clock_gate.sv
+rtl/kd_clock_node.sv
 rtl/kd_sync.sv
 rtl/kd_regfile_128x64.sv
 rtl/kd_regfile_64x64.sv

@@ -2,7 +2,7 @@ module kd_bank #(
   parameter int STATES = 16
 ) (
   input  logic                 clock,
-  input  logic                 clock_div4,
+  input  logic                 enable_div4_next,
   input  logic                 test_enable,
   input  logic                 reset,
   input  logic [STATES*20-1:0] vector,
@@ -23,15 +23,34 @@ module kd_bank #(
   logic [STATES-1:0] unit_first;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // pattern units
+  // pattern units, a clock node for each pair
+  for (genvar q = 0; q < STATES / 2; q++) begin : u_pair
+    logic clock_pair;
+    logic clock_pair_div4;
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    kd_clock_node #(
+      .DIV2(1'b0)
+    ) u_node (
+      .clock(clock),
+      .enable_div2_next(1'b0),
+      .enable_div4_next(enable_div4_next),
+      .test_enable(test_enable),
+      .branch_in(clock_pair),
+      .branch_div2(),
+      .branch_div4(clock_pair_div4)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+  end
+
   for (genvar p = 0; p < STATES; p++) begin : u_pattern
     logic load_enable;
 
     assign load_enable = load_valid && load_index == 4'(p);
 
     kd_pattern u_unit (
-      .clock(clock),
-      .clock_div4(clock_div4),
+      .clock(u_pair[p / 2].clock_pair),
+      .clock_div4(u_pair[p / 2].clock_pair_div4),
       .test_enable(test_enable),
       .reset(reset),
       .vector(vector[20*p +: 20]),

@@ -27,8 +27,20 @@ module kelibia_det #(
   output logic [15:0] scan_out
 );
 
-  logic                   ck_div2;
-  logic                   ck_div4;
+  logic                   enable_div2_next;
+  logic                   enable_div4_next;
+  logic                   clock_front;
+  logic                   clock_front_div4;
+  logic                   clock_hold;
+  logic                   clock_hold_div2;
+  logic                   clock_hold_div4;
+  logic                   clock_trellis;
+  logic                   clock_trellis_div2;
+  logic                   clock_stats_div2;
+  logic                   clock_stats_div4;
+  logic                   clock_params_div4;
+  logic                   clock_control_div2;
+  logic                   clock_control_div4;
   logic [1:0]             phase;
   logic                   reset_in;
   logic                   reset_div2;
@@ -124,8 +136,8 @@ module kelibia_det #(
     .rst_ck_div2_n(rst_ck_div2_n),
     .rst_ck_div4_n(rst_ck_div4_n),
     .test_mode(test_mode),
-    .ck_div2(ck_div2),
-    .ck_div4(ck_div4),
+    .enable_div2_next(enable_div2_next),
+    .enable_div4_next(enable_div4_next),
     .phase(phase),
     .reset_in(reset_in),
     .reset_div2(reset_div2),
@@ -136,9 +148,80 @@ module kelibia_det #(
     .phase_moved_div4(phase_moved_div4)
   );
 
+  // clock nodes, one for each region, below the common ck_in trunk
+  // a region leaves the branches open that it has no registers on
+  /* verilator lint_off PINCONNECTEMPTY */
+  kd_clock_node #(
+    .DIV2(1'b0)
+  ) u_node_front (
+    .clock(ck_in),
+    .enable_div2_next(enable_div2_next),
+    .enable_div4_next(enable_div4_next),
+    .test_enable(test_mode),
+    .branch_in(clock_front),
+    .branch_div2(),
+    .branch_div4(clock_front_div4)
+  );
+
+  kd_clock_node u_node_hold (
+    .clock(ck_in),
+    .enable_div2_next(enable_div2_next),
+    .enable_div4_next(enable_div4_next),
+    .test_enable(test_mode),
+    .branch_in(clock_hold),
+    .branch_div2(clock_hold_div2),
+    .branch_div4(clock_hold_div4)
+  );
+
+  kd_clock_node #(
+    .DIV4(1'b0)
+  ) u_node_trellis (
+    .clock(ck_in),
+    .enable_div2_next(enable_div2_next),
+    .enable_div4_next(enable_div4_next),
+    .test_enable(test_mode),
+    .branch_in(clock_trellis),
+    .branch_div2(clock_trellis_div2),
+    .branch_div4()
+  );
+
+  // the ck_in branches of these three clock only the enable registers of their nodes
+  kd_clock_node u_node_stats (
+    .clock(ck_in),
+    .enable_div2_next(enable_div2_next),
+    .enable_div4_next(enable_div4_next),
+    .test_enable(test_mode),
+    .branch_in(),
+    .branch_div2(clock_stats_div2),
+    .branch_div4(clock_stats_div4)
+  );
+
+  kd_clock_node #(
+    .DIV2(1'b0)
+  ) u_node_params (
+    .clock(ck_in),
+    .enable_div2_next(enable_div2_next),
+    .enable_div4_next(enable_div4_next),
+    .test_enable(test_mode),
+    .branch_in(),
+    .branch_div2(),
+    .branch_div4(clock_params_div4)
+  );
+
+  kd_clock_node u_node_control (
+    .clock(ck_in),
+    .enable_div2_next(enable_div2_next),
+    .enable_div4_next(enable_div4_next),
+    .test_enable(test_mode),
+    .branch_in(),
+    .branch_div2(clock_control_div2),
+    .branch_div4(clock_control_div4)
+  );
+  /* verilator lint_on PINCONNECTEMPTY */
+
   // reader samples
   kd_input u_input (
-    .clock(ck_in),
+    .clock(clock_front),
     .reset(reset_in),
     .abort(abort_in),
     .phase(phase),
@@ -154,8 +237,8 @@ module kelibia_det #(
   );
 
   kd_align u_align0 (
-    .clock(ck_in),
-    .clock_div4(ck_div4),
+    .clock(clock_front),
+    .clock_div4(clock_front_div4),
     .reset_div4(reset_div4),
     .cfg_apply(cfg_apply),
     .cfg_taps(cfg_taps0),
@@ -168,8 +251,8 @@ module kelibia_det #(
   );
 
   kd_align u_align1 (
-    .clock(ck_in),
-    .clock_div4(ck_div4),
+    .clock(clock_front),
+    .clock_div4(clock_front_div4),
     .reset_div4(reset_div4),
     .cfg_apply(cfg_apply),
     .cfg_taps(cfg_taps1),
@@ -182,8 +265,8 @@ module kelibia_det #(
   );
 
   kd_delay u_delay (
-    .clock(ck_in),
-    .clock_div4(ck_div4),
+    .clock(clock_front),
+    .clock_div4(clock_front_div4),
     .test_enable(test_mode),
     .reset_in(reset_in),
     .reset_div4(reset_div4),
@@ -205,7 +288,7 @@ module kelibia_det #(
   kd_joint #(
     .STATES(STATES)
   ) u_joint (
-    .clock(ck_in),
+    .clock(clock_front),
     .reset(reset_in),
     .joint_a(joint_a),
     .joint_b(joint_b),
@@ -224,7 +307,7 @@ module kelibia_det #(
     .STATES(STATES)
   ) u_bank (
     .clock(ck_in),
-    .clock_div4(ck_div4),
+    .enable_div4_next(enable_div4_next),
     .test_enable(test_mode),
     .reset(reset_in),
     .vector(vector),
@@ -241,8 +324,8 @@ module kelibia_det #(
   kd_pairing #(
     .STATES(STATES)
   ) u_pairing (
-    .clock(ck_in),
-    .clock_div2(ck_div2),
+    .clock(clock_trellis),
+    .clock_div2(clock_trellis_div2),
     .reset_in(reset_in),
     .reset_div2(reset_div2),
     .phase(phase),
@@ -258,7 +341,7 @@ module kelibia_det #(
   kd_trellis #(
     .STATES(STATES)
   ) u_trellis (
-    .clock(ck_div2),
+    .clock(clock_trellis_div2),
     .reset(reset_div2),
     .branch(branch),
     .branch_valid(branch_valid),
@@ -269,8 +352,8 @@ module kelibia_det #(
   );
 
   kd_output u_output (
-    .clock_div2(ck_div2),
-    .clock_div4(ck_div4),
+    .clock_div2(clock_control_div2),
+    .clock_div4(clock_control_div4),
     .reset_div2(reset_div2),
     .reset_div4(reset_div4),
     .abort_div4(abort_div4),
@@ -291,9 +374,9 @@ module kelibia_det #(
 
   // statistics
   kd_hold u_hold (
-    .clock(ck_in),
-    .clock_div2(ck_div2),
-    .clock_div4(ck_div4),
+    .clock(clock_hold),
+    .clock_div2(clock_hold_div2),
+    .clock_div4(clock_hold_div4),
     .reset_in(reset_in),
     .reset_div2(reset_div2),
     .reset_div4(reset_div4),
@@ -314,8 +397,8 @@ module kelibia_det #(
   kd_stats #(
     .STATES(STATES)
   ) u_stats (
-    .clock_div2(ck_div2),
-    .clock_div4(ck_div4),
+    .clock_div2(clock_stats_div2),
+    .clock_div4(clock_stats_div4),
     .test_enable(test_mode),
     .reset_div2(reset_div2),
     .abort_div2(abort_div2),
@@ -346,7 +429,7 @@ module kelibia_det #(
   kd_params #(
     .STATES(STATES)
   ) u_params (
-    .clock(ck_div4),
+    .clock(clock_params_div4),
     .test_enable(test_mode),
     .reset(reset_div4),
     .param_write(param_write),
@@ -367,7 +450,7 @@ module kelibia_det #(
   kd_command #(
     .STATES(STATES)
   ) u_command (
-    .clock(ck_div4),
+    .clock(clock_control_div4),
     .reset(reset_div4),
     .abort(abort_div4),
     .phase_moved(phase_moved_div4),
@@ -411,7 +494,7 @@ module kelibia_det #(
   );
 
   // both aligners see the same framing, so the delay line takes the first one's
-  aligners_agree: assert property (@(posedge ck_in) disable iff (reset_in !== 1'b0)
+  aligners_agree: assert property (@(posedge clock_front) disable iff (reset_in !== 1'b0)
     (aligned_valid1 == aligned_valid0) && (aligned_first1 == aligned_first0));
 
 endmodule
