@@ -36,6 +36,9 @@ set_reset_inputs {rst_ck_in_n rst_ck_div2_n rst_ck_div4_n}
 read_rtl -top $::env(DESIGN_NAME) -parameter STATES=$::env(STATES) {*}$::env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
+# the ck_in branch gates of the clock nodes are always open, and only dont_touch keeps such a gate
+set_dont_touch [get_cells -hierarchical *u_gate_in.u_icg]
+
 synthesize -effort high -stages $out/stages
 
 write_netlist $::env(NETLIST)
