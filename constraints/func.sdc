@@ -4,15 +4,16 @@ set_clock_uncertainty -setup 20.4 [get_clocks ck_in]
 set_clock_uncertainty -hold 8 [get_clocks ck_in]
 
 # ck_div2
-# declared on the clock gate's output, so its rising edges are every second ck_in rising edge and crossings with
-# ck_in stay synchronous and timed
-create_generated_clock -name ck_div2 -source [get_ports ck_in] -edges {1 2 5} [get_pins u_clocks.u_gate_div2.u_icg/GCLK]
+# declared on the output of every ck_div2 gate of the clock nodes, so its rising edges are every second ck_in rising
+# edge and crossings with ck_in stay synchronous and timed; every gate of the kind opens on the same ck_in edge
+create_generated_clock -name ck_div2 -source [get_ports ck_in] -edges {1 2 5} [get_pins *u_gate_div2.u_icg/GCLK]
 set_clock_uncertainty -setup 40.8 [get_clocks ck_div2]
 set_clock_uncertainty -hold 8 [get_clocks ck_div2]
 
 # ck_div4
-# declared on the clock gate's output: its rising edges are every fourth ck_in rising edge and fall on ck_div2 edges
-create_generated_clock -name ck_div4 -source [get_ports ck_in] -edges {1 2 9} [get_pins u_clocks.u_gate_div4.u_icg/GCLK]
+# declared on the output of every ck_div4 gate: its rising edges are every fourth ck_in rising edge and fall on
+# ck_div2 edges
+create_generated_clock -name ck_div4 -source [get_ports ck_in] -edges {1 2 9} [get_pins *u_gate_div4.u_icg/GCLK]
 set_clock_uncertainty -setup 81.6 [get_clocks ck_div4]
 set_clock_uncertainty -hold 8 [get_clocks ck_div4]
 

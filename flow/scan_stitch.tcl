@@ -22,7 +22,8 @@ proc clock_domain {flop} {
     set source [net_source [[$flop findITerm CLK] getNet]]
     while {[catch {$source getInst} gate] == 0} {
         set name [$gate getName]
-        if {[string match u_clocks.u_gate_div* $name]} { return $name }
+        if {[string match *u_gate_div2.u_icg $name]} { return ck_div2 }
+        if {[string match *u_gate_div4.u_icg $name]} { return ck_div4 }
         set source [net_source [[$gate findITerm CLK] getNet]]
     }
     return [$source getName]

@@ -54,8 +54,8 @@ proc net_domain {net} {
         }
         set gate [$driver getInst]
         switch -glob -- [$gate getName] {
-            u_clocks.u_gate_div2.* { return ck_div2 }
-            u_clocks.u_gate_div4.* { return ck_div4 }
+            *u_gate_div2.u_icg { return ck_div2 }
+            *u_gate_div4.u_icg { return ck_div4 }
         }
         if {[is_repeater $gate]} {
             set net [input_net $gate]
@@ -63,6 +63,25 @@ proc net_domain {net} {
             set net [[$gate findITerm CLK] getNet]
         } else {
             return "logic [$gate getName]"
+        }
+    }
+    return none
+}
+
+# the clock node of a register's region: the node of the first gate of a node on its clock path
+proc net_region {net} {
+    while {$net ne "NULL"} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} { return none }
+        set gate [$driver getInst]
+        set name [string map {\\ {}} [$gate getName]]
+        if {[regexp {^(.*?)\.(?:div2\.|div4\.)?u_gate_(?:in|div2|div4)\.u_icg$} $name -> node]} { return $node }
+        if {[is_repeater $gate]} {
+            set net [input_net $gate]
+        } elseif {[$gate findITerm CLK] ne "NULL"} {
+            set net [[$gate findITerm CLK] getNet]
+        } else {
+            return none
         }
     }
     return none
