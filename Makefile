@@ -36,7 +36,7 @@ FORCE:
 STAMPS = $(DESIGN_DIR)/stamps
 STAGE_SETTINGS = flow/config.mk tools/flow.mk
 STAGE_INPUTS_synth = $(RTL_FILES) rtl/files.f $(SDC_FUNC) tools/synth.tcl
-STAGE_INPUTS_floorplan = $(NETLIST) $(SDC_FUNC) flow/outline.tcl flow/floorplan.tcl flow/pins.tcl flow/plan.tcl \
+STAGE_INPUTS_floorplan = $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/pins.tcl flow/plan.tcl \
 	flow/macros.tcl flow/pdn.tcl
 STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place.tcl flow/vt_bound.tcl flow/place_report.tcl
 STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/clock_plan.tcl flow/cts.tcl \

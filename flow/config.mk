@@ -18,10 +18,10 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIB_FILES)
 export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
-export PRE_FLOORPLAN_TCL = flow/outline.tcl
-export CORE_UTILIZATION = 66
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN = 2
+# outline, fixed at RTL freeze: the largest 1.6:1 die within the frozen area, the core on the site and row grid about
+# 2 um inside it
+export DIE_AREA = 0 0 228.8 143
+export CORE_AREA = 2.052 2.16 226.692 140.94
 export POST_FLOORPLAN_TCL = flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = flow/macros.tcl
 export MACRO_ROWS_HALO_X = 1

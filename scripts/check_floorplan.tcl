@@ -43,13 +43,16 @@ puts "design $design"
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um" $core_width $core_height [microns [$die dx]] [microns [$die dy]]]
 
 # outline
-set ratio [expr {$core_width / $core_height}]
-judge [expr {abs($ratio - 1.6) <= 0.016}] "core aspect ratio" [format "%.3f : 1 (1.6 : 1 within 1%%)" $ratio]
-set asked [setting CORE_ASPECT_RATIO]
-judge [expr {$asked ne "" && abs(1.0 / $asked - 1.6) <= 0.005}] "CORE_ASPECT_RATIO setting" \
-    "$asked (height over width, 1 / 1.6)"
-set asked [setting CORE_UTILIZATION]
-judge [expr {$asked ne "" && $asked == 66}] "CORE_UTILIZATION setting" "$asked (66)"
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set ratio [expr {$die_width / $die_height}]
+judge [expr {$ratio >= 1.595 && $ratio <= 1.605}] "die aspect ratio" [format "%.4f : 1 (1.595 to 1.605)" $ratio]
+set die_area [expr {$die_width * $die_height}]
+judge [expr {$die_area <= 32730}] "die area" [format "%.1f um2 (at most 32730)" $die_area]
+foreach name {DIE_AREA CORE_AREA} {
+    set asked [setting $name]
+    judge [expr {[llength $asked] == 4}] "$name setting" "$asked (fixed at freeze)"
+}
 
 set cell_area 0
 set macro_area 0
