@@ -151,16 +151,18 @@ module kelibia_det_tb;
     end
   end
 
-  // the bench keeps its own ck_div4 from the div_sync rises that it drives, as the controller does:
-  // the edge at which the port register captures a rise is E0, and ck_div4 rises at E0 + 4k.
+  // the bench keeps its own ck_div4 from the div_sync rises that it drives, as the controller does: with E0 the
+  // edge at which the port register captures a rise, ck_div4 rises at E0 + 1 + 4k, and an edge of the old phase
+  // at E0 + 1 still comes, while those at E0 + 2 to E0 + 4 do not
   always @(posedge ck_in) begin
     cycle <= cycle + 1;
     if (cycle + 1 == next_edge) begin
       last_edge <= cycle + 1;
       div4_count <= div4_count + 1;
-    end
-    if ((div_sync && !sync_captured) || cycle + 1 == next_edge) begin
       next_edge <= cycle + 5;
+    end
+    if (div_sync && !sync_captured && next_edge != cycle + 2) begin
+      next_edge <= cycle + 6;
     end
     sync_captured <= div_sync;
   end
@@ -403,10 +405,10 @@ module kelibia_det_tb;
     return int'(kind.getc(4)) - 48;
   endfunction
 
-  // ck_in cycles after a pass's or a drive point's reference edge at which the pulse is driven, so
-  // that the port register captures the rise when the counter holds the named value
+  // ck_in cycles after a pass's or a drive point's reference edge at which the pulse is driven, so that the
+  // counter holds the named value when the rise takes effect, one cycle after the port register captures it
   function automatic int sync_drive_slot(int slot, int count);
-    return slot + ((count - (slot + 1)) % 4 + 4) % 4;
+    return slot + ((count - (slot + 2)) % 4 + 4) % 4;
   endfunction
 
   // command link, controller side
