@@ -44,10 +44,11 @@ Divider alignment
 -----------------
 
 Let E0 be the ck_in edge at which the block's div_sync port register first captures a one after a zero. The block's
-ck_div4 then rises at E0+4k and ck_div2 at E0+2k for k >= 1, and the controller's ck_div4 must rise at E0+4k too.
-Divided-clock edges that the old phase would have given at E0+1 to E0+3 are suppressed, so a divided period is never
-shortened. A div_sync rise that finds the phases already aligned changes nothing. One that moves the phase aborts a
-pass in flight and sets STATUS.phase_moved.
+ck_div4 then rises at E0+1+4k and ck_div2 at E0+1+2k for k >= 1, and the controller's ck_div4 must rise at E0+1+4k
+too. Edges of the old phase up to E0+1 still come, and those from E0+2 to E0+4 that the new phase does not give are
+suppressed, so a divided period is never shortened. A div_sync rise finds the phases already aligned when the old
+ck_div4 rises at E0+1, and it then changes nothing. One that moves the phase aborts a pass in flight and sets
+STATUS.phase_moved.
 
 Reader samples
 --------------
