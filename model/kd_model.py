@@ -83,6 +83,10 @@ RESET_DATA_LEN = 0x8000
 RESET_KINDS = ("rst_in", "rst_div2", "rst_div4", "rst_all")
 SYNC_KINDS = ("sync0", "sync1", "sync2", "sync3")
 
+# the first decisions come from trellis step 9, which takes joint samples 18 and 19, so an abort before joint
+# sample 16 of a pass finds no decision on its way to the statistics
+EARLY_ABORT = 16
+
 
 class UnknownContent(Exception):
     pass
@@ -103,6 +107,14 @@ def to_signed(value, width):
     if value >> (width - 1):
         return value - (1 << width)
     return value
+
+
+def sync_capture_slot(slot, kind):
+    # slot 0 is captured at the edge after a ck_div4 edge, where the counter goes from 0 to 1, and a rise takes
+    # effect in the cycle after its capture, so a rise captured at slot s finds the counter at (s + 2) mod 4; this
+    # is the first slot from the given one at which the rise finds the counter of its kind
+    count = SYNC_KINDS.index(kind)
+    return slot + (count - (slot + 2)) % 4
 
 
 def modulo_less(x, y):
@@ -405,6 +417,7 @@ class PassResult:
     output: object = None
     updates: dict = field(default_factory=dict)
     aborted: bool = False
+    abort_slot: int = -1
     offset: int = 0
 
     @property
@@ -635,6 +648,10 @@ class Detector:
         slot = kind = None
         if injection is not None:
             slot, kind = injection
+            if kind in SYNC_KINDS:
+                slot = sync_capture_slot(slot, kind)
+                # a pass is framed on the phase that held before it, so a move may come only once it has started
+                assert kind == "sync0" or slot >= 0, "phase move before the pass's slot 0"
             if slot < 0:
                 self.inject(kind, in_pass=False)
         if not self.armed:
@@ -652,9 +669,11 @@ class Detector:
             assert slot < length
             if self.inject(kind, in_pass=True):
                 result.aborted = True
-                for p in range(self.states):
-                    for bank in range(2):
-                        self.stats[bank][self.row(result.offset, p)] = None
+                result.abort_slot = slot
+                if slot >= result.first_joint + EARLY_ABORT:
+                    for p in range(self.states):
+                        for bank in range(2):
+                            self.stats[bank][self.row(result.offset, p)] = None
                 return result
 
         for (bank, p), terms in updates.items():

@@ -211,7 +211,7 @@ class Case:
             self.group_lines.append("%x %x" % (bits, mark))
         self.group_lines.append("a" if result.aborted else "-")
         if result.started and injection is not None and result.aborted:
-            assert injection[0] < self.last_group_slot(result), (self.name, "abort after the last group")
+            assert result.abort_slot < self.last_group_slot(result), (self.name, "abort after the last group")
         if result.started and not result.aborted and signal.data_count:
             self.score(signal, result)
         self.passes.append(result)
@@ -929,10 +929,12 @@ stimulus.txt holds one event a line, executed in order.
    ===================== ==========================================================================================
 
 An injection of kind rst_in, rst_div2 or rst_div4 holds that reset pin low for dur ck_in cycles, and rst_all holds
-all three. Kind syncN is a div_sync pulse of dur ck_in cycles whose rise is captured with the divider counter at
-N. A P line that follows a STEP is always preceded by a STATUS read that shows the block armed, and a STATUS or
-SYNC_POS read after a pass is always preceded by a drain of 64 ck_div4 cycles, so no expected word depends on the
-exact cycle of a command.
+all three. Kind syncN is a div_sync pulse of dur ck_in cycles whose rise finds the divider counter at N in the
+cycle after the port register captures it, so sync0 finds the phases agreeing. Inside a pass the rise is captured
+at the first slot from ``slot`` at which the counter reads N then (slot s gives (s + 2) mod 4), and one that moves
+the phase is never captured before slot 0. A P line that follows a STEP is always preceded by a STATUS read that
+shows the block armed, and a STATUS or SYNC_POS read after a pass is always preceded by a drain of 64 ck_div4
+cycles, so no expected word depends on the exact cycle of a command.
 
 samples.txt holds one line per slot of every P event: rdr0_sample and rdr1_sample as three hex digits each
 (10-bit two's complement).
@@ -940,7 +942,8 @@ samples.txt holds one line per slot of every P event: rdr0_sample and rdr1_sampl
 groups.txt holds the dec_valid groups of every P event in order, one line each with dec_bits and dec_mark as
 hex digits, and a line ``-`` after the last group of the pass. A P event that starts no pass (the block not
 armed) has the ``-`` line alone. An aborted pass lists the groups of the whole pass followed by ``a``, and any
-prefix of them is accepted. Statistics rows of an aborted pass are cleared before they are read again.
+prefix of them is accepted. Statistics rows of an aborted pass are cleared before they are read again, unless the
+abort came before joint sample 16 of the pass, before any decision, which leaves every row as it was.
 
 Signals
 -------
@@ -988,7 +991,7 @@ def main():
         groups = sum(len(result.groups) for result in case.passes)
         rows.append((name, len(case.passes), "{:,}".format(case.slots()), "{:,}".format(groups),
                      "{:,}".format(words_in), "{:,}".format(words_out), PURPOSES[name]))
-        print("%-11s %3d passes %6d slots %6d groups %5d words in %5d out, %d/%d data bit errors (%.1e)" % (
+        print("%-14s %3d passes %6d slots %6d groups %5d words in %5d out, %d/%d data bit errors (%.1e)" % (
             name, len(case.passes), case.slots(), groups, words_in, words_out, case.errors, case.bits, rate))
     if set(names) == set(BUILDERS):
         write_readme(rows)

@@ -11,7 +11,7 @@ from kd_model import (MASK16, OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG
                       OP_STATS_READ, OP_STEP, REG_DATA_LEN, REG_ID, REG_STATUS, REG_SYNC_MARK, STATS_FIELDS, Config,
                       Detector, ParamRecord, acs, align, best_state, detect, first_joint, header, joint_samples,
                       modulo_less, output_groups, pack_stats, pack_words, pass_slots, pattern_metrics,
-                      run_datapath, sat, statistics, taps_to_registers, unpack_stats, unpack_words)
+                      run_datapath, sat, statistics, sync_capture_slot, taps_to_registers, unpack_stats, unpack_words)
 
 EXAMPLE = ParamRecord(ta0=100, ta1=-100, tb0=50, tb1=-50, tpa=20, tpb=-30, paa=32, pab=-16, pba=8, pbb=64,
                       laa=16, lba=-8, lbb=32, bias0=5, bias1=7)
@@ -363,6 +363,36 @@ class Passes(unittest.TestCase):
         result = detector.run_pass(signal.samples0, signal.samples1, (100, "sync0"))
         self.assertFalse(result.aborted)
         self.assertEqual(detector.status() & 0xFC, 0x4 | 0x80 | 0x10)
+
+    def test_sync_capture_slot(self):
+        self.assertEqual([sync_capture_slot(0, kind) for kind in ("sync0", "sync1", "sync2", "sync3")], [2, 3, 0, 1])
+        self.assertEqual([sync_capture_slot(slot, "sync0") for slot in range(7)], [2, 2, 2, 6, 6, 6, 6])
+        self.assertEqual(sync_capture_slot(400, "sync1"), 403)
+        self.assertEqual(sync_capture_slot(-3, "sync3"), -3)
+
+    def test_early_phase_move(self):
+        setup = make_cases.setup_for(2)
+        detector = Detector()
+        for p, record in enumerate(setup.records):
+            detector.params[(2 << 4) | p] = record.pack()
+        detector.stats = [[[0] * 15 for _ in range(128)] for _ in range(2)]
+        detector.write_register(REG_STATUS, 0xFC)
+        detector.data_len = 150
+        detector.align = list(taps_to_registers(setup.taps[0]) + taps_to_registers(setup.taps[1]))
+        detector.step(2)
+        signal = make_cases.make_signal(random.Random(5), setup, 0, 0, 200)
+        result = detector.run_pass(signal.samples0, signal.samples1, (0, "sync2"))
+        self.assertTrue(result.aborted)
+        self.assertEqual(detector.status(), 0x2000C)
+        self.assertEqual(detector.stats[1][(2 << 4) | 7], [0] * 15)
+        detector.step(2)
+        result = detector.run_pass(signal.samples0, signal.samples1, (0, "sync0"))
+        self.assertFalse(result.aborted)
+        self.assertEqual(detector.status() & 0xFF, 0xC | 0x80 | 0x10)
+        detector.step(2)
+        result = detector.run_pass(signal.samples0, signal.samples1, (16, "sync2"))
+        self.assertEqual(result.abort_slot, 16)
+        self.assertIsNone(detector.stats[1][(2 << 4) | 7])
 
     def test_decisions_at_case_snr(self):
         errors = 0
