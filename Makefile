@@ -148,7 +148,7 @@ clean:
 include tools/sim.mk
 
 BENCH_RUNS = workload delays sync_slots longest commands collisions reset_in reset_div2 reset_div4 reset_all div_sync \
-	metrics
+	div_sync_early metrics
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: model cases sim bench ci signoff route-gate route-gate-selftest picture

@@ -71,6 +71,7 @@
       "+test=reset_div4",
       "+test=reset_all",
       "+test=div_sync",
+      "+test=div_sync_early",
       "+test=metrics"
     ]
   },

@@ -112,4 +112,4 @@ under runs/ are named by their record.
      - a div_sync rise that moves the phase in the first four cycles of a pass aborts it, but STATUS reads 0x20008 (phase_moved without aborted), since the pass's in_pass pulse is too short for u_command to see on ck_div4
      - minor
      - none yet: found after RTL freeze by a scratch bench case; a fix stretches in_pass to a whole ck_div4 period
-     - not covered (listed as open in the README)
+     - bench div_sync_early (rises in slots 0 to 19 of a pass); it fails until the fix

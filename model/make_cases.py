@@ -10,8 +10,8 @@ import channel
 from kd_model import (OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR, OP_STATS_READ,
                       OP_STEP, PARAM_FIELDS, REG_ALIGN0_HI, REG_ALIGN0_LO, REG_ALIGN1_HI, REG_ALIGN1_LO, REG_DATA_LEN,
                       REG_DELAY, REG_ID, REG_STATUS, REG_SYNC_MARK, REG_SYNC_POS, RESET_SYNC_MARK, RESET_TAPS,
-                      STATUS_ARMED, Detector, ParamRecord, first_joint, header, pack_words, pass_slots, run_datapath,
-                      taps_to_registers)
+                      STATUS_ARMED, SYNC_KINDS, Detector, ParamRecord, first_joint, header, pack_words, pass_slots,
+                      run_datapath, sync_capture_slot, taps_to_registers)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -791,6 +791,33 @@ def build_div_sync():
     return case
 
 
+def build_div_sync_early():
+    case = Case("div_sync_early")
+    case.prologue()
+    setup = setup_for(2)
+    case.write_offset(setup)
+    case.clear_status()
+
+    # a rise captured in each of the first twenty slots of a pass; those at slots 2, 6, 10 and so on find the phases
+    # agreeing, the others move the phase and abort the pass before joint sample 16, so no row may change
+    delays = (0, 3, 6, 1, 4, 0, 2, 5, 7, 1, 0, 3, 6, 2, 5, 0, 4, 1, 7, 3)
+    for slot, delay in enumerate(delays):
+        kind = next(kind for kind in SYNC_KINDS if sync_capture_slot(slot, kind) == slot)
+        result = standard_pass(case, setup, delay, slot & 1, 200, "early%d" % slot,
+                               injection=(slot, kind, 1 + slot % 3), sync_slot=slot % 4)
+        assert result.aborted == (kind != "sync0"), (case.name, slot)
+        case.reg_read(REG_STATUS)
+        case.reg_read(REG_SYNC_POS)
+        case.clear_status()
+        standard_pass(case, setup, delay, slot & 1, 200, "after%d" % slot, sync_slot=(slot + 1) % 4)
+        after_pass(case)
+
+    for p in (0, 5, 10, 15):
+        for bank in range(2):
+            case.stats_read(bank, (2 << 4) | p)
+    return case
+
+
 def random_record(rng):
     values = {}
     for name, _, width, is_signed in PARAM_FIELDS:
@@ -872,6 +899,7 @@ BUILDERS = {
     "reset_div4": lambda: build_reset_one("rst_div4"),
     "reset_all": build_reset_all,
     "div_sync": build_div_sync,
+    "div_sync_early": build_div_sync_early,
     "metrics": build_metrics,
 }
 
@@ -888,6 +916,7 @@ PURPOSES = {
     "reset_div4": "rst_ck_div4_n in mid-pass and idle, in a parameter write and in statistics commands",
     "reset_all": "the resets together and alone at minimum length, in each ck_in cycle of a group",
     "div_sync": "div_sync rises at each counter value, idle and in mid-pass",
+    "div_sync_early": "a div_sync rise in each of the first 20 slots of a pass, each followed by a clean pass",
     "metrics": "random records and samples, so that decisions rest on the exact metrics",
 }
 
