@@ -147,7 +147,7 @@ clean:
 # verification
 include tools/sim.mk
 
-BENCH_RUNS = workload delays sync_slots longest commands collisions reset_in reset_div2 reset_div4 reset_all div_sync \
+BENCH_RUNS = workload delays sync_slots commands collisions reset_in reset_div2 reset_div4 reset_all div_sync \
 	div_sync_early metrics
 SIGNOFF_OUT = $(BUILD)/signoff
 

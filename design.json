@@ -63,7 +63,6 @@
       "+test=workload",
       "+test=delays",
       "+test=sync_slots",
-      "+test=longest",
       "+test=commands +seed=1",
       "+test=collisions",
       "+test=reset_in",

@@ -369,9 +369,8 @@ def longest_records():
     return [record] * 16
 
 
-def build_longest():
-    case = Case("longest")
-    case.prologue()
+def longest_pass(case):
+    case.stats_clear(every=True)
     setup = setup_for(3)
     records = longest_records()
     for p, record in enumerate(records):
@@ -386,7 +385,7 @@ def build_longest():
                                 setup.geometry.phase, boost=(2.5, -2.5))
 
     def make(attempt):
-        rng = seeded(case, "pass/%d" % attempt)
+        rng = random.Random("longest/pass/%d" % attempt)
         track = channel.Track(-64, [1] * (length + 256))
         samples0, samples1 = channel.simulate(track, geometry, 0, 0, length, rng)
         return Signal(samples0, samples1, track, 0, 16, 0, 15)
@@ -397,7 +396,6 @@ def build_longest():
     for p in (0, 7, 15):
         for bank in range(2):
             case.stats_read(bank, (3 << 4) | p)
-    return case
 
 
 def build_commands():
@@ -884,6 +882,9 @@ def build_metrics():
         for p in (rng.randrange(16), rng.randrange(16)):
             for bank in range(2):
                 case.stats_read(bank, (offset << 4) | p)
+
+    # the longest pass, with statistics near the width of every field
+    longest_pass(case)
     return case
 
 
@@ -891,7 +892,6 @@ BUILDERS = {
     "workload": build_workload,
     "delays": build_delays,
     "sync_slots": build_sync_slots,
-    "longest": build_longest,
     "commands": build_commands,
     "collisions": build_collisions,
     "reset_in": lambda: build_reset_one("rst_in"),
@@ -908,7 +908,6 @@ PURPOSES = {
     "workload": "eight passes at offsets 0 to 7 with their own parameters, delays and leading readers",
     "delays": "short passes at every delay from 0 to 20 and at 24 to 1023, with each leading reader",
     "sync_slots": "sync mark in each slot, partial last group, other mark, exact end, sync miss, short pass",
-    "longest": "one pass of 65,536 slots in one context, statistics near the width of every field",
     "commands": "every command and register, masks, ignored header bits, W1C, framing errors, lost counter",
     "collisions": "the requests that meet on one resource, as far as the ports can drive them",
     "reset_in": "rst_ck_in_n alone in mid-pass and idle, a clean pass, steps right after idle resets",
@@ -917,7 +916,7 @@ PURPOSES = {
     "reset_all": "the resets together and alone at minimum length, in each ck_in cycle of a group",
     "div_sync": "div_sync rises at each counter value, idle and in mid-pass",
     "div_sync_early": "a div_sync rise in each of the first 20 slots of a pass, each followed by a clean pass",
-    "metrics": "random records and samples, so that decisions rest on the exact metrics",
+    "metrics": "random records and samples, so that decisions rest on the exact metrics, then the longest pass",
 }
 
 README = """Bench cases
@@ -983,12 +982,12 @@ fractional phase, which the aligner taps of the offset interpolate out. Both rea
 with gains that depend on the offset, transition jitter and media noise common to both readers, and coloured
 electronics noise of their own. The leading reader sees each bit D periods earlier. The parameter records are
 estimated from a training record of the same channel with known bits (targets, predictor, whitening factor and
-biases), quantized to the record's formats. The longest run instead writes all ones through a saturating channel
-with records that make every decision a one, so that one row of each bank takes nearly 32,768 updates of the
-largest size. The metrics run takes uniform random samples and random records, in one pass with every field and
-tap drawn over its full range and in passes whose sixteen records differ by a unit or so, so that paths through
-different states nearly tie and the decisions rest on the exact metrics. No sync mark is found there, and every
-decided bit leaves in natural groups.
+biases), quantized to the record's formats. The metrics run takes uniform random samples and random records, in
+one pass with every field and tap drawn over its full range and in passes whose sixteen records differ by a unit
+or so, so that paths through different states nearly tie and the decisions rest on the exact metrics. No sync mark
+is found in those passes, and every decided bit leaves in natural groups. Its last pass, of 65,536 slots in one
+context, instead writes all ones through a saturating channel with records that make every decision a one, so that
+one row of each bank takes nearly 32,768 updates of the largest size.
 """
 
 

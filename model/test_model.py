@@ -413,7 +413,9 @@ class Passes(unittest.TestCase):
         self.assertLess(errors / bits, 2e-3)
 
     def test_longest_fills_statistics(self):
-        case = make_cases.build_longest()
+        case = make_cases.Case("longest")
+        case.prologue()
+        make_cases.longest_pass(case)
         rows = case.detector.stats
         for bank in range(2):
             fields = dict(zip([name for name, _, _ in STATS_FIELDS], rows[bank][(3 << 4) | 15]))
