@@ -63,7 +63,6 @@
       "+test=workload",
       "+test=delays",
       "+test=sync_slots",
-      "+test=longest",
       "+test=commands +seed=1",
       "+test=collisions",
       "+test=reset_in",
@@ -71,6 +70,7 @@
       "+test=reset_div4",
       "+test=reset_all",
       "+test=div_sync",
+      "+test=div_sync_early",
       "+test=metrics"
     ]
   },

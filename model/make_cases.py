@@ -10,8 +10,8 @@ import channel
 from kd_model import (OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR, OP_STATS_READ,
                       OP_STEP, PARAM_FIELDS, REG_ALIGN0_HI, REG_ALIGN0_LO, REG_ALIGN1_HI, REG_ALIGN1_LO, REG_DATA_LEN,
                       REG_DELAY, REG_ID, REG_STATUS, REG_SYNC_MARK, REG_SYNC_POS, RESET_SYNC_MARK, RESET_TAPS,
-                      STATUS_ARMED, Detector, ParamRecord, first_joint, header, pack_words, pass_slots, run_datapath,
-                      taps_to_registers)
+                      STATUS_ARMED, SYNC_KINDS, Detector, ParamRecord, first_joint, header, pack_words, pass_slots,
+                      run_datapath, sync_capture_slot, taps_to_registers)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -211,7 +211,7 @@ class Case:
             self.group_lines.append("%x %x" % (bits, mark))
         self.group_lines.append("a" if result.aborted else "-")
         if result.started and injection is not None and result.aborted:
-            assert injection[0] < self.last_group_slot(result), (self.name, "abort after the last group")
+            assert result.abort_slot < self.last_group_slot(result), (self.name, "abort after the last group")
         if result.started and not result.aborted and signal.data_count:
             self.score(signal, result)
         self.passes.append(result)
@@ -369,9 +369,8 @@ def longest_records():
     return [record] * 16
 
 
-def build_longest():
-    case = Case("longest")
-    case.prologue()
+def longest_pass(case):
+    case.stats_clear(every=True)
     setup = setup_for(3)
     records = longest_records()
     for p, record in enumerate(records):
@@ -386,7 +385,7 @@ def build_longest():
                                 setup.geometry.phase, boost=(2.5, -2.5))
 
     def make(attempt):
-        rng = seeded(case, "pass/%d" % attempt)
+        rng = random.Random("longest/pass/%d" % attempt)
         track = channel.Track(-64, [1] * (length + 256))
         samples0, samples1 = channel.simulate(track, geometry, 0, 0, length, rng)
         return Signal(samples0, samples1, track, 0, 16, 0, 15)
@@ -397,7 +396,6 @@ def build_longest():
     for p in (0, 7, 15):
         for bank in range(2):
             case.stats_read(bank, (3 << 4) | p)
-    return case
 
 
 def build_commands():
@@ -791,6 +789,33 @@ def build_div_sync():
     return case
 
 
+def build_div_sync_early():
+    case = Case("div_sync_early")
+    case.prologue()
+    setup = setup_for(2)
+    case.write_offset(setup)
+    case.clear_status()
+
+    # a rise captured in each of the first twenty slots of a pass; those at slots 2, 6, 10 and so on find the phases
+    # agreeing, the others move the phase and abort the pass before joint sample 16, so no row may change
+    delays = (0, 3, 6, 1, 4, 0, 2, 5, 7, 1, 0, 3, 6, 2, 5, 0, 4, 1, 7, 3)
+    for slot, delay in enumerate(delays):
+        kind = next(kind for kind in SYNC_KINDS if sync_capture_slot(slot, kind) == slot)
+        result = standard_pass(case, setup, delay, slot & 1, 200, "early%d" % slot,
+                               injection=(slot, kind, 1 + slot % 3), sync_slot=slot % 4)
+        assert result.aborted == (kind != "sync0"), (case.name, slot)
+        case.reg_read(REG_STATUS)
+        case.reg_read(REG_SYNC_POS)
+        case.clear_status()
+        standard_pass(case, setup, delay, slot & 1, 200, "after%d" % slot, sync_slot=(slot + 1) % 4)
+        after_pass(case)
+
+    for p in (0, 5, 10, 15):
+        for bank in range(2):
+            case.stats_read(bank, (2 << 4) | p)
+    return case
+
+
 def random_record(rng):
     values = {}
     for name, _, width, is_signed in PARAM_FIELDS:
@@ -857,6 +882,9 @@ def build_metrics():
         for p in (rng.randrange(16), rng.randrange(16)):
             for bank in range(2):
                 case.stats_read(bank, (offset << 4) | p)
+
+    # the longest pass, with statistics near the width of every field
+    longest_pass(case)
     return case
 
 
@@ -864,7 +892,6 @@ BUILDERS = {
     "workload": build_workload,
     "delays": build_delays,
     "sync_slots": build_sync_slots,
-    "longest": build_longest,
     "commands": build_commands,
     "collisions": build_collisions,
     "reset_in": lambda: build_reset_one("rst_in"),
@@ -872,6 +899,7 @@ BUILDERS = {
     "reset_div4": lambda: build_reset_one("rst_div4"),
     "reset_all": build_reset_all,
     "div_sync": build_div_sync,
+    "div_sync_early": build_div_sync_early,
     "metrics": build_metrics,
 }
 
@@ -880,7 +908,6 @@ PURPOSES = {
     "workload": "eight passes at offsets 0 to 7 with their own parameters, delays and leading readers",
     "delays": "short passes at every delay from 0 to 20 and at 24 to 1023, with each leading reader",
     "sync_slots": "sync mark in each slot, partial last group, other mark, exact end, sync miss, short pass",
-    "longest": "one pass of 65,536 slots in one context, statistics near the width of every field",
     "commands": "every command and register, masks, ignored header bits, W1C, framing errors, lost counter",
     "collisions": "the requests that meet on one resource, as far as the ports can drive them",
     "reset_in": "rst_ck_in_n alone in mid-pass and idle, a clean pass, steps right after idle resets",
@@ -888,7 +915,8 @@ PURPOSES = {
     "reset_div4": "rst_ck_div4_n in mid-pass and idle, in a parameter write and in statistics commands",
     "reset_all": "the resets together and alone at minimum length, in each ck_in cycle of a group",
     "div_sync": "div_sync rises at each counter value, idle and in mid-pass",
-    "metrics": "random records and samples, so that decisions rest on the exact metrics",
+    "div_sync_early": "a div_sync rise in each of the first 20 slots of a pass, each followed by a clean pass",
+    "metrics": "random records and samples, so that decisions rest on the exact metrics, then the longest pass",
 }
 
 README = """Bench cases
@@ -929,10 +957,12 @@ stimulus.txt holds one event a line, executed in order.
    ===================== ==========================================================================================
 
 An injection of kind rst_in, rst_div2 or rst_div4 holds that reset pin low for dur ck_in cycles, and rst_all holds
-all three. Kind syncN is a div_sync pulse of dur ck_in cycles whose rise is captured with the divider counter at
-N. A P line that follows a STEP is always preceded by a STATUS read that shows the block armed, and a STATUS or
-SYNC_POS read after a pass is always preceded by a drain of 64 ck_div4 cycles, so no expected word depends on the
-exact cycle of a command.
+all three. Kind syncN is a div_sync pulse of dur ck_in cycles whose rise finds the divider counter at N in the
+cycle after the port register captures it, so sync0 finds the phases agreeing. Inside a pass the rise is captured
+at the first slot from ``slot`` at which the counter reads N then (slot s gives (s + 2) mod 4), and one that moves
+the phase is never captured before slot 0. A P line that follows a STEP is always preceded by a STATUS read that
+shows the block armed, and a STATUS or SYNC_POS read after a pass is always preceded by a drain of 64 ck_div4
+cycles, so no expected word depends on the exact cycle of a command.
 
 samples.txt holds one line per slot of every P event: rdr0_sample and rdr1_sample as three hex digits each
 (10-bit two's complement).
@@ -940,7 +970,8 @@ samples.txt holds one line per slot of every P event: rdr0_sample and rdr1_sampl
 groups.txt holds the dec_valid groups of every P event in order, one line each with dec_bits and dec_mark as
 hex digits, and a line ``-`` after the last group of the pass. A P event that starts no pass (the block not
 armed) has the ``-`` line alone. An aborted pass lists the groups of the whole pass followed by ``a``, and any
-prefix of them is accepted. Statistics rows of an aborted pass are cleared before they are read again.
+prefix of them is accepted. Statistics rows of an aborted pass are cleared before they are read again, unless the
+abort came before joint sample 16 of the pass, before any decision, which leaves every row as it was.
 
 Signals
 -------
@@ -951,12 +982,12 @@ fractional phase, which the aligner taps of the offset interpolate out. Both rea
 with gains that depend on the offset, transition jitter and media noise common to both readers, and coloured
 electronics noise of their own. The leading reader sees each bit D periods earlier. The parameter records are
 estimated from a training record of the same channel with known bits (targets, predictor, whitening factor and
-biases), quantized to the record's formats. The longest run instead writes all ones through a saturating channel
-with records that make every decision a one, so that one row of each bank takes nearly 32,768 updates of the
-largest size. The metrics run takes uniform random samples and random records, in one pass with every field and
-tap drawn over its full range and in passes whose sixteen records differ by a unit or so, so that paths through
-different states nearly tie and the decisions rest on the exact metrics. No sync mark is found there, and every
-decided bit leaves in natural groups.
+biases), quantized to the record's formats. The metrics run takes uniform random samples and random records, in
+one pass with every field and tap drawn over its full range and in passes whose sixteen records differ by a unit
+or so, so that paths through different states nearly tie and the decisions rest on the exact metrics. No sync mark
+is found in those passes, and every decided bit leaves in natural groups. Its last pass, of 65,536 slots in one
+context, instead writes all ones through a saturating channel with records that make every decision a one, so that
+one row of each bank takes nearly 32,768 updates of the largest size.
 """
 
 
@@ -988,7 +1019,7 @@ def main():
         groups = sum(len(result.groups) for result in case.passes)
         rows.append((name, len(case.passes), "{:,}".format(case.slots()), "{:,}".format(groups),
                      "{:,}".format(words_in), "{:,}".format(words_out), PURPOSES[name]))
-        print("%-11s %3d passes %6d slots %6d groups %5d words in %5d out, %d/%d data bit errors (%.1e)" % (
+        print("%-14s %3d passes %6d slots %6d groups %5d words in %5d out, %d/%d data bit errors (%.1e)" % (
             name, len(case.passes), case.slots(), groups, words_in, words_out, case.errors, case.bits, rate))
     if set(names) == set(BUILDERS):
         write_readme(rows)
