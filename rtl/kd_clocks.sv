@@ -28,7 +28,7 @@ module kd_clocks (
   logic [1:0] count;
   logic [1:0] count_next;
   logic       moved;
-  logic [2:0] moved_timer;
+  logic [3:0] moved_timer;
   logic       moved_active;
   logic       moved_seen_div4;
   logic       reset_in_pin;
@@ -116,20 +116,21 @@ module kd_clocks (
   // phase move
   assign moved = rise & (count != 2'd0);
 
-  // the timer holds the move for eight ck_in cycles, so that the divided domains see it at two edges
+  // the timer holds the move for sixteen ck_in cycles, so that the divided domains see it at two edges or more and the
+  // framing checks downstream are excused while marks of the aborted pass drain from the bank
   always_ff @(posedge clock) begin
     if (reset_in) begin
-      moved_timer <= 3'd0;
+      moved_timer <= 4'd0;
     end else begin
       if (moved) begin
-        moved_timer <= 3'd7;
+        moved_timer <= 4'd15;
       end else if (moved_active) begin
-        moved_timer <= moved_timer - 3'd1;
+        moved_timer <= moved_timer - 4'd1;
       end
     end
   end
 
-  assign moved_active = moved_timer != 3'd0;
+  assign moved_active = moved_timer != 4'd0;
 
   always_ff @(posedge clock_div4) begin
     if (reset_div4) begin

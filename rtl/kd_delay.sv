@@ -4,6 +4,7 @@ module kd_delay (
   input  logic       test_enable,
   input  logic       reset_in,
   input  logic       reset_div4,
+  input  logic       abort,
   input  logic [1:0] phase,
   input  logic       cfg_apply,
   input  logic [9:0] cfg_delay,
@@ -191,8 +192,9 @@ module kd_delay (
     end
   end
 
+  // an abort drops the joint framing of the pass, so that no first mark of it leaves after a phase move
   always_ff @(posedge clock) begin
-    if (reset_in) begin
+    if (reset_in | abort) begin
       groups_left <= 9'd0;
       valid_q <= 1'b0;
       first_q <= 1'b0;
@@ -225,7 +227,8 @@ module kd_delay (
   end
 
   // group alignment that the write and read timing rely on
-  first_at_slot0: assert property (@(posedge clock) disable iff (reset_in !== 1'b0) !aligned_first || slot0);
+  first_at_slot0: assert property (@(posedge clock) disable iff ((reset_in !== 1'b0) || (abort !== 1'b0))
+    !aligned_first || slot0);
   no_read_of_written_row: assert property (@(posedge clock_div4) disable iff (reset_div4 !== 1'b0)
     !use_macro || (read_pointer != write_pointer));
 

@@ -36,6 +36,7 @@ module kd_input (
   logic        fell;
   logic        keep;
   logic        last;
+  logic [2:0]  abort_tail;
 
   // port registers and second stage
   always_ff @(posedge clock) begin
@@ -111,9 +112,23 @@ module kd_input (
     end
   end
 
-  assign in_pass = sample_valid;
+  // an abort in the first cycles of a pass can end sample_valid before any ck_div4 edge has seen it, since a
+  // realignment suppresses edges, so in_pass is held for seven more cycles, longer than the widest gap between
+  // ck_div4 edges, and u_command still counts the pass as in flight when the abort reaches it
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      abort_tail <= 3'd0;
+    end else if (abort & sample_valid) begin
+      abort_tail <= 3'd7;
+    end else if (abort_tail != 3'd0) begin
+      abort_tail <= abort_tail - 3'd1;
+    end
+  end
+
+  assign in_pass = sample_valid | (abort_tail != 3'd0);
 
   // slot 0 leaves in the cycle before a ck_div4 edge
-  first_at_slot0: assert property (@(posedge clock) disable iff (reset !== 1'b0) !sample_first || (phase == 2'd3));
+  first_at_slot0: assert property (@(posedge clock) disable iff ((reset !== 1'b0) || (abort !== 1'b0))
+    !sample_first || (phase == 2'd3));
 
 endmodule

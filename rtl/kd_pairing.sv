@@ -5,6 +5,10 @@ module kd_pairing #(
   input  logic                   clock_div2,
   input  logic                   reset_in,
   input  logic                   reset_div2,
+  // an abort only excuses the framing check below, for marks of the aborted pass still in the bank
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                   abort,
+  /* verilator lint_on UNUSEDSIGNAL */
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [1:0]             phase,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -60,7 +64,7 @@ module kd_pairing #(
 
   // index 0 of a pass must reach the bank output in a cycle that ends without a ck_div2 edge,
   // and only the parity of the phase tells that
-  first_at_even_phase: assert property (@(posedge clock) disable iff (reset_in !== 1'b0)
+  first_at_even_phase: assert property (@(posedge clock) disable iff ((reset_in !== 1'b0) || (abort !== 1'b0))
     !metric_first || !phase[0]);
 
 endmodule
