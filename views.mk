@@ -29,15 +29,16 @@ $(VIEWS)/constraints/%.sdc: constraints/%.sdc
 $(VIEWS)/$(DESIGN).lef: $(VIEWS_FROM).odb scripts/write_abstract.tcl
 	mkdir -p $(VIEWS_WORK)
 	ODB=$(abspath $<) LEF=$(abspath $@) $(layout) scripts/write_abstract.tcl > $(VIEWS_WORK)/lef.log 2>&1 \
-		|| (tail -20 $(VIEWS_WORK)/lef.log; false)
+		|| (tail -20 $(VIEWS_WORK)/lef.log; rm -f $@; false)
 
 # timing views, one session a corner
 # the sessions read a copy of the constraints without set_driving_cell, so that no arc of the model counts the
 # clock port's driver, which the top adds itself
 $(VIEWS_WORK)/constraints/%.sdc: constraints/%.sdc
 	mkdir -p $(VIEWS_WORK)/constraints
-	sed '/^[[:space:]]*set_driving_cell/d' $< > $@
-	! grep -n set_driving_cell $@
+	sed '/^[[:space:]]*set_driving_cell/d' $< > $@.part
+	! grep -n set_driving_cell $@.part
+	mv $@.part $@
 
 $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_FROM).odb scripts/write_views.tcl \
 		$(VIEWS_WORK)/constraints/func.sdc $(VIEWS_WORK)/constraints/environment.sdc
@@ -45,13 +46,19 @@ $(VIEWS)/$(DESIGN)_%.lib $(VIEWS)/$(DESIGN)_%.spef: $(VIEWS_FROM).odb scripts/wr
 	cd $(VIEWS_WORK) && LIBRARIES="$(view_libraries_$*)" ODB=$(abspath $<) RCX_RULES=$(call flow_setting,RCX_RULES) \
 		DESIGN=$(DESIGN) LIBRARY_NAME=$(DESIGN)_$* LIBERTY=$(abspath $(VIEWS)/$(DESIGN)_$*.lib) \
 		SPEF=$(abspath $(VIEWS)/$(DESIGN)_$*.spef) $(layout) $(CURDIR)/scripts/write_views.tcl > $*.log 2>&1 \
-		|| (tail -20 $(VIEWS_WORK)/$*.log; false)
+		|| (tail -20 $(VIEWS_WORK)/$*.log; rm -f $(VIEWS)/$(DESIGN)_$*.lib $(VIEWS)/$(DESIGN)_$*.spef; false)
 	grep -E "^mean clock arrival|^worst slack|^tns" $(VIEWS_WORK)/$*.log
 
-# crossing table, from the clock report of the same layout
-# the report fails while any clock target is missed, but its crossing table is complete either way
-$(VIEWS)/$(DESIGN)_crossings.txt: $(VIEWS_FROM).odb
+# crossing table, from the clock report of the same layout and its extracted parasitics
+# the report fails while any clock target is missed, but its crossing table is complete either way, so the rule
+# checks the table itself: a row with numbers for each of the nine ordered pairs
+VIEW_CLOCK_SPEF = $(firstword $(wildcard $(VIEWS_FROM).spef) $(VIEWS)/$(DESIGN)_ss.spef)
+crossing_row = ^(ck_in|ck_div2|ck_div4) +(ck_in|ck_div2|ck_div4)( +-?[0-9]+\.[0-9]+){6}$$
+
+$(VIEWS)/$(DESIGN)_crossings.txt: $(VIEWS_FROM).odb $(VIEWS)/$(DESIGN)_ss.spef
 	mkdir -p $(VIEWS)
-	$(MAKE) clock-report || true
-	sed -n '/^Crossings (func)/,/^$$/p' $(CHECKS_DIR)/clock/clock.rpt > $@
-	test $$(wc -l < $@) -eq 12
+	$(MAKE) clock-report CLOCK_DB=$(abspath $<) CLOCK_SPEF=$(abspath $(VIEW_CLOCK_SPEF)) || true
+	sed -n '/^Crossings (func)/,/^$$/p' $(CHECKS_DIR)/clock/clock.rpt > $@.part
+	test $$(grep -cE '$(crossing_row)' $@.part) -eq 9
+	mv $@.part $@
+
