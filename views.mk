@@ -62,3 +62,26 @@ $(VIEWS)/$(DESIGN)_crossings.txt: $(VIEWS_FROM).odb $(VIEWS)/$(DESIGN)_ss.spef
 	test $$(grep -cE '$(crossing_row)' $@.part) -eq 9
 	mv $@.part $@
 
+# the views as the chip loads them, each group in a session of its own: the abstract with the kit's LEFs, each timing
+# view with the kit's Liberty of its corner, the netlist flat with its parasitics and constraints at each corner, and
+# a wrapper top bound to the timing view; any missing file, failed read or link, or unannotated net fails the check
+CHECK_VIEWS ?= $(VIEWS)
+VIEW_CHECKS = lef liberty_ss liberty_ff netlist_ss netlist_ff top_ss
+VIEW_CHECK_LOGS = $(VIEWS_WORK)/check
+
+.PHONY: views-check
+
+views-check:
+	@mkdir -p $(VIEW_CHECK_LOGS)
+	@failed=0; for check in $(VIEW_CHECKS); do \
+		session=$${check%_*}; corner=$${check#*_}; log=$(VIEW_CHECK_LOGS)/$$check.log; \
+		case $$corner in ss) libraries="$(view_libraries_ss)";; ff) libraries="$(view_libraries_ff)";; *) libraries=;; esac; \
+		SESSION=$$session CORNER=$$corner DESIGN=$(DESIGN) VIEWS=$(abspath $(CHECK_VIEWS)) LIBRARIES="$$libraries" \
+		TECH_LEF="$(call flow_setting,TECH_LEF)" CELL_LEFS="$(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" \
+		TOP_NETLIST=$(abspath $(VIEW_CHECK_LOGS))/top.v $(layout) $(CURDIR)/scripts/load_views.tcl > $$log 2>&1; \
+		status=$$?; grep -E "^(loaded|not loaded|timing|arc) " $$log; \
+		if [ $$status -ne 0 ]; then failed=$$((failed + 1)); \
+			grep -q "^not loaded" $$log || echo "not loaded  $$check session ended with status $$status ($$log)"; fi; \
+	done; \
+	echo "views check: $$(( $(words $(VIEW_CHECKS)) - failed )) of $(words $(VIEW_CHECKS)) sessions loaded from $(CHECK_VIEWS)"; \
+	[ $$failed -eq 0 ]
