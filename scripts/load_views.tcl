@@ -102,8 +102,8 @@ switch $session {
         if {[llength $missing] || [llength $extra]} {
             not_loaded lef "pins differ from the netlist ports: missing [lrange $missing 0 4], extra [lrange $extra 0 4]"
         }
-        loaded lef [format "%s.lef: %.3f x %.3f um, %d signal pins as in the netlist, %s" \
-            $design $width $height [llength $signals] supplies [join $supplies {, }]]
+        loaded lef [format "%s.lef: %.3f x %.3f um, %d signal pins as in the netlist, supplies %s" \
+            $design $width $height [llength $signals] [join $supplies {, }]]
     }
 
     liberty {
