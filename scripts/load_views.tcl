@@ -54,7 +54,7 @@ proc netlist_ports {path} {
 }
 
 proc worst_slack {delay args} {
-    set path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1]
+    set path [find_timing_paths {*}$args -path_delay $delay -group_path_count 1 -sort_by_slack]
     expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}
 }
 
@@ -149,20 +149,37 @@ switch $session {
         if {[llength $unbound]} {
             not_loaded netlist "[llength $unbound] instances have no Liberty cell, first [lindex $unbound 0]"
         }
-
         loaded netlist "$design.v: $instances instances linked"
 
         set spef $views/${design}_$corner.spef
         load spef "read_spef" $spef
-        with_output_to_variable annotation { report_parasitic_annotation }
-        if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-                || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-            not_loaded spef "no annotation report for [file tail $spef]"
+        # a driver that meets no load (an unused adder carry or SRAM read bit, left open or on a net of its own) has no
+        # parasitics and nothing to time, so only drivers with a load count against the SPEF
+        with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+        set section ""
+        set idle 0
+        set missing {}
+        foreach line [split $annotation \n] {
+            if {[regexp {^Found \d+ (partially )?unannotated} $line -> partly]} {
+                set section [expr {$partly eq "" ? "none" : "part"}]
+                continue
+            }
+            set name [string trim $line]
+            if {$section eq "" || $name eq ""} continue
+            set pin [get_pins -quiet $name]
+            set net [expr {[llength $pin] ? [get_property $pin net] : ""}]
+            if {$section eq "none" && ($net eq "NULL" || ([llength $net]
+                    && [llength [get_pins -quiet -of_objects $net]] == 1 && ![llength [get_ports -quiet -of_objects $net]]))} {
+                incr idle
+            } else {
+                lappend missing $name
+            }
         }
-        if {$unannotated || $partial} {
-            not_loaded spef "[file tail $spef] leaves $unannotated drivers unannotated and $partial in part"
+        if {$section eq ""} { not_loaded spef "no annotation report for [file tail $spef]" }
+        if {[llength $missing]} {
+            not_loaded spef "[file tail $spef] leaves [llength $missing] drivers with a load unannotated, first [lindex $missing 0]"
         }
-        loaded spef "[file tail $spef]: every driver annotated"
+        loaded spef "[file tail $spef]: every driver with a load annotated ($idle drivers without a load)"
 
         # the constraints source constraints/environment.sdc, so they are read from the views folder
         cd $views
@@ -171,7 +188,7 @@ switch $session {
         set_propagated_clock [all_clocks]
         # a load that the constraints set is timed wrongly until the parasitics are read again
         read_spef $spef
-        loaded sdc "constraints/func.sdc: clocks [join [lsort [get_name [all_clocks]]] {, }]"
+        loaded sdc "constraints/func.sdc: clocks [join [lsort [lmap clock [all_clocks] { get_name $clock }]] {, }]"
         puts [format "timing      %-12s worst setup %s ps, worst hold %s ps" $corner [worst_slack max] [worst_slack min]]
         puts [format "timing      %-12s %s" $corner [port_slacks]]
     }
