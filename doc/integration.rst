@@ -1,149 +1,54 @@
 Kelibia-DET integration notes
 =============================
 
-Kelibia-DET is delivered to the SoC as a hardened ASAP7 block, kelibia_det, of 228.168 x 144.105 um with about
-100,000 standard cells and 22 SRAM macros. Its one clock port, ck_in, feeds two clock gates on the block that give
-ck_div2 and ck_div4. It has one supply pair, on M9, and the signal ports of the interface specification, which also
-gives the packets and registers.
+Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
+with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
+on M9. Its netlist holds 105,139 standard cells, without fill, decap and tap cells, and 22 SRAM macros. The
+divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
+phase with them through div_sync.
 
-Views
------
+Figures in these notes come from run 015, the layout that is handed over, unless another run is named. Figures that
+rest on the SRAM macros' models are estimates, because those models are abstract and have a typical view only.
 
-``make views`` writes the hand-off views into build/views from the final stage of the layout
-(build/kelibia_det/results/6_final.odb, 6_final.gds and 6_final.v). ``VIEWS_FROM`` names another stage by the
-common stem of its three files. Each timing view and its SPEF are written in a session of their own, with only that
-corner's libraries loaded, so that the fast view cannot take the slow corner's clock-to-output times. These sessions
-read a copy of the functional constraints without set_driving_cell, so that no arc counts a port driver that the top
-adds itself. Their logs (build/views_work/ss.log and ff.log) give each clock's mean arrival at the registers and
-the block's worst slack at that corner. The arrivals there exclude the port driver and are a few ps below the
-sign-off figures.
+Outline and pins
+----------------
 
-.. table:: Views in build/views
+The figures below were read from the abstract of run 015. Coordinates are in um from the lower left corner of the
+die, and the block is placed upright (R0) as its LEF gives it.
 
-   ============================= ======================================================================
-   file                          content
-   ============================= ======================================================================
-   kelibia_det.gds               layout of the final stage, copied unchanged
-   kelibia_det.lef               abstract of the block: pins, supply straps, every layer blocked
-   kelibia_det.v                 netlist of the final stage, without fill and tap cells
-   kelibia_det_ss.lib            timing view at SS (0.63 V, 100 C), functional mode
-   kelibia_det_ff.lib            timing view at FF (0.77 V, 0 C), functional mode
-   kelibia_det_ss.spef           parasitics of the routed block for the SS session
-   kelibia_det_ff.spef           parasitics of the routed block for the FF session
-   constraints/func.sdc          functional constraints, as delivered
-   constraints/shift.sdc         scan shift constraints, as delivered
-   constraints/environment.sdc   port drive and load and on-chip variation, read by both modes
-   ============================= ======================================================================
+.. table:: Outline, run 015
 
-The kit has one set of extraction rules, so both SPEF files hold the same parasitics. Each is read with
-``read_spef -corner`` for its corner, or with ``-path`` and the instance name for flat timing of the chip.
+   ========== =============================================== ==============================
+   item       value                                           area
+   ========== =============================================== ==============================
+   die        0 0 to 228.8 143.0 (1.6:1)                      32,718 um2
+   core       2.052 2.16 to 226.692 140.94                    31,176 um2
+   ========== =============================================== ==============================
 
-The SRAMs are the platform's abstract macros (fakeregfile_128x64, fakeregfile_64x64 and fakeram7_128x64). They have
-no layout, so the GDS holds each as an empty cell of its type's name, to be replaced by the chip's memories. Their
-Liberty is a typical view only, which both timing views use with 10% early and late derates on the macro arcs.
+.. table:: Pins, run 015
 
-The timing views have ck_in as their only clock pin and relate every arc to it. A port on ck_div4 therefore needs
-a multicycle path at the top when it is timed through the view, of four ck_in cycles for setup and three for hold
-(``-end`` into the block's inputs, ``-start`` from its outputs). The controller's ck_div4 must then be in phase
-with the block's (see Clocks). The views carry no on-chip-variation derate, so the top applies its own to them.
-The reset pins appear with a setup arc to ck_in that stands for the block's own bound of one ck_in period. The scan
-ports have no arcs, because test_mode, scan_en and scan_in are held at 0 in functional mode. Scan shift at the chip
-is timed flat, from the netlist and SPEF with constraints/shift.sdc.
+   ============================================ ====== ====== ===================================
+   ports                                        edge   layer  span along the edge
+   ============================================ ====== ====== ===================================
+   ck_in                                        west   M4     y 71.47
+   rdr1_sample                                  west   M4     y 68.69 to 70.44
+   rdr0_sample, rdr_valid                       west   M4     y 75.02 to 86.76
+   div_sync, rst_ck_in_n, rst_ck_div2_n,        east   M4     y 80.21 to 103.27
+   rst_ck_div4_n, cmd_in_*, cmd_out_*, dec_*
+   test_mode, scan_en, scan_in, scan_out        south  M5     x 59.47 to 111.72
+   VDD, VSS                                     top    M9     eleven straps each (see Power)
+   ============================================ ====== ====== ===================================
 
-The delivered SDC files are read with build/views as the working folder, because func.sdc and shift.sdc source
-constraints/environment.sdc. They also source the SDC procedures of the sign-off command (sdc.tcl), at the path
-that they name.
-
-Clocks
-------
-
-.. table:: Clocks
-
-   ========== ======= ===================================== ========= ==================== ==================
-   clock      mode    source                                period    setup uncertainty    insertion target
-   ========== ======= ===================================== ========= ==================== ==================
-   ck_in      func    port ck_in                            679 ps    20.4 ps              380 ps
-   ck_div2    func    clock gate u_clocks.u_gate_div2       1358 ps   40.8 ps              450 ps
-   ck_div4    func    clock gate u_clocks.u_gate_div4       2716 ps   81.6 ps              450 ps
-   ck_shift   shift   port ck_in                            10 ns     300 ps
-   ========== ======= ===================================== ========= ==================== ==================
-
-Hold uncertainty is 8 ps on every clock. The insertion targets are those of the controller's tree at its ck_in
-and divided-clock registers, and they apply to the block's port registers of each clock. The divided clocks are ck_in
-through clock gates, so their rising edges are ck_in edges, and every path among the three clocks is timed as
-synchronous. There is no false path or clock group among them.
-
-The controller runs its own ck_div4, which must rise on the same ck_in edges as the block's, since every east-edge
-port except div_sync and the resets is timed against ck_div4 at the boundary. The controller sets the phase with
-div_sync. With E0 the ck_in edge at which the block's div_sync port register first captures a one after a zero,
-the block's ck_div4 rises at E0+4k and its ck_div2 at E0+2k for k >= 1, and the controller's ck_div4 must also rise
-at E0+4k. div_sync is timed as an ordinary ck_in input (340 ps input delay), so E0 is the ck_in edge after the one
-at which the controller launches the rise. A rise that finds the phases already aligned changes nothing. One that
-moves the phase suppresses the divided edges of the old phase from E0+1 to E0+3, so a divided period is only ever
-lengthened, and it aborts a pass in flight and sets STATUS.phase_moved.
-
-In scan shift, test_mode is 1. It opens both divided-clock gates and every functional clock gate, so every register
-runs on ck_shift from the ck_in port and the dividers are bypassed. In functional mode test_mode and scan_en are 0.
-
-Resets
-------
-
-Each domain has its own active-low reset pin (rst_ck_in_n, rst_ck_div2_n, rst_ck_div4_n), asynchronous at the pin
-and synchronized on the block. Every reset pin must be held low for at least 16 ck_in cycles, alone or together with
-the others (specification, Resets). The clocks must run through every reset, because the divider counter has no
-reset. After power-up the controller:
-
-#. starts ck_in and drives all three reset pins low,
-#. gives one div_sync pulse while rst_ck_in_n is low, since the divider counter starts unknown, and starts its own
-   ck_div4 from E0 as above,
-#. releases the resets after at least 16 ck_in cycles, together or in any order,
-#. sends a STEP. The block stays disarmed until a STEP accepted after the last release has loaded its shadows,
-   STATES + 3 ck_div4 cycles after acceptance.
-
-A reset of one domain alone aborts a pass in flight and disarms the block, and memories keep their contents through
-every reset. cmd_in_ready and cmd_out_valid are low while the ck_div4 domain is in reset, so the command link needs no
-other guard. Inside the block each pin meets only the first register of its synchronizer, within one ck_in period and
-without a hold check. The top bounds the wire from its reset source in the same way (set_max_delay
--ignore_clock_latency with set_false_path -hold).
-
-Port budgets
-------------
-
-Every input is driven by a BUFx2_ASAP7_75t_R and every output carries 10 fF, in both modes. Pins are on M4 on the
-west and east edges and on M5 on the south edge, at the places that the LEF gives.
-
-.. table:: Port budgets in functional mode
-
-   ============================================ ====== ========= ===============================================
-   ports                                        edge   clock     budget
-   ============================================ ====== ========= ===============================================
-   rdr0_sample, rdr1_sample, rdr_valid          west   ck_in     input delay 290 ps
-   div_sync                                     east   ck_in     input delay 340 ps
-   cmd_in_data, cmd_in_valid, cmd_out_ready     east   ck_div4   input delay 1350 ps
-   cmd_in_ready, cmd_out_data, cmd_out_valid    east   ck_div4   output delay 1350 ps, at least 0 ps
-   dec_bits, dec_mark, dec_valid                east   ck_div4   output delay 1200 ps, at least 0 ps
-   rst_ck_in_n, rst_ck_div2_n, rst_ck_div4_n    east   none      at most 679 ps from the pin, no hold check
-   test_mode, scan_en, scan_in                  south            held at 0
-   scan_out                                     south            not timed
-   ============================================ ====== ========= ===============================================
-
-In scan shift every port has 2 ns at most and 0 ns at least, input and output, against ck_shift.
-
-The port budgets count from the mean clock arrival at the block's registers of the port's clock, not from the ck_in
-pin. Once the tree is built, each delay is given with ``-reference_pin`` at the register of that clock whose arrival
-lies closest to the mean at every corner, so the block's insertion delay is not part of the budget. With the
-controller's registers clocked at the same insertion delay, an input delay is the time that the controller may take
-from its clock edge to the block's pin, and an output delay the time that it needs from the pin to its own next
-edge. A session that reads the SDC sets ``::clock_tree_built`` to 1 first. Without it the delays count from
-the ideal clock.
+Each signal pin is a 0.084 x 0.024 um shape at the die edge. The LEF obstructs every layer from M1 to M9 over the
+whole block, so the top routes nothing across it and reaches the signal pins at the edge only.
 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, whose only pins are eleven M9 straps of each net. They are 1.6 um wide at
-a 21.6 um pitch, with each VSS strap 2.6 um west of its VDD strap, and run the height of the core. The LEF blocks
-every layer from M1 to M9 over the whole block, so the top routes no wire across it and joins the supply at these
-straps.
+The supply pins are eleven M9 straps of each net, 1.6 um wide at a 21.6 um pitch, which run the height of the core
+(y 2.151 to 140.949). The VDD straps are centred at x = 7.352 + 21.6k um (k = 0 to 10), and each VSS strap lies
+2.6 um west of its VDD strap. M9 is the top routing layer and is obstructed over the block, so the chip feeds the
+straps from above, at its bumps or pads, and not along M9 from outside.
 
 .. table:: Power grid
 
@@ -159,12 +64,12 @@ straps.
    ======= ============ ========= ========= ==================================================================
 
 The macros' M4 supply pins are joined to the M5 straps that cross them, or to the M6 straps where a macro is
-turned. The block's static IR drop limit is 3% per rail. The chip's own drop to the M9 pins adds to the block's, so
-the chip's limit is divided between the two levels.
+turned.
 
-The SRAM power below is assumed for the grid analysis. The figures are estimates, because the SRAM models are
-abstract macros with a typical view only (0.7 V, 25 C). The delay-line macros are of the statistics macros' type and
-count at the same figure.
+Power and static IR drop were analysed with the SRAM power below, added to each macro instance. Sign-off keys this
+power by macro type, so the two delay-line macros, which are of the statistics macros' type, count at 1.0 mW rather
+than the 0.5 mW that the requirements give for macros other than the statistics ones. The figures are estimates,
+because the SRAM models are abstract macros with a typical view only (0.7 V, 25 C).
 
 .. table:: SRAM power assumed for analysis
 
@@ -180,41 +85,327 @@ count at the same figure.
    all                                                                22                    20.0 mW
    ============================================== =================== ======= ============= ==========
 
-Crossing table
---------------
+.. table:: Power and static IR drop, estimates
+
+   ============================== ============ ============================= =====================
+   figure                         limit        result                        run
+   ============================== ============ ============================= =====================
+   power at TT, bench workload    none         149.9 mW FIGURE-TO-UPDATE     012 FIGURE-TO-UPDATE
+   static IR drop, VDD            3%           2.70% FIGURE-TO-UPDATE        012 FIGURE-TO-UPDATE
+   static IR drop, VSS            3%           2.74% FIGURE-TO-UPDATE        012 FIGURE-TO-UPDATE
+   ============================== ============ ============================= =====================
+
+The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
+block's, so the chip's limit is shared between the two levels, and the chip's part is its limit less the block's.
+
+Clocks
+------
+
+.. table:: Clocks
+
+   ========== ======= ===================================== ========= ==================== ==================
+   clock      mode    source                                period    setup uncertainty    insertion target
+   ========== ======= ===================================== ========= ==================== ==================
+   ck_in      func    port ck_in                            679 ps    20.4 ps              380 ps
+   ck_div2    func    every u_gate_div2 of the clock nodes  1358 ps   40.8 ps              450 ps
+   ck_div4    func    every u_gate_div4 of the clock nodes  2716 ps   81.6 ps              450 ps
+   ck_shift   shift   port ck_in                            10 ns     300 ps
+   ========== ======= ===================================== ========= ==================== ==================
+
+Hold uncertainty is 8 ps on every clock. The divided clocks are ck_in through clock gates, so their rising edges are
+ck_in edges, and every path among the three clocks is timed as synchronous with no false path or clock group.
+
+The insertion targets are those of the controller's tree, which reaches its ck_in registers at 380 ps and its
+divided-clock registers at 450 ps. The block's tree aims its port registers at the same insertion, within 10 ps, so
+that a controller register and the block's port register that face each other are clocked together. The port budgets below
+hold only while the controller's tree keeps these figures.
+
+.. table:: Clock arrival at the port registers, SS, run 015
+
+   ======================================== ============ ===================== =============
+   registers                                target       result                count
+   ======================================== ============ ===================== =============
+   ck_in port registers, divider counter    380 +- 10 ps 377.1 to 382.4 ps     24
+   ck_div4 port registers                   450 +- 10 ps 438.0 to 447.5 ps     197
+   ======================================== ============ ===================== =============
+
+The figures come from the clock report on the layout and parasitics of run 015, which ``make views`` runs for the
+crossing table. 34 of the 190 command port registers arrive below 440 ps, so the ck_div4 ports see up to 12 ps
+less insertion than the controller's 450 ps. At FF the same registers arrive at 220.4 to 226.7 ps and 258.7 to
+263.9 ps.
+
+Divider alignment
+~~~~~~~~~~~~~~~~~
+
+Every east-edge port except div_sync and the resets is timed against ck_div4 at the boundary, so the controller's
+ck_div4 must rise on the same ck_in edges as the block's. div_sync is an ordinary ck_in input with 340 ps of input
+delay. Let E0 be the ck_in edge at which the block's div_sync port register first captures a one after a zero, which
+is the ck_in edge after the one at which the controller launches the rise. The block's ck_div4 then rises at
+E0+1+4k and its ck_div2 at E0+1+2k for k >= 1, and the controller's ck_div4 must rise at E0+1+4k as well. For
+example, a rise launched at edge 10 is captured at E0 = 11, and both dividers' ck_div4 rise at edges 16, 20, 24 and
+so on.
+
+A rise that finds the phases already aligned changes nothing. One that moves the phase suppresses the block's divided
+edges of the old phase from E0+2 to E0+4, so a divided period is only ever lengthened, and it aborts a pass in flight
+and sets STATUS.phase_moved.
+
+In scan shift, test_mode is 1. It opens both divided-clock gates and every functional clock gate, so every register
+runs on ck_shift from the ck_in pin and the dividers are bypassed.
+
+Resets
+------
+
+Each domain has its own active-low reset pin, asynchronous at the pin and synchronized on the block by two
+registers without asynchronous clear. The clocks must run through every reset, because the divider counter has no
+reset. After power-up the controller:
+
+#. starts ck_in and drives all three reset pins low,
+#. gives one div_sync pulse while the resets are low, since the divider counter starts unknown, and starts its own
+   ck_div4 at E0+1 as above,
+#. holds every reset pin low for at least 16 ck_in cycles after E0 of that pulse, and releases the pins together or
+   in any order,
+#. sends a STEP. The block stays disarmed until a STEP accepted after the last release has loaded its shadows,
+   STATES + 3 ck_div4 cycles after acceptance.
+
+The div_sync pulse must therefore come early enough in the reset. Until E0 the divided clocks are unknown, and the
+ck_div2 and ck_div4 synchronizers and the logic that they clear need the same 16 ck_in cycles of known clock edges as
+any other reset. A pulse captured in the fourteenth cycle of a 16-cycle reset leaves the ck_div4 domain unknown after
+release.
+
+.. table:: Minimum reset lengths
+
+   =================== ======================================= ===========================================
+   reset pin           low for at least                        clears
+   =================== ======================================= ===========================================
+   rst_ck_in_n         16 ck_in cycles                         pass framing, aligner, joint, pattern and
+                                                               pairing valids
+   rst_ck_div2_n       16 ck_in cycles (8 ck_div2 cycles)      trellis, statistics pipeline and handshake
+   rst_ck_div4_n       16 ck_in cycles (4 ck_div4 cycles)      command parser, registers, configuration,
+                                                               load sequencer, output stage, pointers
+   all, at power-up    16 ck_in cycles after E0 of the         as above, with the dividers aligned
+                       aligning div_sync pulse
+   =================== ======================================= ===========================================
+
+Any reset alone aborts a pass in flight and disarms the block, and the memories keep their contents through every
+reset. cmd_in_ready and cmd_out_valid are low while the ck_div4 domain is in reset, so the command link needs no
+other guard. Inside the block each reset pin meets only the first register of its synchronizer, within one ck_in
+period and without a hold check. The top bounds the wire from its reset source in the same way (set_max_delay 679
+-ignore_clock_latency with set_false_path -hold).
+
+Port timing
+-----------
+
+Every input is driven by a BUFx2_ASAP7_75t_R and every output carries 10 fF, in both modes.
+
+.. table:: Port budgets in func mode
+
+   ============================================ ====== ========= ===============================================
+   ports                                        edge   clock     budget
+   ============================================ ====== ========= ===============================================
+   rdr0_sample, rdr1_sample, rdr_valid          west   ck_in     input delay 290 ps
+   div_sync                                     east   ck_in     input delay 340 ps
+   cmd_in_data, cmd_in_valid, cmd_out_ready     east   ck_div4   input delay 1350 ps
+   cmd_in_ready, cmd_out_data, cmd_out_valid    east   ck_div4   output delay 1350 ps, at least 0 ps
+   dec_bits, dec_mark, dec_valid                east   ck_div4   output delay 1200 ps, at least 0 ps
+   rst_ck_in_n, rst_ck_div2_n, rst_ck_div4_n    east   none      at most 679 ps from the pin, no hold check
+   test_mode, scan_en, scan_in                  south            held at 0
+   scan_out                                     south            not timed (low while scan_en is 0)
+   ============================================ ====== ========= ===============================================
+
+.. table:: Port budgets in shift mode
+
+   ============================================ ========= ===============================================
+   ports                                        clock     budget
+   ============================================ ========= ===============================================
+   every input but the resets                   ck_shift  input delay at most 2 ns, at least 0 ns
+   every output                                 ck_shift  output delay at most 2 ns, at least 0 ns
+   rst_ck_in_n, rst_ck_div2_n, rst_ck_div4_n    none      at most 679 ps from the pin, no hold check
+   ============================================ ========= ===============================================
+
+The budgets count from the mean clock arrival at the block's registers of the port's clock, not from the ck_in pin.
+Once the tree is built, each delay is given with ``-reference_pin`` at the register of that clock whose arrival lies
+closest to the mean at every corner, so the block's insertion is not part of the budget. With the controller's
+registers clocked at the insertion targets, an input delay is the time that the controller may take from its clock
+edge to the block's pin, and an output delay the time that it needs from the pin to its own next edge. A session
+that reads the constraints sets ``::clock_tree_built`` to 1 first, or the delays count from the ideal clock.
+
+Scan
+----
+
+The block has 16 scan chains, from scan_in[i] to scan_out[i]. Each keeps to one clock domain and is stitched by
+location region by region. No chain has a lockup latch, so hold on every hop rests on the tree and on hold repair,
+and sign-off judges it in shift mode. Shift runs at 100 MHz (ck_shift, 10 ns) on the ck_in pin with test_mode and
+scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is low in func mode. The scan flops
+shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
+chain must be taken from the delivered netlist.
+
+.. table:: Scan chains, run 015
+
+   ========= ========= ============= =======================
+   chains    domain    flops each    shift at 100 MHz
+   ========= ========= ============= =======================
+   0 to 3    ck_div4   946           9.46 us
+   4 to 10   ck_in     1035          10.35 us
+   11        ck_in     1029          10.29 us
+   12 to 14  ck_div2   784           7.84 us
+   15        ck_div2   782           7.82 us
+   ========= ========= ============= =======================
+
+A full load takes 1035 shift cycles (10.35 us), set by the longest chains. The chains hold 15,192 scan flops in all.
+
+Views
+-----
+
+``make views`` writes the hand-off views into build/views from the final stage of the layout
+(build/kelibia_det/results/6_final.odb, .gds, .v and .spef). ``VIEWS_FROM`` names another layout by the common stem
+of these files. Each timing view and its SPEF are written in a session of their own with only that corner's libraries
+loaded, so that the fast view cannot take the slow corner's clock-to-output times. These sessions read a copy of the
+functional constraints without set_driving_cell, so that no arc counts a port driver that the top adds itself. The
+crossing table is taken from the clock report of the same layout and its extracted parasitics.
+
+.. table:: Views in build/views
+
+   ============================= ======================================================================
+   file                          content
+   ============================= ======================================================================
+   kelibia_det.gds               layout of the final stage, copied unchanged
+   kelibia_det.lef               abstract of the block: pins, supply straps, every layer obstructed
+   kelibia_det.v                 netlist of the final stage, without fill, decap and tap cells
+   kelibia_det_ss.lib            timing view at SS (0.63 V, 100 C), func mode
+   kelibia_det_ff.lib            timing view at FF (0.77 V, 0 C), func mode
+   kelibia_det_ss.spef           parasitics of the routed block for the SS session
+   kelibia_det_ff.spef           parasitics of the routed block for the FF session
+   constraints/func.sdc          func mode constraints, as delivered
+   constraints/shift.sdc         shift mode constraints, as delivered
+   constraints/environment.sdc   port drive and load and on-chip variation, read by both modes
+   kelibia_det_crossings.txt     crossing table at SS and FF, func mode
+   ============================= ======================================================================
+
+The kit has one set of extraction rules, so both SPEF files hold the same parasitics. Each is read with
+``read_spef -corner`` for its corner, or with ``-path`` and the instance name for flat timing of the chip.
+
+The SRAMs are the platform's abstract macros (fakeregfile_128x64, fakeregfile_64x64 and fakeram7_128x64). They have
+no layout, so the GDS holds each as an empty cell of its type's name, to be replaced by the chip's memories. Their
+Liberty is a typical view only, which both timing views use with 10% early and late derates on the macro arcs, so
+every slack on a path that starts or ends at a macro is an estimate.
+
+The timing views have ck_in as their only clock pin and relate every arc to it. Each arc includes the block's own
+clock insertion, and ck_in carries the insertion as minimum and maximum clock tree paths, so the top times the views
+with propagated clocks. A port on ck_div4 needs a multicycle path at the top when it is timed through a view, of four
+ck_in cycles for setup and three for hold (``-end`` into the block's inputs, ``-start`` from its outputs). The views
+carry no on-chip-variation derate, so the top applies its own. The reset pins have a setup arc to ck_in that stands
+for the block's bound of one ck_in period, and no hold arc. The scan ports have no arcs, because test_mode, scan_en
+and scan_in are held at 0 in func mode. Scan shift at the chip is timed flat, from the netlist and SPEF with
+constraints/shift.sdc.
+
+The delivered SDC files are read with build/views as the working folder, because func.sdc and shift.sdc source
+constraints/environment.sdc. They also source the SDC procedures of the sign-off command (sdc.tcl), at the path that
+they name.
+
+Views check
+~~~~~~~~~~~
+
+``make views-check`` loads the views in build/views as the chip would, each group in a layout session of its own,
+and fails on a missing file, a read or link that fails, or a SPEF that leaves a driver with a load unannotated. ``CHECK_VIEWS``
+names another folder of views. The sessions are:
+
+* lef: the kit's technology and cell LEFs, the macro LEFs and the block's LEF, whose pins are compared with the
+  netlist's ports,
+* liberty_ss and liberty_ff: the block's timing view beside the kit's Liberty of the same corner, with ck_in as its
+  only clock pin,
+* netlist_ss and netlist_ff: the block's netlist linked against the kit's and the macros' Liberty of the corner, with
+  that corner's SPEF and constraints/func.sdc, reporting worst setup and hold slack and the slack of cmd_in_valid
+  and dec_valid,
+* top_ss: a wrapper module with one instance of kelibia_det, linked against the SS timing view alone, reporting its
+  clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
+  folded into their delays and the multicycle paths above.
+
+.. table:: Views check on the views of run 015
+
+   ============ ========================================================================================
+   session      result
+   ============ ========================================================================================
+   lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
+   liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
+   liberty_ff   loaded: as at SS
+   netlist_ss   loaded: 105,161 instances linked, every driver with a load annotated, worst setup
+                +25.0 ps, worst hold +31.7 ps
+   netlist_ff   loaded: as at SS, worst setup +203.1 ps, worst hold +8.8 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +863.1 ps
+                and hold +1516.0 ps, dec_valid setup +1373.9 ps and hold +113.4 ps
+   ============ ========================================================================================
+
+The SPEF leaves 573 drivers unannotated, every one of them an output that meets no load (unused adder carries and
+SRAM read bits), so they are not counted against it. Through the SS view, the two ports of the wrapper top are timed
+against the controller's 450 ps rather than against the block's mean arrival, so their slacks differ from the
+netlist's (cmd_in_valid setup +804.1 ps and hold +1420.2 ps, dec_valid setup +1168.6 ps and hold +150.5 ps).
+
+The same check on a copy of the views with the LEF cut to its first half, the SS SPEF cut after 1,000 of its
+115,942 nets and the FF Liberty removed loaded two of six sessions and failed. It reported the LEF's read error in
+the lef and top_ss sessions, the missing file in liberty_ff, and 114,942 drivers with a load unannotated in
+netlist_ss.
+
+The check loads no GDS and no shift.sdc, binds the wrapper top at SS only, and does not time a chip.
+
+Crossings and slack
+-------------------
 
 The table gives, for each ordered pair of clocks, the worst setup slack, the worst hold slack and the largest
-launch-to-capture clock skew over the register-to-register paths between them, in func mode. It was measured on
-run 012 (commit eca7f1a) with extracted parasitics and 5% OCV derates, by the clock report (make clock-report),
-which writes the same table into the hand-off views. Skew is the late launch arrival less the early capture
-arrival, less common-path pessimism, and its sign shows which end is later. Figures are in ps.
+launch-to-capture clock skew over the register-to-register paths between them, in func mode, with extracted
+parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
+pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 012
+.. table:: Crossings in func mode, run 015
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    7.0      30.4     67.7     295.2    9.4      38.8
-   ck_in    ck_div2  6.2      61.4     70.8     295.2    19.7     45.2
-   ck_in    ck_div4  75.2     68.0     83.0     340.9    28.2     42.6
-   ck_div2  ck_in    181.6    231.5    -44.8    420.0    121.4    -31.4
-   ck_div2  ck_div2  22.9     38.7     -41.8    484.7    10.9     -26.4
-   ck_div2  ck_div4  256.1    45.7     80.8     694.7    18.5     36.7
-   ck_div4  ck_in    2.6      29.9     -79.7    281.6    18.6     -51.8
-   ck_div4  ck_div2  448.0    97.4     -79.3    860.8    29.7     39.8
-   ck_div4  ck_div4  1373.7   24.5     -72.2    2031.9   8.8      -35.5
+   ck_in    ck_in    28.89    31.73    -57.4    309.47   8.83     35.0
+   ck_in    ck_div2  37.70    50.66    44.9     304.63   21.29    27.1
+   ck_in    ck_div4  117.89   89.46    60.7     350.09   18.05    34.0
+   ck_div2  ck_in    401.80   164.75   20.3     536.08   70.76    11.8
+   ck_div2  ck_div2  59.38    39.72    53.7     510.20   10.08    38.5
+   ck_div2  ck_div4  310.99   67.21    61.3     689.52   21.27    40.3
+   ck_div4  ck_in    25.01    70.57    37.8     302.73   25.45    28.0
+   ck_div4  ck_div2  369.44   104.88   54.0     858.68   31.40    40.6
+   ck_div4  ck_div4  1334.65  34.76    -60.7    2001.74  10.60    -40.5
    ======== ======== ======== ======== ======== ======== ======== ========
 
-Every crossing meets setup and hold at both corners. At SS the skew exceeds the 60 ps limit on seven of the nine
-pairs, because 5% OCV on clock paths that part at the divided-clock gates adds 30 to 40 ps to the nominal
-difference. At FF every pair is within 52 ps. The clock arrivals at the chip's side are those of the port
-registers: ck_in port registers at 379.1 to 382.1 ps and ck_div4 port registers at 436.3 to 451.9 ps at SS.
+Every crossing meets setup and hold at both corners. At SS three pairs exceed the 60 ps skew limit by up to
+1.3 ps (ck_div2 to ck_div4 at 61.3 ps, ck_in to ck_div4 and ck_div4 to ck_div4 at 60.7 ps), and at FF every pair is
+within 41 ps. The worst SS pair of ck_div4 to ck_div4 ends at a parameter macro's clock pin, so its figure rests in
+part on the abstract SRAM model.
+
+.. table:: Block timing, run 015
+
+   ====================================== ============ ============ ============ ============
+   source                                 SS setup     SS hold      FF setup     FF hold
+   ====================================== ============ ============ ============ ============
+   final report of the layout flow        +25.0 ps     +24.0 ps     +202.8 ps    +8.8 ps
+   views check, delivered constraints     +25.0 ps     +31.7 ps     +203.1 ps    +8.8 ps
+   ====================================== ============ ============ ============ ============
+
+The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its SS hold
+figure differs from the views check's.
+
+.. table:: Timing at sign-off
+
+   ============================== ============================= =====================
+   figure                         result                        run
+   ============================== ============================= =====================
+   worst setup slack, SS          +7.3 ps FIGURE-TO-UPDATE      012 FIGURE-TO-UPDATE
+   worst hold slack, FF           +8.5 ps FIGURE-TO-UPDATE      012 FIGURE-TO-UPDATE
+   ============================== ============================= =====================
 
 Not measured
 ------------
 
 The following has not been measured on the delivered block:
 
-* the SRAM power, which stays an estimate until the chip's memories and their power views replace the abstract
-  macros, and with it the static IR drop, which rests on those figures,
-* the arcs of the timing views against a chip-level timing run.
+* the SRAM timing and power, which stay estimates until the chip's memories and their views replace the abstract
+  macros, and with the power the static IR drop, which rests on it,
+* the arcs of the timing views against flat timing of a chip (the views check times the wrapper top and the block's
+  netlist side by side at SS, but not inside a chip),
+* the FF timing view through a wrapper top, and the GDS and shift constraints, which the views check does not load,
+* the polarity of each scan chain, which the scan shift simulation takes from the netlist but which is not tabled
+  here.
