@@ -117,8 +117,8 @@ ck_in edges, and every path among the three clocks is timed as synchronous with 
 
 The insertion targets are those of the controller's tree, which reaches its ck_in registers at 380 ps and its
 divided-clock registers at 450 ps. The block's tree aims its port registers at the same insertion, within 10 ps, so
-that a controller register and the block's port register that face each other are clocked together. The port budgets below
-hold only while the controller's tree keeps these figures.
+that a controller register and the block's port register that face each other are clocked together. The port budgets
+below hold only while the controller's tree keeps these figures.
 
 .. table:: Clock arrival at the port registers, SS, run 015
 
@@ -306,8 +306,8 @@ Views check
 ~~~~~~~~~~~
 
 ``make views-check`` loads the views in build/views as the chip would, each group in a layout session of its own,
-and fails on a missing file, a read or link that fails, or a SPEF that leaves a driver with a load unannotated. ``CHECK_VIEWS``
-names another folder of views. The sessions are:
+and fails on a missing file, a read or link that fails, or a SPEF that leaves a driver with a load unannotated.
+``CHECK_VIEWS`` names another folder of views. The sessions are:
 
 * lef: the kit's technology and cell LEFs, the macro LEFs and the block's LEF, whose pins are compared with the
   netlist's ports,
