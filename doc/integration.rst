@@ -3,7 +3,7 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist holds 105,139 standard cells, without fill, decap and tap cells, and 22 SRAM macros. The
+on M9. Its netlist holds 105,263 standard cells, without fill, decap and tap cells, and 22 SRAM macros. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
@@ -125,14 +125,13 @@ below hold only while the controller's tree keeps these figures.
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
-   ck_in port registers, divider counter    380 +- 10 ps 377.1 to 382.4 ps     24
-   ck_div4 port registers                   450 +- 10 ps 438.0 to 447.5 ps     197
+   ck_in port registers, divider counter    380 +- 10 ps 379.5 to 384.4 ps     24
+   ck_div4 port registers                   450 +- 10 ps 442.5 to 453.6 ps     197
    ======================================== ============ ===================== =============
 
 The figures come from the clock report on the layout and parasitics of run 015, which ``make views`` runs for the
-crossing table. 34 of the 190 command port registers arrive below 440 ps, so the ck_div4 ports see up to 12 ps
-less insertion than the controller's 450 ps. At FF the same registers arrive at 220.4 to 226.7 ps and 258.7 to
-263.9 ps.
+crossing table. Every port register lies within its window. At FF the same registers arrive at 221.1 to 227.6 ps
+and 259.8 to 266.7 ps.
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -328,21 +327,21 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 105,161 instances linked, every driver with a load annotated, worst setup
-                +25.0 ps, worst hold +31.7 ps
-   netlist_ff   loaded: as at SS, worst setup +203.1 ps, worst hold +8.8 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +863.1 ps
-                and hold +1516.0 ps, dec_valid setup +1373.9 ps and hold +113.4 ps
+   netlist_ss   loaded: 105,285 instances linked, every driver with a load annotated, worst setup
+                +11.1 ps, worst hold +32.5 ps
+   netlist_ff   loaded: as at SS, worst setup +204.9 ps, worst hold +9.1 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +869.8 ps
+                and hold +1499.2 ps, dec_valid setup +1368.6 ps and hold +116.0 ps
    ============ ========================================================================================
 
-The SPEF leaves 573 drivers unannotated, every one of them an output that meets no load (unused adder carries and
+The SPEF leaves 623 drivers unannotated, every one of them an output that meets no load (unused adder carries and
 SRAM read bits), so they are not counted against it. Through the SS view, the two ports of the wrapper top are timed
 against the controller's 450 ps rather than against the block's mean arrival, so their slacks differ from the
-netlist's (cmd_in_valid setup +804.1 ps and hold +1420.2 ps, dec_valid setup +1168.6 ps and hold +150.5 ps).
+netlist's (cmd_in_valid setup +806.4 ps and hold +1406.1 ps, dec_valid setup +1171.1 ps and hold +156.2 ps).
 
 The same check on a copy of the views with the LEF cut to its first half, the SS SPEF cut after 1,000 of its
-115,942 nets and the FF Liberty removed loaded two of six sessions and failed. It reported the LEF's read error in
-the lef and top_ss sessions, the missing file in liberty_ff, and 114,942 drivers with a load unannotated in
+116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It reported the LEF's read error in
+the lef and top_ss sessions, the missing file in liberty_ff, and 115,025 drivers with a load unannotated in
 netlist_ss.
 
 The check loads no GDS and no shift.sdc, binds the wrapper top at SS only, and does not time a chip.
@@ -360,29 +359,28 @@ pessimism, and its sign shows which end is later. Figures are in ps.
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    28.89    31.73    -57.4    309.47   8.83     35.0
-   ck_in    ck_div2  37.70    50.66    44.9     304.63   21.29    27.1
-   ck_in    ck_div4  117.89   89.46    60.7     350.09   18.05    34.0
-   ck_div2  ck_in    401.80   164.75   20.3     536.08   70.76    11.8
-   ck_div2  ck_div2  59.38    39.72    53.7     510.20   10.08    38.5
-   ck_div2  ck_div4  310.99   67.21    61.3     689.52   21.27    40.3
-   ck_div4  ck_in    25.01    70.57    37.8     302.73   25.45    28.0
-   ck_div4  ck_div2  369.44   104.88   54.0     858.68   31.40    40.6
-   ck_div4  ck_div4  1334.65  34.76    -60.7    2001.74  10.60    -40.5
+   ck_in    ck_in    19.32    32.50    -55.9    303.88   9.13     34.8
+   ck_in    ck_div2  46.70    47.75    45.5     312.72   19.28    26.7
+   ck_in    ck_div4  92.42    82.97    66.3     351.22   28.01    35.9
+   ck_div2  ck_in    401.83   164.76   20.2     536.10   70.74    11.8
+   ck_div2  ck_div2  67.59    46.01    56.1     501.35   11.15    39.6
+   ck_div2  ck_div4  310.05   59.34    59.4     686.33   15.26    40.3
+   ck_div4  ck_in    11.14    74.27    -37.3    299.22   25.29    27.8
+   ck_div4  ck_div2  361.67   109.24   -58.0    851.81   33.23    40.1
+   ck_div4  ck_div4  1351.65  34.52    62.6     2011.48  13.63    -41.1
    ======== ======== ======== ======== ======== ======== ======== ========
 
-Every crossing meets setup and hold at both corners. At SS three pairs exceed the 60 ps skew limit by up to
-1.3 ps (ck_div2 to ck_div4 at 61.3 ps, ck_in to ck_div4 and ck_div4 to ck_div4 at 60.7 ps), and at FF every pair is
-within 41 ps. The worst SS pair of ck_div4 to ck_div4 ends at a parameter macro's clock pin, so its figure rests in
-part on the abstract SRAM model.
+Every crossing meets setup and hold at both corners. At SS two pairs exceed the 60 ps skew limit, ck_in to ck_div4
+at 66.3 ps (u_input.sample_valid to u_command.cmd_in_ready) and ck_div4 to ck_div4 at 62.6 ps
+(u_clocks.u_sync_div4.data_out to u_output.dec_valid). At FF every pair is within 42 ps.
 
 .. table:: Block timing, run 015
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +25.0 ps     +24.0 ps     +202.8 ps    +8.8 ps
-   views check, delivered constraints     +25.0 ps     +31.7 ps     +203.1 ps    +8.8 ps
+   final report of the layout flow        +11.1 ps     +20.5 ps     +204.5 ps    +9.1 ps
+   views check, delivered constraints     +11.1 ps     +32.5 ps     +204.9 ps    +9.1 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its SS hold
