@@ -1,21 +1,21 @@
 # the flow sources this file inside a procedure, so the names that the procedures below share are made global
-global block db dbu delay_cell sink_cell tune_cells tuned
+global block db dbu delay_cell sink_cell tune_cells tuned target_in_other target_div2 target_crossing
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # arrival targets at the slow corner, in ps
-# the estimate of placed clock wires reads about 13 ps later than the extracted routed tree, and 20 ps later at the
-# macros, whose branches are long, so the targets below are the routed ones plus that bias
+# the estimate of placed clock wires reads later than the extracted routed tree (17 to 21 ps at the port registers in
+# run 015), and more at the macros, whose branches are long; the targets below are the routed ones plus a bias
 set estimate_bias 13
 set macro_bias 8
 set target_in_port [expr {386 + $estimate_bias}]
-set target_in_other [expr {401 + $estimate_bias}]
-set target_crossing [expr {420 + $estimate_bias}]
-set target_div2 [expr {424 + $estimate_bias}]
+set target_in_other [expr {404 + $estimate_bias}]
+set target_crossing [expr {418 + $estimate_bias}]
+set target_div2 [expr {420 + $estimate_bias}]
 set target_divided_port [expr {450 + $estimate_bias}]
-set target_divided_port_crossing [expr {447 + $estimate_bias}]
-set target_port_near [expr {434 + $estimate_bias}]
+set target_divided_port_crossing [expr {445 + $estimate_bias}]
+set target_port_near [expr {428 + $estimate_bias}]
 # clock pin slew at the slow corner, so that the typical corner stays under the kit's 60 ps
 set ::clock_slew_limit 75
 set delay_cell BUFx4_ASAP7_75t_L
@@ -223,13 +223,65 @@ proc own_cell {name pins feed target} {
     return $buffer
 }
 
+proc place_beside {inst other} {
+    $inst setLocation {*}[$other getLocation]
+    $inst setPlacementStatus PLACED
+}
+
 # clock roots
 # the clock gates are held by dont_touch against resizing, which also bars a cell behind them, so the hold is lifted
 # while the plan edits the tree
 set gates [lmap inst [$block getInsts] { expr {[is_clock_gate $inst] ? [$inst getName] : [continue]} }]
 unset_dont_touch [get_cells $gates]
 set root_net [[[$block findBTerm ck_in] getNet] getName]
-set divided_gates {u_clocks.u_gate_div2.u_icg u_clocks.u_gate_div4.u_icg}
+set in_gates {}
+set divided_gates {}
+dict for {node gates} $::node_gates {
+    foreach gate $gates {
+        if {[string match *u_gate_in.u_icg [plain_name $gate]]} {
+            lappend in_gates [$gate getName]
+        } else {
+            lappend divided_gates [$gate getName]
+        }
+    }
+}
+
+# one net for each node
+# a trunk leaf may hold the gates of two nodes, or split the gates of one, so every node gets a cell of its own on the
+# trunk that drives all its gates; delay for the whole region goes behind that cell, where the region's branches
+# still share it
+set node_nets {}
+dict for {node gates} $::node_gates {
+    set in_gate [lsearch -inline -glob [lmap gate $gates { plain_name $gate }] *u_gate_in.u_icg]
+    set feed [[[lindex [lmap gate $gates { expr {[plain_name $gate] eq $in_gate ? $gate : [continue]} }] 0] findITerm CLK] getNet]
+    set name clock_node_[llength $node_nets]
+    set buffer [odb::dbInst_create $block [$db findMaster $sink_cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set old_nets {}
+    foreach gate $gates {
+        set clock [$gate findITerm CLK]
+        lappend old_nets [$clock getNet]
+        $clock disconnect
+        $clock connect $net
+    }
+    place_beside $buffer [lindex $gates 0]
+    # a trunk buffer left without loads goes, and so does each one above it that this empties
+    foreach old_net [lsort -unique $old_nets] {
+        while {![llength [lmap iterm [$old_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+            set driver [$old_net getFirstOutput]
+            if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
+            set above [feed_net $old_net]
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $old_net
+            set old_net $above
+        }
+    }
+    dict set node_nets $node [$net getName]
+}
+puts "clock plan: [dict size $node_nets] nodes on cells of their own"
 
 proc group_of {iterm} {
     set name [plain_name [$iterm getInst]]
@@ -237,15 +289,21 @@ proc group_of {iterm} {
 }
 
 # leaves by clock
-set leaves_in [leaf_nets [$block findNet $root_net] 1 $divided_gates]
+proc gate_net {gate} { [output_of [$::block findInst $gate]] getNet }
+set leaves_in {}
+foreach gate $in_gates {
+    lappend leaves_in {*}[leaf_nets [gate_net $gate] 1]
+}
 set leaves_divided {}
 foreach gate $divided_gates {
-    lappend leaves_divided {*}[leaf_nets [[output_of [$block findInst $gate]] getNet] 1]
+    lappend leaves_divided {*}[leaf_nets [gate_net $gate] 1]
 }
 proc probes {leaves wanted} {
     set found {}
     foreach leaf $leaves {
         foreach iterm [clock_sinks $leaf] {
+            # macros have branches of their own, tuned last
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
             if {[group_of $iterm] eq $wanted} {
                 lappend found $iterm
                 break
@@ -255,15 +313,60 @@ proc probes {leaves wanted} {
     return $found
 }
 
+# delay by region
+# each gate has a target for its probes (the ck_in bulk, or the crossing registers of a divided gate, or else its
+# bulk); a node needs the earliest arrival that any of its gates asks for, the delay that every node needs goes ahead
+# of the trunk's first branch, and each node's own share behind its cell
+proc gate_target {gate} {
+    set net [gate_net $gate]
+    if {[string match *u_gate_in.u_icg [plain_name [$::block findInst $gate]]]} {
+        return [list $::target_in_other [probes [leaf_nets $net 1] other]]
+    }
+    set found [probes [leaf_nets $net 1] crossing]
+    if {[llength $found]} {
+        set target [expr {[string match *u_gate_div2.u_icg [plain_name [$::block findInst $gate]]] ? $::target_div2 : $::target_crossing}]
+        return [list $target $found]
+    }
+    return [list $::target_div2 [probes [leaf_nets $net 1] other]]
+}
+proc node_need {node} {
+    set need ""
+    foreach gate $::node_gates_by_name($node) {
+        lassign [gate_target $gate] target found
+        if {![llength $found]} continue
+        set slack [expr {$target - [mean_arrival $found]}]
+        if {$need eq "" || $slack < [lindex $need 0]} { set need [list $slack $found $target] }
+    }
+    return $need
+}
+dict for {node gates} $::node_gates {
+    set ::node_gates_by_name($node) [lmap gate $gates { $gate getName }]
+}
+set common ""
+dict for {node net} $node_nets {
+    set need [node_need $node]
+    if {$need ne "" && ($common eq "" || [lindex $need 0] < [lindex $common 0])} { set common $need }
+}
+lassign $common slack found target
+delay_behind $root_net $target $found
+dict for {node net} $node_nets {
+    set need [node_need $node]
+    if {$need eq ""} continue
+    lassign $need slack found target
+    delay_behind $net $target $found
+}
+
+# then each gate's own share behind it
+foreach gate [concat $in_gates $divided_gates] {
+    lassign [gate_target $gate] target found
+    if {[llength $found]} { delay_behind [[gate_net $gate] getName] $target $found }
+}
+
 # macro clock pins back on the register tree
 # a macro's clock pin lies at a corner of its pin edge, often far from any leaf of its clock, so each macro gets a
 # branch of two cells: the first beside the driver of a net of the register tree, the second beside the macro's pins;
 # the branch feeds from the level of the tree that clocks the macro closest to the crossing registers of its domain;
-# the delays ahead of the tree that come after it move macro and registers alike
-proc place_beside {inst other} {
-    $inst setLocation {*}[$other getLocation]
-    $inst setPlacementStatus PLACED
-}
+# the branches are hung after the delays by region, so that a branch can feed from above the delay cells of its gate
 set macro_branches {}
 dict for {gate pins} $::macro_clock_pins {
     set gate_net [[output_of [$block findInst $gate]] getNet]
@@ -337,15 +440,6 @@ foreach branch $macro_branches {
 puts "clock plan: [llength $macro_branches] macros back on the register tree"
 detailed_placement
 estimate_parasitics -placement
-
-# common delay ahead of the whole tree, for the bulk of the ck_in registers
-delay_behind $root_net $target_in_other [probes $leaves_in other]
-
-# divided clocks behind their gates, for the bulk of the divided registers
-foreach gate $divided_gates target [list $target_div2 $target_crossing] {
-    set net [[output_of [$block findInst $gate]] getNet]
-    delay_behind [$net getName] $target [probes [leaf_nets $net 1] crossing]
-}
 
 # crossing registers of ck_in and the divided port registers
 delay_group $leaves_in crossing $target_crossing

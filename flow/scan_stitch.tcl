@@ -60,26 +60,63 @@ while {$left > 0} {
     incr left -1
 }
 
-# order: each domain in vertical stripes of equal count, each stripe up its west half and down its east half, so that
-# a chain starts and ends near the scan pins on the south edge
-proc sorted_by {flops axis order} {
-    set keyed [lmap inst $flops {
-        lassign [$inst getLocation] x y
-        list [expr {$axis eq "x" ? $x : $y}] $inst
-    }]
-    lmap pair [lsort -integer -$order -index 0 $keyed] { lindex $pair 1 }
+# region of a flop: the clock node above it
+proc clock_region {flop} {
+    set source [net_source [[$flop findITerm CLK] getNet]]
+    while {[catch {$source getInst} gate] == 0} {
+        set name [string map {\\ {}} [$gate getName]]
+        if {[regexp {^(.*?)\.(?:div2\.|div4\.)?u_gate_(?:in|div2|div4)\.u_icg$} $name -> node]} { return $node }
+        set source [net_source [[$gate findITerm CLK] getNet]]
+    }
+    return none
+}
+
+# port registers, which sit at the ends of the clock bands
+set port_flops {}
+set data_ports [get_ports {rdr0_sample[*] rdr1_sample[*] rdr_valid div_sync cmd_in_data[*] cmd_in_valid cmd_out_ready}]
+foreach pin [concat [get_fanout -from $data_ports -endpoints_only -flat] \
+        [get_fanin -to [get_ports {cmd_in_ready cmd_out_data[*] cmd_out_valid dec_bits[*] dec_mark[*] dec_valid}] \
+        -startpoints_only -flat]] {
+    set inst [get_property $pin instance]
+    if {$inst ne ""} { dict set port_flops [get_full_name $inst] 1 }
+}
+foreach inst [$block getInsts] {
+    if {[string match {u_clocks.count*} [$inst getName]]} { dict set port_flops [$inst getName] 1 }
+}
+
+# order: each domain region by region along the data flow, so that a hop changes region only once between two
+# regions; the ck_in port registers lead the first region and the divided ones close the last, since those bands lie
+# furthest from the rest; inside a region the flops run in columns 10 um wide, up one and down the next
+set data_flow {u_node_front u_node_hold}
+for {set q 0} {$q < 8} {incr q} { lappend data_flow "u_bank.u_pair\[$q\].u_node" }
+lappend data_flow u_node_trellis u_node_stats u_node_params
+proc region_rank {region} {
+    set rank [lsearch -exact $::region_order $region]
+    expr {$rank < 0 ? [llength $::region_order] : $rank}
 }
 set chains {}
 dict for {domain flops} $domains {
-    set flops [sorted_by $flops x increasing]
+    # the region that holds a domain's port registers comes last: u_clocks for ck_in, u_node_control for the others
+    set ::region_order [concat $data_flow [expr {$domain eq "ck_in" ? {u_node_control u_clocks.u_node} : {u_clocks.u_node u_node_control}}]]
+    set keyed {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        set column [expr {$x / 10000}]
+        set port [dict exists $port_flops [string map {\\ {}} [$inst getName]]]
+        # ports first in the front region, last everywhere else
+        set region [clock_region $inst]
+        set edge [expr {$region eq "u_node_front" ? !$port : $port}]
+        lappend keyed [list [region_rank $region] $edge $column [expr {$column % 2 ? -$y : $y}] $inst]
+    }
+    set keyed [lsort -integer -index 3 $keyed]
+    set keyed [lsort -integer -index 2 $keyed]
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    set flops [lmap entry $keyed { lindex $entry 4 }]
     set count [dict get $shares $domain]
     set size [expr {int(ceil([llength $flops] / double($count)))}]
     for {set i 0} {$i < $count} {incr i} {
-        set stripe [lrange $flops [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
-        set half [expr {[llength $stripe] / 2}]
-        set up [sorted_by [lrange $stripe 0 [expr {$half - 1}]] y increasing]
-        set down [sorted_by [lrange $stripe $half end] y decreasing]
-        lappend chains [concat $up $down]
+        lappend chains [lrange $flops [expr {$i * $size}] [expr {($i + 1) * $size - 1}]]
     }
 }
 
