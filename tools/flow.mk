@@ -5,6 +5,10 @@ synthesis = $(SYNTHESIS_EXE) tools/synth.tcl
 layout = $(LAYOUT_EXE) -exit -no_init -threads $(NUM_CORES)
 
 LAYOUT_TOOL_ARGS = OPENROAD_EXE=$(LAYOUT_EXE)
+
+# options of laypnr's tree builder for the clock plan (flow/cts_prepare.tcl): no skew on purpose, no tree held back
+# for hold and no look at the data paths, so that each tree is as short and even as its loads allow
+export CLOCK_TREE_OPTIONS = -no_tree_balance -no_timing -may_skew 0
 routability = $(layout) tools/routability.tcl
 
 .PHONY: tool-check
