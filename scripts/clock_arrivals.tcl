@@ -123,19 +123,23 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^(SDF|DFF)} [$master getName]]} {
         dict set registers $name [dict create inst $inst clock [$inst findITerm CLK] kind flop]
         lappend data_pins [list [$inst findITerm D] $name]
-        if {$mode eq "shift" && [$inst findITerm SI] ne "NULL"} { lappend data_pins [list [$inst findITerm SI] $name] }
+        if {$mode eq "shift" && [$inst findITerm SI] ne "NULL"} { lappend data_pins [list [$inst findITerm SI] $name scan] }
         dict set launching $name $name
     }
 }
 
 set leaf_domain {}
+set leaf_region {}
 set leaf_path {}
 dict for {key register} $registers {
     set clock [dict get $register clock]
     set path [tree_path [$clock getNet]]
     lassign [arrival $clock rise] early late
     set domain [net_domain [$clock getNet]]
+    set region [net_region [$clock getNet]]
     dict set registers $key path $path
+    dict set registers $key region $region
+    dict set leaf_region [lindex $path end] $region
     dict set registers $key leaf [lindex $path end]
     dict set registers $key early $early
     dict set registers $key late $late
@@ -192,35 +196,56 @@ interp recursionlimit {} 100000
 # the setup side takes the late launch against the early capture and the hold side the reverse, each with the
 # credit of the common path
 set skews {}
+set region_skews {}
+set hops [dict create links 0 setup 1e9 setup_from - setup_to - hold -1e9 hold_from - hold_to -]
+proc worst_of {figures setup hold from_setup from_hold to} {
+    dict incr figures links
+    if {$setup < [dict get $figures setup]} {
+        dict set figures setup $setup
+        dict set figures setup_from $from_setup
+        dict set figures setup_to $to
+    }
+    if {$hold > [dict get $figures hold]} {
+        dict set figures hold $hold
+        dict set figures hold_from $from_hold
+        dict set figures hold_to $to
+    }
+    return $figures
+}
+set empty [dict create links 0 setup 1e9 setup_from - setup_to - hold -1e9 hold_from - hold_to -]
 foreach entry $data_pins {
-    lassign $entry iterm key
+    lassign $entry iterm key scan
     set capture [dict get $registers $key]
     set to [dict get $capture domain]
+    set to_region [dict get $capture region]
     set capture_path [dict get $capture path]
     dict for {leaf launch} [cone [$iterm getNet]] {
         lassign $launch early early_name late late_name
         set pair "[dict get $leaf_domain $leaf] $to"
+        set region_pair "[dict get $leaf_region $leaf] $to_region"
         set credit [common_credit [dict get $leaf_path $leaf] $capture_path]
         set setup [expr {[dict get $capture early] + $credit - $late}]
         set hold [expr {[dict get $capture late] - $credit - $early}]
-        if {![dict exists $skews $pair]} {
-            dict set skews $pair [dict create links 0 setup $setup setup_from $late_name setup_to $key \
-                hold $hold hold_from $early_name hold_to $key]
-        }
-        dict update skews $pair figures {
-            dict incr figures links
-            if {$setup < [dict get $figures setup]} {
-                dict set figures setup $setup
-                dict set figures setup_from $late_name
-                dict set figures setup_to $key
-            }
-            if {$hold > [dict get $figures hold]} {
-                dict set figures hold $hold
-                dict set figures hold_from $early_name
-                dict set figures hold_to $key
-            }
-        }
+        if {![dict exists $skews $pair]} { dict set skews $pair $empty }
+        dict set skews $pair [worst_of [dict get $skews $pair] $setup $hold $late_name $early_name $key]
+        if {![dict exists $region_skews $region_pair]} { dict set region_skews $region_pair $empty }
+        dict set region_skews $region_pair [worst_of [dict get $region_skews $region_pair] $setup $hold $late_name $early_name $key]
+        if {$scan eq "scan"} { set hops [worst_of $hops $setup $hold $late_name $early_name $key] }
     }
+}
+proc skew_line {kind pair figures} {
+    dict with figures {
+        set names [lmap name [list $setup_from $setup_to $hold_from $hold_to] { string map {\\ ""} $name }]
+        return [join [list $kind $::mode $::corner {*}$pair $links [format %.2f $setup] {*}[lrange $names 0 1] \
+            [format %.2f $hold] {*}[lrange $names 2 3]] \t]
+    }
+}
+dict for {pair figures} $region_skews {
+    puts $out [skew_line region_skew $pair $figures]
+}
+if {$mode eq "shift"} {
+    if {![dict get $hops links]} { error "shift mode: no scan hop found" }
+    puts $out [skew_line scan_skew {scan scan} $hops]
 }
 foreach from $domains {
     foreach to $domains {
@@ -355,19 +380,23 @@ dict for {key register} $registers {
     dict with register {
         set group [expr {[dict exists $port_of $key] ? [dict get $port_of $key] : "-"}]
         puts $out [join [list register $mode $corner [string map {\\ ""} $key] $domain $kind $group [dict exists $crossing $key] \
-            [format %.2f $early] [format %.2f $late]] \t]
+            [format %.2f $early] [format %.2f $late] [string map {\\ ""} $region]] \t]
     }
 }
 
 # register-to-register slack by ordered pair of clocks; paths from and to ports are passed over
 proc register_slack {from to side} {
-    set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
-        -group_path_count 2000 -endpoint_path_count 4 -sort_by_slack]
+    set ends [find_timing_paths -from [all_registers -clock [get_clocks $from]] -to [all_registers -clock [get_clocks $to]] \
+        -path_delay $side -group_path_count 2000 -endpoint_path_count 4 -sort_by_slack]
     foreach end $ends {
         if {[get_property [get_property $end startpoint] is_port] || [get_property [get_property $end endpoint] is_port]} continue
         return [format %.2f [get_property $end slack]]
     }
     return -
+}
+if {$mode eq "shift"} {
+    puts $out [join [list slack $mode $corner ck_shift ck_shift [register_slack ck_shift ck_shift max] \
+        [register_slack ck_shift ck_shift min]] \t]
 }
 if {$mode eq "func"} {
     foreach from {ck_in ck_div2 ck_div4} {

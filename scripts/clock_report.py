@@ -10,13 +10,15 @@ SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fa
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 SKEW_LIMIT = 60.0
 
-# arrival bands at SS in functional mode, in ps
+# arrival bands at SS in functional mode, in ps; the divided registers that face a divided port register (430 to
+# 440 ps) lie inside the band of the other divided registers
 BANDS = [
-    ("ck_in port registers and the divider counter", 370, 390),
-    ("other ck_in registers off crossing paths", 385, 415),
-    ("registers and macros on any path between domains", 415, 430),
-    ("other divided-clock registers off crossing paths", 415, 460),
-    ("divided-clock port registers", 445, 455),
+    ("A ck_in port registers and the divider counter", 375, 385),
+    ("B other ck_in registers off crossing paths", 385, 405),
+    ("C registers and macros on any path between domains", 410, 425),
+    ("D other divided-clock registers", 415, 440),
+    ("F divided-clock port registers on a crossing path", 443, 450),
+    ("G other divided-clock port registers", 445, 455),
 ]
 PORT_GROUPS = {"input": "ck_in", "sync": "ck_in", "counter": "ck_in", "command": "divided", "output": "divided"}
 PORT_TARGETS = {"ck_in": 380, "divided": 450}
@@ -25,14 +27,16 @@ PORT_TOLERANCE = 10
 
 def band_of(register):
     if register["group"] != "-":
-        return BANDS[0][0] if PORT_GROUPS[register["group"]] == "ck_in" else BANDS[4][0]
+        if PORT_GROUPS[register["group"]] == "ck_in":
+            return BANDS[0][0]
+        return BANDS[4][0] if register["crossing"] else BANDS[5][0]
     if register["crossing"]:
         return BANDS[2][0]
     return BANDS[1][0] if register["domain"] == "ck_in" else BANDS[3][0]
 
 
 def read(path):
-    data = {"registers": [], "skews": {}, "slacks": {}, "notes": []}
+    data = {"registers": [], "skews": {}, "region_skews": {}, "scan": None, "slacks": {}, "notes": []}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
@@ -40,17 +44,26 @@ def read(path):
             if kind == "note":
                 data["notes"].append(fields[3])
             elif kind == "register":
-                name, domain, cell, group, crossing, early, late = fields[3:10]
+                name, domain, cell, group, crossing, early, late, region = fields[3:11]
                 data["registers"].append({"name": name, "domain": domain, "kind": cell, "group": group,
-                                          "crossing": crossing == "1", "arrival": (float(early) + float(late)) / 2})
-            elif kind == "skew":
+                                          "crossing": crossing == "1", "arrival": (float(early) + float(late)) / 2,
+                                          "region": region})
+            elif kind in ("skew", "region_skew", "scan_skew"):
                 source, target, links, setup, setup_from, setup_to, hold, hold_from, hold_to = fields[3:12]
-                data["skews"][(source, target)] = {
+                figures = {
                     "links": int(links), "setup": float(setup), "setup_pins": (setup_from, setup_to),
                     "hold": float(hold), "hold_pins": (hold_from, hold_to)}
+                if kind == "skew":
+                    data["skews"][(source, target)] = figures
+                elif kind == "region_skew":
+                    data["region_skews"][(source, target)] = figures
+                else:
+                    data["scan"] = figures
             elif kind == "slack":
                 source, target, setup, hold = fields[3:7]
                 data["slacks"][(source, target)] = (setup, hold)
+            else:
+                raise ValueError(f"{path}: unknown line {line.strip()}")
     return data
 
 
@@ -141,7 +154,6 @@ def main():
             misses.append(f"{len(outside)} of {len(members)} {name} outside {low} to {high} ps at SS")
             for register in sorted(outside, key=lambda r: -max(low - r["arrival"], r["arrival"] - high))[:3]:
                 say(f"    {register['name']} ({register['domain']}) {register['arrival']:.1f}")
-    # a divided-clock port register may face the crossing band, 455 - 415 ps plus OCV staying within the limit
     facing = [r for r in registers if r["group"] != "-" and r["crossing"] and PORT_GROUPS[r["group"]] == "ck_in"]
     say(f"ck_in port registers on a path between domains: {len(facing)}")
     for register in facing[:5]:
@@ -169,6 +181,39 @@ def main():
                                   f"{CORNER_NAMES[corner]} ({pins[0]} -> {pins[1]})")
     say("")
 
+    # by region pair, every pair at SS in func mode and the worst elsewhere
+    say(f"Launch-capture skew by ordered region pair, ps (limit {SKEW_LIMIT:.0f}); a region is named by its clock node")
+    say(f"{'mode':6} {'corner':6} {'launch region':26} {'capture region':26} {'links':>6} {'setup':>7} {'hold':>7}")
+    for mode, corner in SESSIONS:
+        pairs = sessions[(mode, corner)]["region_skews"]
+        if not pairs:
+            misses.append(f"no region pairs in {mode} at {CORNER_NAMES[corner]}")
+            continue
+        ranked = sorted(pairs.items(), key=lambda item: -abs(worst_skew(item[1])))
+        shown = ranked if (mode, corner) == ("func", "slow") else ranked[:8]
+        for (source, target), skew in shown:
+            say(f"{mode:6} {CORNER_NAMES[corner]:6} {source:26} {target:26} {skew['links']:6} {skew['setup']:7.1f} "
+                f"{skew['hold']:7.1f}")
+        for (source, target), skew in ranked:
+            worst = worst_skew(skew)
+            if abs(worst) > SKEW_LIMIT:
+                pins = skew["setup_pins"] if worst == skew["setup"] else skew["hold_pins"]
+                misses.append(f"skew {worst:.1f} ps from region {source} to {target} in {mode} at "
+                              f"{CORNER_NAMES[corner]} ({pins[0]} -> {pins[1]})")
+    say("")
+
+    # scan hops
+    say("Scan hops (shift), ps")
+    for corner in ("slow", "fast"):
+        hops = sessions[("shift", corner)]["scan"]
+        if hops is None:
+            misses.append(f"no scan hops in shift at {CORNER_NAMES[corner]}")
+            continue
+        say(f"{CORNER_NAMES[corner]:6} {hops['links']:6} hops, setup side {hops['setup']:7.1f} "
+            f"({hops['setup_pins'][0]} -> {hops['setup_pins'][1]}), hold side {hops['hold']:7.1f} "
+            f"({hops['hold_pins'][0]} -> {hops['hold_pins'][1]})")
+    say("")
+
     # crossing table of the hand-off
     say("Crossings (func), register to register, ps")
     say(f"{'launch':8} {'capture':8} {'SS setup':>9} {'SS hold':>8} {'SS skew':>8} {'FF setup':>9} {'FF hold':>8} {'FF skew':>8}")
@@ -181,6 +226,14 @@ def main():
                 skew_text = f"{worst_skew(skew):.1f}" if skew else "-"
                 row += f" {setup:>9} {hold:>8} {skew_text:>8}"
             say(row)
+    row = f"{'ck_shift':8} {'ck_shift':8}"
+    for corner in ("slow", "fast"):
+        setup, hold = sessions[("shift", corner)]["slacks"].get(("ck_shift", "ck_shift"), ("-", "-"))
+        # in shift mode every register runs on ck_shift, and the domain pairs name the functional clocks
+        skews = [worst_skew(skew) for skew in sessions[("shift", corner)]["skews"].values()]
+        skew_text = f"{max(skews, key=abs):.1f}" if skews else "-"
+        row += f" {setup:>9} {hold:>8} {skew_text:>8}"
+    say(row + "  (shift mode)")
     say("")
 
     for miss in misses:
