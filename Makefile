@@ -186,8 +186,8 @@ signoff:
 	rm -rf $(DESIGN_DIR) $(SIGNOFF_OUT)/full
 	$(MAKE) final
 	@status=0; \
-	signoff run signoff/kelibia_det.toml --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in check-floorplan region-report sim-4state sim-scan clock-report route-gate equiv; do \
+	signoff run signoff/kelibia_det.toml --record --out $(SIGNOFF_OUT)/full || status=1; \
+	for check in check-floorplan region-report sim-4state sim-scan clock-report route-gate equiv views views-check; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
 	exit $$status
 

@@ -109,7 +109,62 @@ under runs/ are named by their record.
      - bands redrawn (crossing registers 415 to 430 ps); a second register stage after the reader port registers
      - clock report on run 012: insertion met at the ck_in port registers, skew with OCV up to 83.0 ps at SS; not met
    * - 20
-     - a div_sync rise that moves the phase in the first four cycles of a pass aborts it, but STATUS reads 0x20008 (phase_moved without aborted), since the pass's in_pass pulse is too short for u_command to see on ck_div4
+     - a div_sync rise that moves the phase in the first cycles of a pass aborts it, but STATUS reads 0x20008 (phase_moved without aborted), since the pass's in_pass pulse ends before any ck_div4 edge sees it across the suppressed edges; the same run trips the framing assertions of u_input, u_delay and u_pairing on first marks of the aborted pass
      - minor
-     - none yet: found after RTL freeze by a scratch bench case; a fix stretches in_pass to a whole ck_div4 period
-     - bench div_sync_early (rises in slots 0 to 19 of a pass); it fails until the fix
+     - in_pass is held seven cycles past an abort, longer than the widest gap between ck_div4 edges; u_delay drops the pass's joint framing on an abort, and the phase-move abort lasts sixteen cycles, which covers the marks still in the bank
+     - bench div_sync_early (rises in slots 0 to 19 of a pass): failed before the fix, passes after it
+   * - 21
+     - the trunk is common only to its first branch, so two registers at 380 ps whose paths part at 125 to 175 ps carry 20 to 25 ps of OCV; with both divided-clock gates at the root every crossing pair carries 30 to 40 ps
+     - serious
+     - a clock node in each region (kd_clock_node: a ck_in branch gate with its enable tied high beside the divided gates that the region needs), padding ahead of the trunk's first branch, the trunk carried on cells of its own to the die centre and fanned out to the nodes from there
+     - clock report, skew by region pair and by domain pair at SS and FF (run 015)
+   * - 22
+     - a region that registers its decoded enable while another decodes straight from the counter opens one ck_in edge later, so a ck_div4 path between them gets 679 ps where timing assumes 2716 ps; static timing sees neither
+     - serious
+     - every divided gate has its own enable register, loaded from one decode of the counter's next state with the div_sync clear included
+     - bench check tb/kd_clock_check.sv on every make sim run, the div_sync and div_sync_early runs included; shown to fail with one node's enable delayed by a cycle
+   * - 23
+     - u_clocks holds registers of all three domains, and without a node of its own its crossings part in the trunk's fan-out
+     - minor
+     - u_clocks has its own node with both divided gates; no reset stage was added in a region, so the reset minimum length is unchanged
+     - clock report pairs inside u_clocks.u_node (run 015); bench reset_all at minimum length
+   * - 24
+     - a lockup latch mends shift-mode hold, not skew: a scan hop from a ck_div4 port register at 450 ps to the div_sync port register at 380 ps keeps 70 ps
+     - minor
+     - chains keep to one domain and are stitched by location; no lockup latch is used
+     - clock report, scan hops in shift mode (run 015)
+   * - 25
+     - the synchronized resets and aborts leave u_clocks from one band and reach registers of every region, from the ck_in port registers to the divided port registers, so a pair such as u_sync_div4 to cmd_out_valid has 45 ps of band gap and 20 to 25 ps of OCV
+     - serious
+     - a reset and abort register in each region and domain, at that region's band, with the same depth everywhere; designed, not built
+     - clock report (run 015): the worst pairs of the report are these; open, listed in the pending list
+   * - 26
+     - a ck_in path from another region may land on a crossing register (the branch metrics from the bank into u_pairing, the joint vector into a pattern unit where it meets a shadow), a 40 ps band gap across regions
+     - minor
+     - the bands of connected regions are drawn close together; a ck_in path from another region should land on a register of the bulk band
+     - clock report by region pair (run 015)
+   * - 27
+     - the divider counter faces the abort register of a phase move, which sits in the crossing band
+     - minor
+     - the counter is a port register of group A; the abort register is placed with the bulk of u_clocks
+     - clock report pairs inside u_clocks.u_node (run 015)
+   * - 28
+     - stitching each region in rising band order joins the top band of one region to the bottom band of the next
+     - minor
+     - chains are stitched by location inside one domain; the hop skew is reported
+     - clock report, scan hops (run 015)
+   * - 29
+     - the divided clocks are high for one ck_in high phase; a declaration by division alone would make the pulse-width checks on the SRAM clock pins optimistic
+     - minor
+     - ck_div2 and ck_div4 are declared with master edges 1, 2, 5 and 1, 2, 9
+     - sign-off sdc and electrical checks
+   * - 30
+     - with all reset pins low for the minimum 16 cycles and div_sync captured at the fourteenth, the first known ck_div4 edge comes after the pins rise, so the ck_div4 domain leaves reset unknown in four-state simulation
+     - minor
+     - the reset sequence places the div_sync pulse so that the resets stay low for 16 ck_in cycles after it (integration notes)
+     - four-state simulation (make sim-4state), whose sequence does so
+   * - 31
+     - the specification's list of crossings between regions left out statistics readback and its handshake
+     - minor
+     - the list names them; the clock report covers every region pair whatever the list says
+     - clock report by region pair (run 015)

@@ -229,7 +229,8 @@ Clocks
 ck_in runs at 679 ps, so that ck_div2 (736.4 MHz) and ck_div4 (368.2 MHz) are no slower than 735 MHz and 368 MHz.
 Hold uncertainty is 8 ps on every clock. The divided clocks are ck_in through clock gates, so their rising edges are
 ck_in edges and every path among the three clocks is a timed synchronous path, at SS and FF, with no false path or
-clock group. ck_div2 and ck_div4 are each declared once, on the outputs of every gate of their kind.
+clock group. ck_div2 and ck_div4 are each declared once, on the outputs of every gate of their kind, with the master
+edges 1, 2, 5 and 1, 2, 9, so that each is high for one ck_in high phase (339.5 ps).
 
 Divider
 ~~~~~~~
@@ -329,10 +330,11 @@ framing. A divided port register faces a crossing register only inside u_node_co
 held to 40 ps nominal. The enable registers face only the counter's decode (group A) and their gate, and the enable
 path has more than 400 ps of setup margin at SS.
 
-Crossing paths are kept inside a region where the data flow allows. Those that must cross regions (the pass framing
-into u_command, u_command's configuration into the aligners and u_delay, the shadow load bus into the pattern units
-and u_stats, the decisions into u_output and u_stats, the samples of u_hold into u_stats, and the synchronized resets
-and aborts of u_clocks) are listed by region pair in the clock report.
+Crossing paths are kept inside a region where the data flow allows. Those that must cross regions are the pass
+framing into u_command, u_command's configuration into the aligners and u_delay, the shadow load bus into the pattern
+units and u_stats, the decisions into u_output, the samples of u_hold into u_stats, statistics readback and its
+handshake between u_stats and u_command, and the synchronized resets and aborts of u_clocks. The clock report lists
+every region pair, crossing or not.
 
 In shift mode every register is clocked by ck_shift through the same tree, so a scan hop is a launch and capture pair
 like any other. Chains keep to one domain, are ordered by region and by band inside each domain, and change region or
@@ -387,8 +389,15 @@ the drain ends.
 Floorplan
 ---------
 
-Data flows west to east along the long side of a 1.6:1 core. The outline is fixed at RTL freeze from the synthesized
-area with scan at 66% starting utilization.
+Data flows west to east along the long side of the die. The outline was fixed at RTL freeze as constants of the
+flow, so that a later netlist change does not move it. The die is the largest 1.6:1 rectangle within the frozen die
+area (at most 32,730 um2): 228.8 x 143.0 um (32,718 um2). The core lies about 2 um inside it on the site and row
+grid, 224.64 x 138.78 um (31,176 um2), and the utilization at floorplan with scan is held at 66% within one point.
+
+The planned size is a correction of the requirements' estimate, not of a target. The estimate of 85,000 placed
+cells at 16 states was low: the synthesized netlist holds about 94,000 cells and the placed design about 100,000.
+At 8 states the block would place about 57,000 cells, further from the estimate, so STATES stays 16. The sign-off
+size limit (twice the estimate) is met either way, and no function is padded or cut to approach the estimate.
 
 .. table:: Regions
 
