@@ -407,14 +407,23 @@ size limit (twice the estimate) is met either way, and no function is padded or 
    west edge     ck_in pin at mid-height with the reader pins around it, u_input, the aligners and
                  u_delay, one delay-line macro in each west corner with its pins facing east
    west-center   u_hold and its two macros, pins facing east, beside u_joint
-   center        the pattern bank as a 4 x 4 array, entered from the west by the joint vector, the two
-                 parameter macros upright at the middle of the north edge, their pins facing each other
-                 across a channel from which the shadow load bus runs south
-   east          u_pairing, u_trellis and u_stats between the two statistics rows (even bank on the north
-                 edge, odd bank on the south edge, four back-to-back pairs a row with a pin channel between
-                 pairs), u_command and u_output against the east pins
-   die center    u_clocks, where the ck_in trunk ends
+   center        the pattern bank, entered from the west by the joint vector, the two parameter macros
+                 upright at the middle of the north edge, their pins facing each other across a channel
+                 from which the shadow load bus runs south, and u_pairing and u_trellis at its east side,
+                 against the statistics rows
+   east          u_stats between the two statistics rows (even bank on the north edge, odd bank on the
+                 south edge, four back-to-back pairs a row with a pin channel between pairs), u_command
+                 and u_output against the east pins
+   die center    u_clocks and the end of the ck_in trunk, from which the tree fans out to the clock nodes
    ============= ======================================================================================
+
+The placer is not bound by regions. It puts u_pairing and u_trellis where their inputs come from, at the east side
+of the pattern bank: 0.1% and 3.7% of their cell area lie in the east band between the statistics rows (region
+report of run 016). The two placement regions are then equally full, 67.0% west of the statistics rows and 67.1%
+in the east band after placement, 70.9% and 71.1% at global route, rather than the 65% and 48% that the plan
+expected with the trellis in the band. A guide into the band was not used: the clock report shows no pair from
+u_pairing or u_trellis among the worst, and moving them east would lengthen the branch metric bus from the bank,
+which the requirements name as a risk.
 
 Power uses M1 and M2 rails, M5 and M6 straps across the core and over the macros, and an M8 and M9 mesh with the
 block's supply pins on M9. Signals use M1 to M7. For analysis every statistics macro is taken at 1.0 mW and every
