@@ -386,8 +386,15 @@ dict for {key register} $registers {
 
 # register-to-register slack by ordered pair of clocks; paths from and to ports are passed over
 proc register_slack {from to side} {
-    set ends [find_timing_paths -from [all_registers -clock [get_clocks $from]] -to [all_registers -clock [get_clocks $to]] \
-        -path_delay $side -group_path_count 2000 -endpoint_path_count 4 -sort_by_slack]
+    # in shift mode every register runs on the one clock, and the ports' paths would fill the list, so the search
+    # starts and ends at registers there
+    if {$from eq $to && $from eq "ck_shift"} {
+        set ends [find_timing_paths -from [all_registers -clock_pins] -to [all_registers -data_pins] -path_delay $side \
+            -group_path_count 2000 -endpoint_path_count 4 -sort_by_slack]
+    } else {
+        set ends [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $side \
+            -group_path_count 2000 -endpoint_path_count 4 -sort_by_slack]
+    }
     foreach end $ends {
         if {[get_property [get_property $end startpoint] is_port] || [get_property [get_property $end endpoint] is_port]} continue
         return [format %.2f [get_property $end slack]]
