@@ -173,6 +173,7 @@ bench:
 # sign-off on the placed design and the own checks
 ci:
 	signoff run signoff/kelibia_det.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
+	$(MAKE) sim
 	$(MAKE) place
 	signoff run signoff/kelibia_det.toml --early $(RESULTS)/3_5_place_dp.def
 	$(MAKE) check-floorplan check-floorplan-selftest sim-4state sim-4state-selftest sim-scan sim-scan-selftest

@@ -3,20 +3,20 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist holds 105,263 standard cells, without fill, decap and tap cells, and 22 SRAM macros. The
+on M9. Its netlist links 105,161 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
-Figures in these notes come from run 015, the layout that is handed over, unless another run is named. Figures that
+Figures in these notes come from run 016, the layout that is handed over, unless another run is named. Figures that
 rest on the SRAM macros' models are estimates, because those models are abstract and have a typical view only.
 
 Outline and pins
 ----------------
 
-The figures below were read from the abstract of run 015. Coordinates are in um from the lower left corner of the
+The figures below were read from the abstract of run 016. Coordinates are in um from the lower left corner of the
 die, and the block is placed upright (R0) as its LEF gives it.
 
-.. table:: Outline, run 015
+.. table:: Outline, run 016
 
    ========== =============================================== ==============================
    item       value                                           area
@@ -25,7 +25,7 @@ die, and the block is placed upright (R0) as its LEF gives it.
    core       2.052 2.16 to 226.692 140.94                    31,176 um2
    ========== =============================================== ==============================
 
-.. table:: Pins, run 015
+.. table:: Pins, run 016
 
    ============================================ ====== ====== ===================================
    ports                                        edge   layer  span along the edge
@@ -90,9 +90,9 @@ because the SRAM models are abstract macros with a typical view only (0.7 V, 25 
    ============================== ============ ============================= =====================
    figure                         limit        result                        run
    ============================== ============ ============================= =====================
-   power at TT, bench workload    none         149.9 mW FIGURE-TO-UPDATE     012 FIGURE-TO-UPDATE
-   static IR drop, VDD            3%           2.70% FIGURE-TO-UPDATE        012 FIGURE-TO-UPDATE
-   static IR drop, VSS            3%           2.74% FIGURE-TO-UPDATE        012 FIGURE-TO-UPDATE
+   power at TT, bench workload    none         155.5 mW                      016
+   static IR drop, VDD            3%           2.66%                         016
+   static IR drop, VSS            3%           2.75%                         016
    ============================== ============ ============================= =====================
 
 The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
@@ -120,18 +120,19 @@ divided-clock registers at 450 ps. The block's tree aims its port registers at t
 that a controller register and the block's port register that face each other are clocked together. The port budgets
 below hold only while the controller's tree keeps these figures.
 
-.. table:: Clock arrival at the port registers, SS, run 015
+.. table:: Clock arrival at the port registers, SS, run 016
 
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
-   ck_in port registers, divider counter    380 +- 10 ps 379.5 to 384.4 ps     24
-   ck_div4 port registers                   450 +- 10 ps 442.5 to 453.6 ps     197
+   ck_in port registers, divider counter    380 +- 10 ps 377.1 to 382.4 ps     24
+   ck_div4 port registers                   450 +- 10 ps 438.0 to 447.5 ps     197
    ======================================== ============ ===================== =============
 
-The figures come from the clock report on the layout and parasitics of run 015, which ``make views`` runs for the
-crossing table. Every port register lies within its window. At FF the same registers arrive at 221.1 to 227.6 ps
-and 259.8 to 266.7 ps.
+The figures come from the clock report on the layout and parasitics of run 016, which ``make views`` runs for the
+crossing table. The ck_in port registers lie within their window. 34 of the 190 registers on the command link
+arrive at 438.0 to 440 ps, up to 2 ps before their window, which stays open in the pending list. At FF the same
+registers arrive at 220.4 to 226.7 ps and 258.7 to 263.9 ps.
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -238,7 +239,7 @@ scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is l
 shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
 chain must be taken from the delivered netlist.
 
-.. table:: Scan chains, run 015
+.. table:: Scan chains, run 016
 
    ========= ========= ============= =======================
    chains    domain    flops each    shift at 100 MHz
@@ -319,7 +320,7 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
   clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
   folded into their delays and the multicycle paths above.
 
-.. table:: Views check on the views of run 015
+.. table:: Views check on the views of run 016
 
    ============ ========================================================================================
    session      result
@@ -327,19 +328,19 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 105,285 instances linked, every driver with a load annotated, worst setup
-                +11.1 ps, worst hold +32.5 ps
-   netlist_ff   loaded: as at SS, worst setup +204.9 ps, worst hold +9.1 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +869.8 ps
-                and hold +1499.2 ps, dec_valid setup +1368.6 ps and hold +116.0 ps
+   netlist_ss   loaded: 105,161 instances linked, every driver with a load annotated, worst setup
+                +25.0 ps, worst hold +31.7 ps
+   netlist_ff   loaded: as at SS, worst setup +203.1 ps, worst hold +8.8 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +863.1 ps
+                and hold +1516.0 ps, dec_valid setup +1373.9 ps and hold +113.4 ps
    ============ ========================================================================================
 
-The SPEF leaves 623 drivers unannotated, every one of them an output that meets no load (unused adder carries and
+The SPEF leaves 573 drivers unannotated, every one of them an output that meets no load (unused adder carries and
 SRAM read bits), so they are not counted against it. Through the SS view, the two ports of the wrapper top are timed
 against the controller's 450 ps rather than against the block's mean arrival, so their slacks differ from the
-netlist's (cmd_in_valid setup +806.4 ps and hold +1406.1 ps, dec_valid setup +1171.1 ps and hold +156.2 ps).
+netlist's (cmd_in_valid setup +804.1 ps and hold +1420.2 ps, dec_valid setup +1168.6 ps and hold +150.5 ps).
 
-The same check on a copy of the views with the LEF cut to its first half, the SS SPEF cut after 1,000 of its
+The same check on a copy of the views of an earlier layout (tree 7 of run 015) with the LEF cut to its first half, the SS SPEF cut after 1,000 of its
 116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It reported the LEF's read error in
 the lef and top_ss sessions, the missing file in liberty_ff, and 115,025 drivers with a load unannotated in
 netlist_ss.
@@ -354,33 +355,38 @@ launch-to-capture clock skew over the register-to-register paths between them, i
 parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
 pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 015
+.. table:: Crossings in func mode, run 016
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    19.32    32.50    -55.9    303.88   9.13     34.8
-   ck_in    ck_div2  46.70    47.75    45.5     312.72   19.28    26.7
-   ck_in    ck_div4  92.42    82.97    66.3     351.22   28.01    35.9
-   ck_div2  ck_in    401.83   164.76   20.2     536.10   70.74    11.8
-   ck_div2  ck_div2  67.59    46.01    56.1     501.35   11.15    39.6
-   ck_div2  ck_div4  310.05   59.34    59.4     686.33   15.26    40.3
-   ck_div4  ck_in    11.14    74.27    -37.3    299.22   25.29    27.8
-   ck_div4  ck_div2  361.67   109.24   -58.0    851.81   33.23    40.1
-   ck_div4  ck_div4  1351.65  34.52    62.6     2011.48  13.63    -41.1
+   ck_in    ck_in    28.89    31.73    -57.4    309.47   8.83     35.0
+   ck_in    ck_div2  37.70    50.66    44.9     304.63   21.29    27.1
+   ck_in    ck_div4  117.89   89.46    60.7     350.09   18.05    34.0
+   ck_div2  ck_in    401.80   164.75   20.3     536.08   70.76    11.8
+   ck_div2  ck_div2  59.38    39.72    53.7     510.20   10.08    38.5
+   ck_div2  ck_div4  310.99   67.21    61.3     689.52   21.27    40.3
+   ck_div4  ck_in    25.01    70.57    37.8     302.73   25.45    28.0
+   ck_div4  ck_div2  369.44   104.88   54.0     858.68   31.40    40.6
+   ck_div4  ck_div4  1334.65  34.76    -60.7    2001.74  10.60    -40.5
    ======== ======== ======== ======== ======== ======== ======== ========
 
-Every crossing meets setup and hold at both corners. At SS two pairs exceed the 60 ps skew limit, ck_in to ck_div4
-at 66.3 ps (u_input.sample_valid to u_command.cmd_in_ready) and ck_div4 to ck_div4 at 62.6 ps
-(u_clocks.u_sync_div4.data_out to u_output.dec_valid). At FF every pair is within 42 ps.
+Every path among ck_in, ck_div2 and ck_div4 is timed as synchronous: the block's constraints hold no false path,
+clock group or multicycle path among the three clocks. The only multicycle paths are the ones the top adds when it
+times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. At SS three pairs exceed the 60 ps skew limit by up to 1.3 ps:
+ck_div2 to ck_div4 at 61.3 ps (the u_stats.u_even[0] macro to u_command.cmd_out_data[17]), ck_in to ck_div4 at
+60.7 ps (u_input.sample_valid to u_command.stats_request) and ck_div4 to ck_div4 at 60.7 ps (u_command.payload[29] to
+the u_params.u_ram0 macro). At FF every pair is within 41 ps. In shift mode, where every register runs on ck_shift,
+the worst register-to-register setup slack is +8,400 ps at SS, the worst hold slack +31.7 ps at SS and +8.8 ps at FF,
+and the largest skew 61.3 ps at SS and 40.6 ps at FF, on the same pairs as in func mode.
 
-.. table:: Block timing, run 015
+.. table:: Block timing, run 016
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +11.1 ps     +20.5 ps     +204.5 ps    +9.1 ps
-   views check, delivered constraints     +11.1 ps     +32.5 ps     +204.9 ps    +9.1 ps
+   final report of the layout flow        +25.0 ps     +24.0 ps     +202.8 ps    +8.8 ps
+   views check, delivered constraints     +25.0 ps     +31.7 ps     +203.1 ps    +8.8 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its SS hold
@@ -391,8 +397,8 @@ figure differs from the views check's.
    ============================== ============================= =====================
    figure                         result                        run
    ============================== ============================= =====================
-   worst setup slack, SS          +7.3 ps FIGURE-TO-UPDATE      012 FIGURE-TO-UPDATE
-   worst hold slack, FF           +8.5 ps FIGURE-TO-UPDATE      012 FIGURE-TO-UPDATE
+   worst setup slack, SS          +31.6 ps                      016
+   worst hold slack, all corners  +8.7 ps                       016
    ============================== ============================= =====================
 
 Not measured

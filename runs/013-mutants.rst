@@ -31,3 +31,11 @@ The three that survive were traced by reasoning and by probes in scratch runs, n
 
 The scratch div_sync case also showed design review finding 20: with the phase moved in slots 0 to 3 of a pass,
 STATUS reads 0x20008 where the model gives 0x2000c. It is not in the bench, since the frozen RTL would fail it.
+
+After the fix of design review finding 20 (commit e2f23af) the sign-off of run 016 left the same three survivors.
+The fix holds in_pass seven cycles past an abort, drops u_delay's joint framing on an abort and lengthens the
+phase-move abort to sixteen cycles. None of this gives a new way to reach them: the hold buffer's extra reads still
+come only while u_stats is halted, a group with late at 0 still needs a phase move early in a pass, which now aborts
+it with holdoff running as before (the div_sync_early run moves the phase in every slot from 0 to 19 and sends no
+group), and the extra statistics read on a clear is unchanged. No test was found that shows any of them at a port;
+the argument stays reasoning and the bench runs named, not a proof.
