@@ -161,8 +161,8 @@ under runs/ are named by their record.
    * - 30
      - with all reset pins low for the minimum 16 cycles and div_sync captured at the fourteenth, the first known ck_div4 edge comes after the pins rise, so the ck_div4 domain leaves reset unknown in four-state simulation
      - minor
-     - the reset sequence places the div_sync pulse so that the resets stay low for 16 ck_in cycles after it (integration notes)
-     - four-state simulation (make sim-4state), whose sequence does so
+     - the integration notes ask that every reset stays low for 16 ck_in cycles after the edge that captures the div_sync pulse
+     - four-state simulation (make sim-4state), which pulses div_sync at cycle 3 of a 16-cycle reset (12 cycles after capture, shorter than the notes ask) and passes; a late pulse is not simulated
    * - 31
      - the specification's list of crossings between regions left out statistics readback and its handshake
      - minor
