@@ -25,5 +25,5 @@ before the clock tree. Records of the runs that decided something are beside thi
    014   d2ffeac                   sign-off     +7.3 SS    0          +8.5 FF   none       0       15,615 cells  014
    015   0c6da14 to 70eb29a        routing      +25.0 SS   0          +8.8 FF   none       0       15,551 cells  015
    016   70eb29a                   sign-off     +31.6 SS   0          +8.7      none       0       15,551 cells  016
-   017   b1af545                   release      see 017    n/a        n/a       n/a        n/a     n/a           017
+   017   b1af545 (v1.0)            release      +31.6 SS   0          +8.7      none       0       15,551 cells  017
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
