@@ -136,13 +136,13 @@ under runs/ are named by their record.
    * - 25
      - the synchronized resets and aborts leave u_clocks from one band and reach registers of every region, from the ck_in port registers to the divided port registers, so a pair such as u_sync_div4 to cmd_out_valid has 45 ps of band gap and 20 to 25 ps of OCV
      - serious
-     - a reset and abort register in each region and domain, at that region's band, with the same depth everywhere; designed, not built
-     - clock report (run 015): the worst pairs of the report are these; open, listed in the pending list
+     - built and taken out again: a reset register for each region and domain, with the abort registers built in each region, passed all twelve bench runs and the four-state runs, but synthesis moved the readers of every copy onto one copy of its domain (pair 0's register drove all sixteen pattern units), because the copies load one value on branches that it takes for one clock, and neither keep nor dont_touch held them apart; a first build that delayed the aborts by a register also failed bench collisions and div_sync. Instead the reader port register has no reset and the divided gates of u_clocks aim at 430 ps; open as far as the clock report shows (run 018)
+     - clock report (run 018)
    * - 26
      - a ck_in path from another region may land on a crossing register (the branch metrics from the bank into u_pairing, the joint vector into a pattern unit where it meets a shadow), a 40 ps band gap across regions
      - minor
-     - the bands of connected regions are drawn close together; a ck_in path from another region should land on a register of the bulk band
-     - clock report by region pair (run 015)
+     - both ends of the joint vector's hop (the last stage of u_joint and every pattern-unit register that takes the vector) are placed in band C, so no pair across the two regions spans two bands
+     - clock report by region pair (run 018)
    * - 27
      - the divider counter faces the abort register of a phase move, which sits in the crossing band
      - minor
@@ -168,3 +168,39 @@ under runs/ are named by their record.
      - minor
      - the list names them; the clock report covers every region pair whatever the list says
      - clock report by region pair (run 015)
+   * - 32
+     - the port registers of u_node_control faced registers of other regions: the statistics macros into cmd_out_data (61.3 ps at SS in run 016), the payload port registers into the parameter macros (60.7 ps) and in_pass from u_input into the command state (60.7 ps), since pairs across regions carry 35 to 45 ps of OCV
+     - serious
+     - each of these paths ends first on a register of the control region (response_here and response_ahead, param_wdata, in_pass_local on the region's ck_in branch, stats_ack_seen); u_input raises in_pass a cycle early, so a pass start is seen on the same ck_div4 edge as before
+     - all twelve bench runs, with assertion start_seen_early in u_input (shown to fail in run workload when the lead register also asks for the second-stage valid); clock report by region pair (run 018)
+   * - 33
+     - the in_pass lead register took armed from the control region, a ck_div4 register of another region facing a register beside the reader port registers
+     - serious
+     - the lead register takes u_input's own copy of armed (armed_seen), which holds the new value from the cycle after a ck_div4 edge up to slot 0
+     - bench, all twelve runs with assertion start_seen_early; clock report (run 018)
+   * - 34
+     - a STATS_CLEAR of every row taken at a ck_div4 edge while the block is armed, with a pass starting three cycles later, sweeps for 256 ck_in cycles while the pass's first updates come about 45 cycles after its start, and the statistics engine drops updates while an operation runs (present before this revision too)
+     - serious
+     - a statistics command while armed disarms the block, waits out the settle time and the drain of a pass that the old arming may have started, then runs; the interface's outcome table says so
+     - no bench run takes a statistics command while armed; open as a gap of the bench
+   * - 35
+     - in_pass_local falls a ck_in cycle after in_pass, so at the end of a pass u_command sees the fall a ck_div4 edge later and the drain, and with it the minimum gap, grows by four ck_in cycles
+     - minor
+     - the drain counts 47 ck_div4 cycles from the seen end, so a normal pass drains 48 cycles after its last slot as before; after an aborted pass the count may end a cycle earlier, while accumulation has already stopped
+     - bench delays and collisions (steps at the minimum gap)
+   * - 36
+     - cmd_in_ready and cmd_out_valid take their reset from the ck_div4 synchronizer in u_clocks, so a u_clocks register faces two port registers of the control region
+     - minor
+     - kept, so that the link stops a cycle ahead of the parser as the bench requires; the divided gates of u_clocks aim at 430 ps, between the divided registers of the other regions and the port registers
+     - clock report (run 018)
+   * - 37
+     - an abort that cancels a start already marked by the lead makes u_command count a pass that never started (STATUS.aborted set), and a phase move within a few cycles of a start can end in_pass before a ck_div4 edge sees it
+     - minor
+     - none; STATUS.aborted may then be set without a pass, which firmware treats like any aborted pass
+     - reasoning only, no bench run
+   * - 38
+     - a ck_div2 reset during the statistics handshake drops the acknowledge, while stats_ack_seen and the command state keep their values for a cycle, so a clear can end on an acknowledge that the reset has dropped
+     - minor
+     - none; a reset during a statistics command leaves the command's outcome undefined, and the aborted pass's statistics are not kept
+     - reasoning only, no bench run
+

@@ -108,7 +108,8 @@ Registers
 ---------
 
 Registers are 31 bits wide at most; unused bits read as zero and ignore writes. Reset values apply after
-rst_ck_div4_n.
+rst_ck_div4_n. A REG_READ returns the value that the register held one ck_div4 cycle before its payload word appears
+on cmd_out_data.
 
 .. table:: Registers
 
@@ -193,6 +194,9 @@ Requests that meet
                                                             record and the write lands afterwards
    STATS_READ or STATS_CLEAR during a pass                  waits until the pass has drained, then reads or clears the
                                                             row with the pass's updates included
+   STATS_READ or STATS_CLEAR while armed                    disarms the block, waits until a pass that the arming had
+                                                            already started has drained, then reads or clears; the
+                                                            next pass needs a new step
    STEP during a pass                                       waits until the pass has drained, then is accepted
    aligner or delay writes during a pass                    go to the staged registers, so the running pass keeps its
                                                             settings until the next step is accepted

@@ -336,6 +336,49 @@ units and u_stats, the decisions into u_output, the samples of u_hold into u_sta
 handshake between u_stats and u_command, and the synchronized resets and aborts of u_clocks. The clock report lists
 every region pair, crossing or not.
 
+The clock reports of runs 015 and 016 measured 35 to 45 ps of OCV after common-path credit on pairs across regions,
+more than the 15 to 25 ps assumed above (the early and late arrivals of one register differ by about 14% of its
+insertion at SS, and the cause of the excess was not traced). A port register at 440 to 450 ps that faces a register
+of another region at 410 to 420 ps then exceeds 60 ps. Every path that reached a port register of u_node_control from
+another region therefore ends first on a register of the control region.
+
+.. list-table:: Registers at the region boundaries
+   :header-rows: 1
+
+   * - path
+     - register
+     - effect at the ports
+   * - statistics and parameter records into cmd_out_data
+     - response_here and response_ahead (the word at the response index and the next one)
+     - the first statistics word leaves one ck_div4 cycle later; full rate after it
+   * - payload port registers into the parameter macros
+     - param_wdata, in the control region
+     - none, the payload is whole a cycle before param_write
+   * - in_pass from u_input into u_command
+     - in_pass_local, on u_node_control's ck_in branch
+     - none at a start (u_input raises in_pass a cycle early); the end is seen a ck_div4 cycle later, and the drain counts one less
+   * - the statistics acknowledge into the command state
+     - stats_ack_seen
+     - the command state sees the acknowledge a ck_div4 cycle later
+   * - the response index into the statistics request
+     - none, the request ends in the state after the last word
+     - the request ends a ck_div4 cycle after the last word
+
+The synchronized resets and the aborts still leave u_clocks for every region. A register for each region and domain
+was built and taken out again, because synthesis finds the copies equal (they load one value on branches that it
+takes for one clock) and moves the readers of every copy onto one of them, so a copy per region cannot be held
+without netlist edits. Instead, the reader port register (port_valid) has no reset, so that no register of u_clocks
+faces a ck_in port register, and the divided gates of u_clocks aim at 430 ps, between the divided registers of the
+other regions and the command port registers that take the ck_div4 synchronizer's output. The joint vector enters
+every pattern unit from u_node_front, where some of the registers that take it also take a shadow and some do not,
+so the last stage of u_joint and every pattern-unit register that takes the vector are placed in group C.
+
+u_input raises in_pass in any cycle in which a start can follow: a start takes a sample that was at the port a cycle
+earlier while the block was armed, so a register loaded with the port valid and u_input's copy of armed marks every
+such cycle, and in_pass then covers a start one cycle ahead. armed changes only on ck_div4 edges, and the copy holds
+the new value from the cycle after the edge up to slot 0. A bench assertion (start_seen_early) checks in every run
+that no start comes without it.
+
 In shift mode every register is clocked by ck_shift through the same tree, so a scan hop is a launch and capture pair
 like any other. Chains keep to one domain, are ordered by region and by band inside each domain, and change region or
 band only where the two registers are within the budget above. No lockup latch is needed while every hop meets hold;
@@ -348,7 +391,9 @@ Each domain has its own active-low reset pin (rst_ck_in_n, rst_ck_div2_n, rst_ck
 Each pin is synchronized in its own domain by two plain registers without asynchronous clear, so assertion and
 release both happen on a clock edge, and every register of the domain enters and leaves reset on the same edge.
 Registers use the synchronized reset synchronously. The clocks never stop, because the divider counter is not reset.
-Each domain's synchronized reset is retimed by one register into the other two domains.
+Each domain's synchronized reset is retimed by one register into the other two domains. The reader port register
+(port_valid) has no reset; the register behind it is the first that rst_ck_in_n clears, and no sample is taken while
+the reset lasts.
 
 Every reset pin must be held low for at least 16 ck_in cycles (four ck_div4 cycles), alone or together with the
 others, which covers the two synchronizer stages, the retiming and the clearing of every pipeline valid and

@@ -2,6 +2,7 @@ module kd_command #(
   parameter int STATES = 16
 ) (
   input  logic         clock,
+  input  logic         clock_in,
   input  logic         reset,
   input  logic         abort,
   input  logic         phase_moved,
@@ -55,7 +56,9 @@ module kd_command #(
   localparam logic [3:0] OP_STATS_READ = 4'd6;
   localparam logic [3:0] OP_STATS_CLEAR = 4'd7;
 
-  localparam logic [5:0] DRAIN_CYCLES = 6'd48;
+  // in_pass_local ends a ck_in cycle after in_pass, which is a ck_div4 edge later at the end of a pass, so the count
+  // is one short of the 48 cycles that the pipelines need
+  localparam logic [5:0] DRAIN_CYCLES = 6'd47;
   localparam logic [14:0] ID_CODE = 15'h4B44;
   localparam logic [7:0] ID_VERSION = 8'd1;
 
@@ -104,6 +107,7 @@ module kd_command #(
   logic         payload_last;
   logic         complete;
 
+  logic         in_pass_local;
   logic         in_pass_seen;
   logic [5:0]   drain;
   logic         drained;
@@ -119,6 +123,7 @@ module kd_command #(
   logic         stats_free;
   logic         stats_start;
   logic         stats_stop;
+  logic         stats_ack_seen;
 
   logic [23:0]  align0_low;
   logic [23:0]  align0_high;
@@ -139,9 +144,15 @@ module kd_command #(
   logic [30:0]  stats_words [32];
   logic [526:0] stats_record;
   logic [154:0] param_record;
-  logic [30:0]  payload_word;
   logic [7:0]   echo_operand;
-  logic [31:0]  out_word;
+  logic [4:0]   out_index_ahead;
+  logic [31:0]  word_here;
+  logic [31:0]  word_ahead;
+  logic [31:0]  response_here;
+  logic [31:0]  response_ahead;
+  logic         here_ready;
+  logic         ahead_ready;
+  logic         moved_on;
 
   // word decode on the port
   assign take = cmd_in_valid & cmd_in_ready;
@@ -220,6 +231,12 @@ module kd_command #(
   end
 
   // pass tracking
+  // in_pass comes from the reader side of the die, so it is taken on this region's ck_in branch before any
+  // ck_div4 register sees it; u_input raises it a cycle early for this register
+  always_ff @(posedge clock_in) begin
+    in_pass_local <= in_pass;
+  end
+
   always_ff @(posedge clock) begin
     // a ck_div4 reset may cut a pass short while its decisions are still in the ck_div2 pipeline, so the
     // drain starts over
@@ -227,8 +244,8 @@ module kd_command #(
       in_pass_seen <= 1'b0;
       drain <= DRAIN_CYCLES - 6'd1;
     end else begin
-      in_pass_seen <= in_pass;
-      if (in_pass) begin
+      in_pass_seen <= in_pass_local;
+      if (in_pass_local) begin
         drain <= DRAIN_CYCLES - 6'd1;
       end else if (drain != 6'd0) begin
         drain <= drain - 6'd1;
@@ -236,21 +253,35 @@ module kd_command #(
     end
   end
 
-  assign drained = (drain == 6'd0) & ~in_pass;
-  assign in_flight = in_pass | in_pass_seen | (drain != 6'd0);
+  assign drained = (drain == 6'd0) & ~in_pass_local;
+  assign in_flight = in_pass_local | in_pass_seen | (drain != 6'd0);
+
+  // the acknowledge comes from the statistics region, so the command logic, whose registers the ports also reach,
+  // takes it through a register of this region; only the response words read it directly
+  always_ff @(posedge clock) begin
+    if (reset_logic) begin
+      stats_ack_seen <= 1'b0;
+    end else begin
+      stats_ack_seen <= stats_ack;
+    end
+  end
 
   // command execution
-  assign disarm = (exec_state == EXEC_RUN) & (opcode == OP_STEP) & armed;
+  // a statistics command disarms the block first, since a pass that started from the arming after the command was
+  // taken would lose its updates to the read or clear
+  assign disarm = (exec_state == EXEC_RUN) & armed
+                & ((opcode == OP_STEP) | (opcode == OP_STATS_READ) | (opcode == OP_STATS_CLEAR));
   assign step_accept = (exec_state == EXEC_RUN) & (opcode == OP_STEP) & ~armed & (settle == 2'd0)
                      & drained & ~abort & ~load_busy;
-  assign stats_free = drained & ~abort & ~stats_ack;
+  assign stats_free = drained & ~armed & (settle == 2'd0) & ~abort & ~stats_ack_seen;
   assign stats_start = (exec_state == EXEC_RUN) & ((opcode == OP_STATS_READ) | (opcode == OP_STATS_CLEAR))
                      & stats_free;
   assign register_write = (exec_state == EXEC_RUN) & (opcode == OP_REG_WRITE);
-  assign word_available = (out_index == 5'd0) | (opcode != OP_STATS_READ) | stats_ack;
+  assign word_available = moved_on ? ahead_ready : here_ready;
   assign out_load = (exec_state == EXEC_RESPOND) & word_available & (~cmd_out_valid | cmd_out_ready);
-  assign stats_stop = ((exec_state == EXEC_CLEAR) & stats_ack)
-                    | ((exec_state == EXEC_RESPOND) & out_load & (out_index == out_last));
+  // a read's request ends in the state after its last word, so that no port reaches the request register, which
+  // faces the statistics region
+  assign stats_stop = ((exec_state == EXEC_CLEAR) & stats_ack_seen) | (exec_state == EXEC_FINISH);
 
   always_comb begin
     case (opcode)
@@ -306,7 +337,7 @@ module kd_command #(
         end
       end
       EXEC_CLEAR: begin
-        if (stats_ack) begin
+        if (stats_ack_seen) begin
           exec_next = EXEC_FINISH;
         end
       end
@@ -322,7 +353,7 @@ module kd_command #(
         end
       end
       EXEC_FINISH: begin
-        if ((!cmd_out_valid || cmd_out_ready) && !stats_ack) begin
+        if ((!cmd_out_valid || cmd_out_ready) && !stats_ack_seen) begin
           exec_next = EXEC_IDLE;
         end
       end
@@ -360,10 +391,15 @@ module kd_command #(
     end
   end
 
+  // the parameter macros lie in another region, so their write data leave from a register of this one rather than
+  // from the port registers; the payload is whole from the cycle before param_write
+  always_ff @(posedge clock) begin
+    param_wdata <= payload;
+  end
+
   assign cfg_apply = step;
   assign step_offset = operand[2:0];
   assign param_row = operand[6:0];
-  assign param_wdata = payload;
   assign stats_bank = operand[7];
   assign stats_row = operand[6:0];
 
@@ -391,7 +427,7 @@ module kd_command #(
       settle <= 2'd0;
       active_offset <= 3'd0;
     end else begin
-      if (abort || in_pass || disarm || step_accept) begin
+      if (abort || in_pass_local || disarm || step_accept) begin
         armed <= 1'b0;
       end else if (load_done && load_clean) begin
         armed <= 1'b1;
@@ -419,7 +455,7 @@ module kd_command #(
       pass_aborted <= 1'b0;
     end else if (abort && in_flight) begin
       pass_aborted <= 1'b1;
-    end else if (in_pass && !in_pass_seen) begin
+    end else if (in_pass_local && !in_pass_seen) begin
       pass_aborted <= 1'b0;
     end
   end
@@ -513,16 +549,40 @@ module kd_command #(
     end
   end
 
-  always_comb begin
+  function automatic logic [31:0] response_word(input logic [4:0] index);
+    logic [30:0] word;
     case (opcode)
-      OP_PARAM_READ: payload_word = param_words[out_index[2:0]];
-      OP_STATS_READ: payload_word = stats_words[out_index];
-      default: payload_word = read_value;
+      OP_PARAM_READ: word = param_words[index[2:0]];
+      OP_STATS_READ: word = stats_words[index];
+      default: word = read_value;
     endcase
-  end
+    return (index == 5'd0) ? {1'b1, opcode, 19'd0, echo_operand} : {1'b0, word};
+  endfunction
 
   assign echo_operand = (opcode == OP_PARAM_READ) ? {1'b0, operand[6:0]} : operand[7:0];
-  assign out_word = (out_index == 5'd0) ? {1'b1, opcode, 19'd0, echo_operand} : {1'b0, payload_word};
+  assign out_index_ahead = out_index + 5'd1;
+  assign word_here = response_word(out_index);
+  assign word_ahead = response_word(out_index_ahead);
+
+  // the statistics and parameter records come from other regions, so the words for the current index and the one
+  // after it are registered here first, and the response register loads whichever of the two its index has reached;
+  // a word is ready once it was taken with its record valid
+  always_ff @(posedge clock) begin
+    response_here <= word_here;
+    response_ahead <= word_ahead;
+  end
+
+  always_ff @(posedge clock) begin
+    if (reset_logic) begin
+      here_ready <= 1'b0;
+      ahead_ready <= 1'b0;
+      moved_on <= 1'b0;
+    end else begin
+      here_ready <= (out_index == 5'd0) | (opcode != OP_STATS_READ) | stats_ack;
+      ahead_ready <= (opcode != OP_STATS_READ) | stats_ack;
+      moved_on <= out_load;
+    end
+  end
 
   // response port
   always_ff @(posedge clock) begin
@@ -549,7 +609,7 @@ module kd_command #(
     if (reset_logic) begin
       cmd_out_data <= 32'd0;
     end else if (out_load) begin
-      cmd_out_data <= out_word;
+      cmd_out_data <= moved_on ? response_ahead : response_here;
     end
   end
 

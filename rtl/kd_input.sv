@@ -37,6 +37,7 @@ module kd_input (
   logic        keep;
   logic        last;
   logic [2:0]  abort_tail;
+  logic        start_next;
 
   // port registers and second stage
   always_ff @(posedge clock) begin
@@ -46,12 +47,16 @@ module kd_input (
     stage1 <= port1;
   end
 
+  // the port register has no reset, so that no register of u_clocks faces it; the second stage is the first that a
+  // reset clears, and take drops every sample while the reset lasts
+  always_ff @(posedge clock) begin
+    port_valid <= rdr_valid;
+  end
+
   always_ff @(posedge clock) begin
     if (reset) begin
-      port_valid <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
-      port_valid <= rdr_valid;
       stage_valid <= port_valid;
     end
   end
@@ -125,7 +130,17 @@ module kd_input (
     end
   end
 
-  assign in_pass = sample_valid | (abort_tail != 3'd0);
+  // u_command takes in_pass through a register on its own side of the die, so in_pass also covers a start in the
+  // next cycle: a start takes a sample that was at the port a cycle earlier, while armed; armed moves only on ck_div4
+  // edges, and armed_seen holds its new value from the cycle after the edge up to slot 0
+  always_ff @(posedge clock) begin
+    start_next <= port_valid & armed_seen;
+  end
+
+  assign in_pass = (start_next & slot0 & !abort & !reset) | sample_valid | (abort_tail != 3'd0);
+
+  start_seen_early: assert property (@(posedge clock) disable iff ((reset !== 1'b0) || (abort !== 1'b0))
+    !start || start_next);
 
   // slot 0 leaves in the cycle before a ck_div4 edge
   first_at_slot0: assert property (@(posedge clock) disable iff ((reset !== 1'b0) || (abort !== 1'b0))

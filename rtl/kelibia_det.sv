@@ -39,6 +39,7 @@ module kelibia_det #(
   logic                   clock_stats_div2;
   logic                   clock_stats_div4;
   logic                   clock_params_div4;
+  logic                   clock_control;
   logic                   clock_control_div2;
   logic                   clock_control_div4;
   logic [1:0]             phase;
@@ -185,7 +186,7 @@ module kelibia_det #(
     .branch_div4()
   );
 
-  // the ck_in branches of these three clock only the enable registers of their nodes
+  // the ck_in branches of these two clock only the enable registers of their nodes
   kd_clock_node u_node_stats (
     .clock(ck_in),
     .enable_div2_next(enable_div2_next),
@@ -213,7 +214,7 @@ module kelibia_det #(
     .enable_div2_next(enable_div2_next),
     .enable_div4_next(enable_div4_next),
     .test_enable(test_mode),
-    .branch_in(),
+    .branch_in(clock_control),
     .branch_div2(clock_control_div2),
     .branch_div4(clock_control_div4)
   );
@@ -453,6 +454,7 @@ module kelibia_det #(
     .STATES(STATES)
   ) u_command (
     .clock(clock_control_div4),
+    .clock_in(clock_control),
     .reset(reset_div4),
     .abort(abort_div4),
     .phase_moved(phase_moved_div4),
