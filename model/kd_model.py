@@ -610,6 +610,9 @@ class Detector:
         if opcode == OP_STEP:
             self.step(operand & 7)
             return []
+        if opcode in (OP_STATS_READ, OP_STATS_CLEAR):
+            # passes run whole in this model, so a pass that the arming started has drained by now
+            self.armed = False
         if opcode == OP_STATS_READ:
             bank = (operand >> 7) & 1
             fields = self.stats[bank][self.row_index(operand & 0x7F)]

@@ -1,4 +1,5 @@
 import argparse
+import copy
 import os
 import random
 import sys
@@ -82,15 +83,35 @@ class Case:
         self.passes = []
         self.bits = 0
         self.errors = 0
+        self.other = None
+        self.race = None
 
     # command link
 
     def send(self, word):
         self.lines.append("C %08x" % word)
         responses = self.detector.word(word)
-        for response in responses:
-            self.lines.append("R %08x" % response)
+        if self.other is None:
+            for response in responses:
+                self.lines.append("R %08x" % response)
+        else:
+            self.respond(responses, self.other.word(word))
         return responses
+
+    def respond(self, started, none):
+        # words that differ between the two outcomes of a race are listed for each
+        assert len(started) == len(none), self.name
+        for first, second in zip(started, none):
+            if first == second:
+                self.lines.append("R %08x" % first)
+            else:
+                self.lines.append("Y %d %08x" % (self.race, first))
+                self.lines.append("N %d %08x" % (self.race, second))
+
+    def join(self):
+        assert vars(self.detector) == vars(self.other), (self.name, "the outcomes of the race do not meet again")
+        self.other = None
+        self.race = None
 
     def send_dropped(self, word):
         # a command that a reset clears before it answers
@@ -175,6 +196,7 @@ class Case:
         self.lines.append("D %d" % cycles)
 
     def inject(self, kind, length=RESET_LENGTH):
+        assert self.other is None, self.name
         # a reset must not meet a response still on its way out
         if not self.lines[-1].startswith("I"):
             self.wait(0)
@@ -189,7 +211,7 @@ class Case:
                               detector.sync_mark, detector.data_len)[4]
         return output.sync_pos == signal.expected_sync
 
-    def run(self, make, injection=None, drain=True, more=()):
+    def run(self, make, injection=None, drain=True, more=(), race=None, gap=None):
         for attempt in range(20):
             signal = make(attempt)
             if self.check(signal, injection):
@@ -197,10 +219,29 @@ class Case:
         else:
             raise AssertionError("%s: no signal gave the intended sync position" % self.name)
         if injection is not None:
+            assert race is None and self.other is None, self.name
             for slot, kind, length in (injection,) + tuple(more):
                 self.lines.append("S %d %s %d" % (slot, kind, length))
+        if race is not None:
+            # the command word meets the pass start: it either disarms the block first, so that the sector
+            # starts no pass, or finds the pass started and runs once it has drained
+            assert self.other is None and self.detector.armed, self.name
+            self.other = copy.deepcopy(self.detector)
+            self.race = len(self.passes)
+            self.lines.append("C %08x" % race)
+            none = self.other.word(race)
+            assert not self.other.run_pass(signal.samples0, signal.samples1).started, self.name
         result = self.detector.run_pass(signal.samples0, signal.samples1,
                                         None if injection is None else injection[:2])
+        if race is not None:
+            started = self.detector.word(race)
+            assert started != none, (self.name, "the race's outcomes give the same response")
+            self.respond(started, none)
+            if gap is not None:
+                self.lines.append("D %d" % gap)
+        elif self.other is not None:
+            alternative = self.other.run_pass(signal.samples0, signal.samples1)
+            assert alternative.groups == result.groups and alternative.updates == result.updates, self.name
         for slot, kind, _ in more:
             assert slot == injection[0] and result.aborted, (self.name, "further injections join an abort")
             self.detector.inject(kind, in_pass=True)
@@ -209,7 +250,11 @@ class Case:
             self.sample_lines.append("%03x %03x" % (x0 & 0x3FF, x1 & 0x3FF))
         for bits, mark in result.groups:
             self.group_lines.append("%x %x" % (bits, mark))
-        self.group_lines.append("a" if result.aborted else "-")
+        if race is not None:
+            assert result.started and result.groups, self.name
+            self.group_lines.append("?")
+        else:
+            self.group_lines.append("a" if result.aborted else "-")
         if result.started and injection is not None and result.aborted:
             assert result.abort_slot < self.last_group_slot(result), (self.name, "abort after the last group")
         if result.started and not result.aborted and signal.data_count:
@@ -251,11 +296,12 @@ def seeded(case, label):
     return random.Random("%s/%s" % (case.name, label))
 
 
-def signal_pass(case, setup, delay, lead, data_count, label, injection=None, drain=True, more=(), **options):
+def signal_pass(case, setup, delay, lead, data_count, label, injection=None, drain=True, more=(), race=None,
+                gap=None, **options):
     def make(attempt):
         rng = seeded(case, "%s/%d" % (label, attempt))
         return make_signal(rng, setup, delay, lead, data_count, **options)
-    return case.run(make, injection, drain, more)
+    return case.run(make, injection, drain, more, race, gap)
 
 
 def standard_pass(case, setup, delay, lead, data_len, label, injection=None, drain=True, more=(), **options):
@@ -604,6 +650,42 @@ def build_collisions():
     for p in (2, 13):
         for bank in range(2):
             case.stats_read(bank, (5 << 4) | p)
+
+    # statistics commands while armed, each followed by a sector that must start no pass
+    for bank, p, clear in ((0, 6, False), (1, 9, True)):
+        row = (5 << 4) | p
+        case.arm(5)
+        if clear:
+            case.stats_clear(bank, row)
+        else:
+            case.stats_read(bank, row)
+        case.wait(0)
+        assert not case.reg_read(REG_STATUS) & STATUS_ARMED
+        case.wait(0)
+        label = "armed_clear" if clear else "armed_read"
+        assert not signal_pass(case, setup, 40, 1, 320, label + "/dropped", sync_slot=0).started
+        case.reg_read(REG_STATUS)
+        case.stats_read(bank, row)
+        case.arm(5)
+        result = signal_pass(case, setup, 40, 1, 320, label + "/next", sync_slot=0)
+        assert (bank, p) in result.updates
+        after_pass(case)
+        case.stats_read(bank, row)
+
+    # a statistics read that meets a pass start, the sector 0 to 3 ck_div4 cycles behind the command
+    for gap in (None, 0, 1, 2):
+        case.arm(5)
+        word = header(OP_STATS_READ, (5 << 4) | 6)
+        label = "race/%s" % gap
+        signal_pass(case, setup, 40, 1, 320, label, race=word, gap=gap, sync_slot=0)
+        after_pass(case)
+        case.stats_clear(every=True)
+        case.join()
+    case.arm(5)
+    signal_pass(case, setup, 40, 1, 320, "race/next", sync_slot=0)
+    after_pass(case)
+    for bank in range(2):
+        case.stats_read(bank, (5 << 4) | 6)
     return case
 
 
@@ -909,7 +991,7 @@ PURPOSES = {
     "delays": "short passes at every delay from 0 to 20 and at 24 to 1023, with each leading reader",
     "sync_slots": "sync mark in each slot, partial last group, other mark, exact end, sync miss, short pass",
     "commands": "every command and register, masks, ignored header bits, W1C, framing errors, lost counter",
-    "collisions": "the requests that meet on one resource, as far as the ports can drive them",
+    "collisions": "requests that meet on one resource, statistics commands while armed and against a pass start",
     "reset_in": "rst_ck_in_n alone in mid-pass and idle, a clean pass, steps right after idle resets",
     "reset_div2": "rst_ck_div2_n in mid-pass and idle, steps right after it, also late in a pass",
     "reset_div4": "rst_ck_div4_n in mid-pass and idle, in a parameter write and in statistics commands",
@@ -947,6 +1029,8 @@ stimulus.txt holds one event a line, executed in order.
    ===================== ==========================================================================================
    ``C hhhhhhhh``        send the word on cmd_in, waiting for cmd_in_ready
    ``R hhhhhhhh``        the next word on cmd_out must equal this word
+   ``Y n hhhhhhhh``      the same, but only if P event n of the run (from 0) started a pass
+   ``N n hhhhhhhh``      the same, but only if P event n started none
    ``I n``               wait until every response listed so far has arrived, then n more ck_div4 cycles
    ``D n``               wait n ck_div4 cycles without activity
    ``P len j0 spos``     from the next group boundary, hold rdr_valid high for len slots with the next len lines of
@@ -962,7 +1046,9 @@ cycle after the port register captures it, so sync0 finds the phases agreeing. I
 at the first slot from ``slot`` at which the counter reads N then (slot s gives (s + 2) mod 4), and one that moves
 the phase is never captured before slot 0. A P line that follows a STEP is always preceded by a STATUS read that
 shows the block armed, and a STATUS or SYNC_POS read after a pass is always preceded by a drain of 64 ck_div4
-cycles, so no expected word depends on the exact cycle of a command.
+cycles, so no expected word depends on the exact cycle of a command. The exception is a command sent on purpose
+against a pass start, with the P event 0 to 3 ck_div4 cycles behind it. A P line right after a C line starts in
+the ck_div4 cycle in which that word is taken. The words that depend on the outcome are given as Y and N lines.
 
 samples.txt holds one line per slot of every P event: rdr0_sample and rdr1_sample as three hex digits each
 (10-bit two's complement).
@@ -971,7 +1057,10 @@ groups.txt holds the dec_valid groups of every P event in order, one line each w
 hex digits, and a line ``-`` after the last group of the pass. A P event that starts no pass (the block not
 armed) has the ``-`` line alone. An aborted pass lists the groups of the whole pass followed by ``a``, and any
 prefix of them is accepted. Statistics rows of an aborted pass are cleared before they are read again, unless the
-abort came before joint sample 16 of the pass, before any decision, which leaves every row as it was.
+abort came before joint sample 16 of the pass, before any decision, which leaves every row as it was. A pass that
+a command meets at its start lists its groups followed by ``?``, and either gives exactly those groups or none.
+The bench takes it as started at its first group, and as started none when no group has come 48 ck_div4 cycles
+after its last slot. Y and N words wait until then.
 
 Signals
 -------
@@ -1015,7 +1104,7 @@ def main():
         case.write()
         rate = case.errors / case.bits if case.bits else 0.0
         words_in = sum(line.startswith("C") for line in case.lines)
-        words_out = sum(line.startswith("R") for line in case.lines)
+        words_out = sum(line.startswith(("R", "Y")) for line in case.lines)
         groups = sum(len(result.groups) for result in case.passes)
         rows.append((name, len(case.passes), "{:,}".format(case.slots()), "{:,}".format(groups),
                      "{:,}".format(words_in), "{:,}".format(words_out), PURPOSES[name]))

@@ -364,6 +364,27 @@ class Passes(unittest.TestCase):
         self.assertFalse(result.aborted)
         self.assertEqual(detector.status() & 0xFC, 0x4 | 0x80 | 0x10)
 
+    def test_statistics_commands_disarm(self):
+        setup = make_cases.setup_for(1)
+        detector = Detector()
+        for p, record in enumerate(setup.records):
+            detector.params[(1 << 4) | p] = record.pack()
+        detector.stats = [[[0] * 15 for _ in range(128)] for _ in range(2)]
+        detector.data_len = 150
+        detector.align = list(taps_to_registers(setup.taps[0]) + taps_to_registers(setup.taps[1]))
+        signal = make_cases.make_signal(random.Random(6), setup, 0, 0, 200)
+        for command in (header(OP_STATS_READ, 0x93), header(OP_STATS_CLEAR, 0x13)):
+            detector.word(header(OP_STEP, 1))
+            self.assertEqual(detector.status() & 1, 1)
+            detector.word(command)
+            self.assertEqual(detector.status() & 1, 0)
+            self.assertFalse(detector.run_pass(signal.samples0, signal.samples1).started)
+            self.assertEqual(detector.stats[1][0x13], [0] * 15)
+        detector.word(header(OP_STEP, 1))
+        self.assertTrue(detector.run_pass(signal.samples0, signal.samples1).started)
+        responses = detector.word(header(OP_STATS_READ, 0x80 | 0x13))
+        self.assertNotEqual(responses[1:], [0] * 17)
+
     def test_sync_capture_slot(self):
         self.assertEqual([sync_capture_slot(0, kind) for kind in ("sync0", "sync1", "sync2", "sync3")], [2, 3, 0, 1])
         self.assertEqual([sync_capture_slot(slot, "sync0") for slot in range(7)], [2, 2, 2, 6, 6, 6, 6])

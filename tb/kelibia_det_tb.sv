@@ -5,6 +5,7 @@ module kelibia_det_tb;
   localparam int WAIT_LIMIT = 20000;
   localparam int ABORT_WINDOW = 16;
   localparam int SETTLE_CYCLES = 64;
+  localparam int DRAIN_CYCLES = 48;
 
   // ports
   logic        ck_in = 1'b0;
@@ -79,6 +80,7 @@ module kelibia_det_tb;
   int          pass_group_first [$];
   int          pass_group_count [$];
   bit          pass_abort_listed [$];
+  bit          pass_optional [$];
   int          pass_total;
 
   // pass state
@@ -91,6 +93,8 @@ module kelibia_det_tb;
   int          pass_first_data [];
   int          pass_last_launch [];
   int          pass_data_groups [];
+  int          pass_length [];
+  int          pass_outcome [];
   int          passes_started = 0;
   int          output_pass = 0;
   int          next_sample = 0;
@@ -101,6 +105,9 @@ module kelibia_det_tb;
   // command link state
   logic [31:0] expected_word [$];
   int          expected_line [$];
+  int          expected_pass [$];
+  bit          expected_started [$];
+  int          expected_next = 0;
   logic [31:0] received_word [$];
   int          received_cycle [$];
   int          responses_checked = 0;
@@ -224,6 +231,7 @@ module kelibia_det_tb;
       injection = "";
       case (word)
         "C", "R": fields = $sscanf(line, "%s %h", word, value) - 2;
+        "Y", "N": fields = $sscanf(line, "%s %d %h", word, count, value) - 3;
         "I", "D": fields = $sscanf(line, "%s %d", word, count) - 2;
         "P": fields = $sscanf(line, "%s %d %d %d", word, count, j0, spos) - 4;
         "S": fields = $sscanf(line, "%s %d %s %d", word, slot, injection, count) - 4;
@@ -301,10 +309,11 @@ module kelibia_det_tb;
       // a lone "a" ends an aborted pass, while "a 0" is a group
       fields = $sscanf(line, "%h %h", bits, mark);
       void'($sscanf(line, "%s", word));
-      if (fields != 2 && (word == "-" || word == "a")) begin
+      if (fields != 2 && (word == "-" || word == "a" || word == "?")) begin
         pass_group_first.push_back(first_group);
         pass_group_count.push_back(group_word.size() - first_group);
         pass_abort_listed.push_back(word == "a");
+        pass_optional.push_back(word == "?");
         first_group = group_word.size();
       end else if (fields == 2) begin
         group_word.push_back({mark, bits});
@@ -347,9 +356,19 @@ module kelibia_det_tb;
     pass_first_data = new[passes];
     pass_last_launch = new[passes];
     pass_data_groups = new[passes];
+    pass_length = new[passes];
+    pass_outcome = new[passes];
     foreach (pass_injection[p]) begin
       pass_injection[p] = -1;
       pass_first_data[p] = -1;
+      pass_outcome[p] = -1;
+    end
+    foreach (event_kind[e]) begin
+      if ((event_kind[e] == "Y" || event_kind[e] == "N") &&
+          (event_count[e] < 0 || event_count[e] >= passes || !pass_optional[event_count[e]])) begin
+        fail($sformatf("stimulus line %0d: pass %0d is not one that may start or not", event_line[e],
+                       event_count[e]));
+      end
     end
   endtask
 
@@ -438,32 +457,63 @@ module kelibia_det_tb;
     end
   endtask
 
+  // 1 if the listed word is due, 0 if its pass went the other way, -1 while that pass is undecided
+  function automatic int word_due(int k);
+    if (expected_pass[k] < 0) begin
+      return 1;
+    end
+    if (pass_outcome[expected_pass[k]] < 0) begin
+      return -1;
+    end
+    return pass_outcome[expected_pass[k]] == int'(expected_started[k]);
+  endfunction
+
+  function automatic int words_due();
+    int count = 0;
+    foreach (expected_word[k]) begin
+      if (word_due(k) < 0) begin
+        return -1;
+      end
+      count += word_due(k);
+    end
+    return count;
+  endfunction
+
+  // a word that rests on a pass's outcome is compared once the outcome is known
   task automatic check_responses();
-    while (responses_checked < received_word.size() && responses_checked < expected_word.size()) begin
-      if (received_word[responses_checked] !== expected_word[responses_checked]) begin
+    while (responses_checked < received_word.size()) begin
+      while (expected_next < expected_word.size() && word_due(expected_next) == 0) begin
+        expected_next++;
+      end
+      if (expected_next >= expected_word.size() || word_due(expected_next) < 0) begin
+        break;
+      end
+      if (received_word[responses_checked] !== expected_word[expected_next]) begin
         fail($sformatf("cmd_out word %0d: expected %08h (stimulus line %0d), got %08h at ck_in cycle %0d",
-                       responses_checked, expected_word[responses_checked], expected_line[responses_checked],
+                       responses_checked, expected_word[expected_next], expected_line[expected_next],
                        received_word[responses_checked], received_cycle[responses_checked]));
       end
       responses_checked++;
+      expected_next++;
     end
   endtask
 
   task automatic wait_responses(int line);
     int waited = 0;
-    while (received_word.size() < expected_word.size()) begin
+    while (words_due() < 0 || received_word.size() < words_due()) begin
       to_sample_point();
       waited++;
       if (waited > WAIT_LIMIT) begin
         fail($sformatf("stimulus line %0d: %0d of %0d response words arrived (next expected %08h)",
-                       line, received_word.size(), expected_word.size(), expected_word[received_word.size()]));
+                       line, received_word.size(), words_due(),
+                       expected_word[expected_next < expected_word.size() ? expected_next : 0]));
       end
     end
   endtask
 
   // decision output bookkeeping
   function automatic bit pass_complete(int p);
-    return pass_seen[p] == pass_group_count[p];
+    return pass_seen[p] == pass_group_count[p] || (pass_optional[p] && pass_outcome[p] == 0);
   endfunction
 
   function automatic bit outputs_settled();
@@ -525,11 +575,16 @@ module kelibia_det_tb;
       end
     end
 
-    idle_link();
-    to_drive_point();
+    // right behind a command word, slot 0 comes in the ck_div4 cycle in which the word is taken
+    if (cmd_in_valid) begin
+      idle_link();
+    end else begin
+      to_drive_point();
+    end
     pass_edge[pass] = last_edge + 4 * ((3 - first_slot) / 4);
     pass_j0[pass] = j0;
     pass_spos[pass] = spos;
+    pass_length[pass] = length;
 
     forever begin
       relative = cycle - pass_edge[pass];
@@ -668,6 +723,10 @@ module kelibia_det_tb;
       if (pass_stopped[p]) begin
         fail($sformatf("pass %0d: group %h/%h after its output had stopped", p, dec_bits, dec_mark));
       end
+      if (pass_optional[p] && pass_outcome[p] < 0) begin
+        pass_outcome[p] = 1;
+        $display("pass %0d started on the arming that the command met", p);
+      end
       if (pass_abort_listed[p] && pass_injection[p] >= 0 && div4_count - pass_injection[p] > ABORT_WINDOW) begin
         fail($sformatf("pass %0d: group %0d appeared %0d ck_div4 cycles after the injection", p, pass_seen[p],
                        div4_count - pass_injection[p]));
@@ -683,12 +742,25 @@ module kelibia_det_tb;
       if (pass_complete(p)) begin
         finish_pass(p);
       end
+      check_responses();
     end else if (p < passes_started && pass_seen[p] > 0 && !pass_complete(p)) begin
       if (pass_abort_listed[p]) begin
         pass_stopped[p] = 1'b1;
       end else begin
         fail($sformatf("pass %0d: dec_valid low after group %0d of %0d (gap within a pass)", p, pass_seen[p],
                        pass_group_count[p]));
+      end
+    end
+  endtask
+
+  // a pass that may start or not started none if no group of it has come once every pipeline has drained
+  task automatic decide_outcomes();
+    for (int p = output_pass; p < passes_started; p++) begin
+      if (pass_optional[p] && pass_outcome[p] < 0 &&
+          cycle - pass_edge[p] > 4 * (pass_length[p] / 4 + 1 + DRAIN_CYCLES)) begin
+        pass_outcome[p] = 0;
+        $display("pass %0d started none, the command disarmed the block first", p);
+        check_responses();
       end
     end
   endtask
@@ -733,6 +805,7 @@ module kelibia_det_tb;
       to_sample_point();
       watch_link();
       watch_decisions();
+      decide_outcomes();
     end
   end
 
@@ -807,9 +880,11 @@ module kelibia_det_tb;
     foreach (event_kind[e]) begin
       case (event_kind[e])
         "C": send_word(event_word[e], event_line[e]);
-        "R": begin
+        "R", "Y", "N": begin
           expected_word.push_back(event_word[e]);
           expected_line.push_back(event_line[e]);
+          expected_pass.push_back(event_kind[e] == "R" ? -1 : event_count[e]);
+          expected_started.push_back(event_kind[e] == "Y");
           check_responses();
         end
         "I": begin
@@ -843,9 +918,9 @@ module kelibia_det_tb;
           wait_responses(event_line[e]);
           wait_outputs(event_line[e]);
           repeat (SETTLE_CYCLES) to_sample_point();
-          if (received_word.size() > expected_word.size()) begin
+          if (received_word.size() > words_due()) begin
             fail($sformatf("%0d cmd_out words that no R line lists, the first %08h", received_word.size() -
-                           expected_word.size(), received_word[expected_word.size()]));
+                           words_due(), received_word[words_due()]));
           end
           for (int p = 0; p < pass_total; p++) begin
             if (!pass_complete(p) && !pass_abort_listed[p]) begin
