@@ -171,7 +171,7 @@ under runs/ are named by their record.
    * - 32
      - the port registers of u_node_control faced registers of other regions: the statistics macros into cmd_out_data (61.3 ps at SS in run 016), the payload port registers into the parameter macros (60.7 ps) and in_pass from u_input into the command state (60.7 ps), since pairs across regions carry 35 to 45 ps of OCV
      - serious
-     - each of these paths ends first on a register of the control region (response_here and response_ahead, param_wdata, in_pass_local on the region's ck_in branch, stats_ack_seen); u_input raises in_pass a cycle early, so a pass start is seen on the same ck_div4 edge as before
+     - each of these paths ends first on a register of the control region (response_here and response_ahead, param_wdata and operand_local, in_pass_local on the region's ck_in branch, stats_ack_seen, and the parameter store's read valid, load busy and load done); u_input raises in_pass a cycle early, so a pass start is seen on the same ck_div4 edge as before
      - all twelve bench runs, with assertion start_seen_early in u_input (shown to fail in run workload when the lead register also asks for the second-stage valid); clock report by region pair (run 018)
    * - 33
      - the in_pass lead register took armed from the control region, a ck_div4 register of another region facing a register beside the reader port registers
@@ -182,7 +182,7 @@ under runs/ are named by their record.
      - a STATS_CLEAR of every row taken at a ck_div4 edge while the block is armed, with a pass starting three cycles later, sweeps for 256 ck_in cycles while the pass's first updates come about 45 cycles after its start, and the statistics engine drops updates while an operation runs (present before this revision too)
      - serious
      - a statistics command while armed disarms the block, waits out the settle time and the drain of a pass that the old arming may have started, then runs; the interface's outcome table says so
-     - no bench run takes a statistics command while armed; open as a gap of the bench
+     - bench collisions: a read and a clear while armed, each followed by a sector that must not be detected, and a read raced against a pass start in each ck_div4 slot (shown to fail with the disarm taken out); removing only the settle wait is not seen by the bench, whose commands cannot reach the port in the first cycles of a pass
    * - 35
      - in_pass_local falls a ck_in cycle after in_pass, so at the end of a pass u_command sees the fall a ck_div4 edge later and the drain, and with it the minimum gap, grows by four ck_in cycles
      - minor

@@ -360,6 +360,12 @@ another region therefore ends first on a register of the control region.
    * - the statistics acknowledge into the command state
      - stats_ack_seen
      - the command state sees the acknowledge a ck_div4 cycle later
+   * - operand fields into the parameter store and the statistics engine
+     - operand_local
+     - none, the operand is whole a cycle before the request
+   * - read valid, load busy and load done of the parameter store into the command state
+     - rvalid_seen, load_busy_seen, load_done_seen
+     - a parameter read's response and the arming after a step come a ck_div4 cycle later
    * - the response index into the statistics request
      - none, the request ends in the state after the last word
      - the request ends a ck_div4 cycle after the last word
@@ -370,8 +376,9 @@ takes for one clock) and moves the readers of every copy onto one of them, so a 
 without netlist edits. Instead, the reader port register (port_valid) has no reset, so that no register of u_clocks
 faces a ck_in port register, and the divided gates of u_clocks aim at 430 ps, between the divided registers of the
 other regions and the command port registers that take the ck_div4 synchronizer's output. The joint vector enters
-every pattern unit from u_node_front, where some of the registers that take it also take a shadow and some do not,
-so the last stage of u_joint and every pattern-unit register that takes the vector are placed in group C.
+every pattern unit from u_node_front, and the samples for u_hold enter u_hold, where some of the registers that take
+them are crossing registers and some are not, so the last stage of u_joint and every register that takes it are
+placed in group C.
 
 u_input raises in_pass in any cycle in which a start can follow: a start takes a sample that was at the port a cycle
 earlier while the block was armed, so a register loaded with the port valid and u_input's copy of armed marks every

@@ -124,6 +124,10 @@ module kd_command #(
   logic         stats_start;
   logic         stats_stop;
   logic         stats_ack_seen;
+  logic         rvalid_seen;
+  logic         load_busy_seen;
+  logic         load_done_seen;
+  logic [8:0]   operand_local;
 
   logic [23:0]  align0_low;
   logic [23:0]  align0_high;
@@ -266,13 +270,27 @@ module kd_command #(
     end
   end
 
+  // the parameter store's status comes from its own region, so the command logic takes it through registers of this
+  // region too; a load only starts from a step of this unit, so the later view never lets an access meet a load
+  always_ff @(posedge clock) begin
+    if (reset_logic) begin
+      rvalid_seen <= 1'b0;
+      load_busy_seen <= 1'b0;
+      load_done_seen <= 1'b0;
+    end else begin
+      rvalid_seen <= param_rvalid;
+      load_busy_seen <= load_busy;
+      load_done_seen <= load_done;
+    end
+  end
+
   // command execution
   // a statistics command disarms the block first, since a pass that started from the arming after the command was
   // taken would lose its updates to the read or clear
   assign disarm = (exec_state == EXEC_RUN) & armed
                 & ((opcode == OP_STEP) | (opcode == OP_STATS_READ) | (opcode == OP_STATS_CLEAR));
   assign step_accept = (exec_state == EXEC_RUN) & (opcode == OP_STEP) & ~armed & (settle == 2'd0)
-                     & drained & ~abort & ~load_busy;
+                     & drained & ~abort & ~load_busy_seen;
   assign stats_free = drained & ~armed & (settle == 2'd0) & ~abort & ~stats_ack_seen;
   assign stats_start = (exec_state == EXEC_RUN) & ((opcode == OP_STATS_READ) | (opcode == OP_STATS_CLEAR))
                      & stats_free;
@@ -304,12 +322,12 @@ module kd_command #(
           OP_REG_WRITE: exec_next = EXEC_IDLE;
           OP_REG_READ: exec_next = EXEC_RESPOND;
           OP_PARAM_WRITE: begin
-            if (!load_busy) begin
+            if (!load_busy_seen) begin
               exec_next = EXEC_IDLE;
             end
           end
           OP_PARAM_READ: begin
-            if (!load_busy) begin
+            if (!load_busy_seen) begin
               exec_next = EXEC_PARAM;
             end
           end
@@ -332,7 +350,7 @@ module kd_command #(
         endcase
       end
       EXEC_PARAM: begin
-        if (param_rvalid) begin
+        if (rvalid_seen) begin
           exec_next = EXEC_RESPOND;
         end
       end
@@ -385,23 +403,25 @@ module kd_command #(
       param_read <= 1'b0;
       step <= 1'b0;
     end else begin
-      param_write <= (exec_state == EXEC_RUN) & (opcode == OP_PARAM_WRITE) & ~load_busy;
-      param_read <= (exec_state == EXEC_RUN) & (opcode == OP_PARAM_READ) & ~load_busy;
+      param_write <= (exec_state == EXEC_RUN) & (opcode == OP_PARAM_WRITE) & ~load_busy_seen;
+      param_read <= (exec_state == EXEC_RUN) & (opcode == OP_PARAM_READ) & ~load_busy_seen;
       step <= step_accept;
     end
   end
 
-  // the parameter macros lie in another region, so their write data leave from a register of this one rather than
-  // from the port registers; the payload is whole from the cycle before param_write
+  // the parameter store and the statistics engine lie in other regions, so the write data and the operand fields that
+  // they read leave from registers of this one rather than from the port registers; both are whole from the cycle
+  // before the request
   always_ff @(posedge clock) begin
     param_wdata <= payload;
+    operand_local <= operand;
   end
 
   assign cfg_apply = step;
-  assign step_offset = operand[2:0];
-  assign param_row = operand[6:0];
-  assign stats_bank = operand[7];
-  assign stats_row = operand[6:0];
+  assign step_offset = operand_local[2:0];
+  assign param_row = operand_local[6:0];
+  assign stats_bank = operand_local[7];
+  assign stats_row = operand_local[6:0];
 
   always_ff @(posedge clock) begin
     if (reset_logic) begin
@@ -429,12 +449,12 @@ module kd_command #(
     end else begin
       if (abort || in_pass_local || disarm || step_accept) begin
         armed <= 1'b0;
-      end else if (load_done && load_clean) begin
+      end else if (load_done_seen && load_clean) begin
         armed <= 1'b1;
       end
       if (step_accept) begin
         load_clean <= 1'b1;
-      end else if (abort || load_done) begin
+      end else if (abort || load_done_seen) begin
         load_clean <= 1'b0;
       end
       // a pass may already have started from the old arming, so wait for it to show on in_pass
