@@ -1,5 +1,5 @@
 # the flow sources this file inside a procedure, so the names that the procedures below share are made global
-global block db dbu delay_cell sink_cell tune_cells tuned target_in_other target_div2 target_crossing
+global block db dbu delay_cell sink_cell tune_cells tuned target_in_other target_div2 target_crossing target_clocks_divided
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,9 +13,13 @@ set target_in_port [expr {386 + $estimate_bias}]
 set target_in_other [expr {404 + $estimate_bias}]
 set target_crossing [expr {418 + $estimate_bias}]
 set target_div2 [expr {420 + $estimate_bias}]
-set target_divided_port [expr {450 + $estimate_bias}]
-set target_divided_port_crossing [expr {445 + $estimate_bias}]
+set target_divided_port [expr {454 + $estimate_bias}]
+set target_divided_port_crossing [expr {452 + $estimate_bias}]
 set target_port_near [expr {428 + $estimate_bias}]
+# the synchronized resets leave u_clocks for every region: its divided gates aim between the divided registers of the
+# other regions and the command port registers, and its crossing ck_in registers at the bottom of band C
+set target_clocks_divided [expr {430 + $estimate_bias}]
+set target_clocks_in [expr {410 + $estimate_bias}]
 # clock pin slew at the slow corner, so that the typical corner stays under the kit's 60 ps
 set ::clock_slew_limit 75
 set delay_cell BUFx4_ASAP7_75t_L
@@ -325,6 +329,7 @@ proc gate_target {gate} {
     set found [probes [leaf_nets $net 1] crossing]
     if {[llength $found]} {
         set target [expr {[string match *u_gate_div2.u_icg [plain_name [$::block findInst $gate]]] ? $::target_div2 : $::target_crossing}]
+        if {[string match u_clocks.* [plain_name [$::block findInst $gate]]]} { set target $::target_clocks_divided }
         return [list $target $found]
     }
     return [list $::target_div2 [probes [leaf_nets $net 1] other]]
@@ -442,7 +447,20 @@ detailed_placement
 estimate_parasitics -placement
 
 # crossing registers of ck_in and the divided port registers
-delay_group $leaves_in crossing $target_crossing
+set leaves_clocks {}
+foreach gate $in_gates {
+    if {[string match u_clocks.* [plain_name [$block findInst $gate]]]} { lappend leaves_clocks {*}[leaf_nets [gate_net $gate] 1] }
+}
+delay_group $leaves_clocks crossing $target_clocks_in
+delay_group [lmap leaf $leaves_in { expr {$leaf in $leaves_clocks ? [continue] : $leaf} }] crossing $target_crossing
+
+# leaves of the bulk that the gate delays left early, such as a short leaf beside its gate, are brought to their band;
+# the enable registers stay beside their gates, where a cell of their own would sharpen their slew and make them earlier
+foreach inst [$block getInsts] {
+    if {[regexp {\.div[24]\.enable\$} [plain_name $inst]]} { dict set ::clock_groups [plain_name $inst] enable }
+}
+delay_group $leaves_in other $target_in_other
+delay_group $leaves_divided other $target_div2
 delay_group $leaves_divided port_divided $target_divided_port
 delay_group $leaves_divided port_divided_crossing $target_divided_port_crossing
 delay_group $leaves_divided port_near $target_port_near
@@ -500,6 +518,31 @@ dict for {name entry} $tuned {
 puts "clock plan: $retuned of [dict size $tuned] cells tuned again"
 detailed_placement
 estimate_parasitics -placement
+
+# divided port registers still short of their window, such as those on a leaf whose delay cell was tuned for other
+# sinks, get a cell of their own
+set short {}
+dict for {name group} $::clock_groups {
+    if {$group ni {port_divided port_divided_crossing}} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $name]] }
+    if {$inst eq "NULL"} { error "clock plan: no register $name" }
+    set clock [$inst findITerm CLK]
+    set target [expr {$group eq "port_divided" ? $target_divided_port : $target_divided_port_crossing}]
+    if {$target - [clock_arrival [pin_name $clock]] > 6} { dict lappend short "[[$clock getNet] getName] $target" $clock }
+}
+set port_fixes {}
+dict for {key pins} $short {
+    lassign $key leaf_name target
+    set buffer [own_cell clock_port_fix_[llength $port_fixes] $pins [$block findNet $leaf_name] $target]
+    lappend port_fixes [list $buffer [pin_name [lindex $pins 0]] $target]
+}
+if {[llength $port_fixes]} {
+    detailed_placement
+    estimate_parasitics -placement
+    foreach entry $port_fixes { tune_cell {*}$entry }
+}
+puts "clock plan: [llength $port_fixes] cells for divided port registers short of their window"
 
 # the tree is held as planned
 # timing repair takes out buffers and resizes cells that lie on clock paths too, which would undo the plan, so every

@@ -24,8 +24,10 @@ foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
     lappend ports {*}[instances_of [list $pin]]
 }
 lappend ports {*}[instances_of [get_fanin -to $data_outputs -startpoints_only -flat]]
+# the counter and the div_sync stages behind the port register go with the ck_in port registers, since the enable
+# registers of every node, which sit early beside their gates, take their decode
 foreach inst [$block getInsts] {
-    if {[string match {u_clocks.count*} [$inst getName]]} { lappend ports [plain_name $inst] }
+    if {[regexp {^u_clocks\.(count|sync_prev|sync_late)} [plain_name $inst]]} { lappend ports [plain_name $inst] }
 }
 set crossing {}
 set clocks {ck_in ck_div2 ck_div4}
@@ -70,6 +72,48 @@ foreach cell $divided_ports {
         if {$other ne "" && ![dict exists $::clock_groups $other]} { dict set ::clock_groups $other port_near }
     }
 }
+
+# the joint vector and the samples for u_hold leave u_node_front for the pattern units and u_hold, where some of the
+# registers that take them are crossing registers and some are not, so both ends of each hop go with the crossing
+# registers and no pair across the regions spans two bands
+set hop_outputs {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_joint\.(vector|hold_)} [plain_name $inst]]} continue
+    dict set ::clock_groups [plain_name $inst] crossing
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend hop_outputs [sta::db_to_sta_pin $iterm] }
+    }
+}
+foreach name [instances_of [get_fanout -from $hop_outputs -endpoints_only -flat]] {
+    if {![dict exists $::clock_groups $name]} { dict set ::clock_groups $name crossing }
+}
+
+# every register that takes a synchronized reset or an abort from u_clocks faces u_clocks across the die, so all of
+# them go with the crossing registers, level with u_clocks, rather than spread over the bands of their regions;
+# port registers keep their windows
+set reset_outputs {}
+foreach inst [$block getInsts] {
+    if {![regexp {^u_clocks\.(u_sync_(in|div2|div4)\.data_out|reset_|abort_)} [plain_name $inst]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { lappend reset_outputs [sta::db_to_sta_pin $iterm] }
+    }
+}
+set reset_takers 0
+foreach name [instances_of [get_fanout -from $reset_outputs -endpoints_only -flat]] {
+    if {[string match u_clocks.* $name] || [dict exists $::clock_groups $name]} continue
+    dict set ::clock_groups $name crossing
+    incr reset_takers
+}
+puts "clock groups: $reset_takers registers that take a reset or an abort go with the crossing registers"
+
+# the response registers of u_command take the statistics record from macros that the tree reaches late and feed the
+# command port registers, so they sit between the two with the registers that face a port register
+foreach inst [$block getInsts] {
+    if {[regexp {^u_command\.(response_|here_ready|ahead_ready)} [plain_name $inst]]} {
+        dict set ::clock_groups [plain_name $inst] port_near
+    }
+}
+
 set counts {}
 dict for {name kind} $::clock_groups { dict incr counts $kind }
 puts "clock groups: $counts"
