@@ -3,11 +3,13 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist links 105,161 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
+on M9. Its netlist links 104,577 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
-Figures in these notes come from run 016, the layout that is handed over, unless another run is named. Figures that
+Figures in these notes come from run 019, the layout that commit ce933a6 builds, unless another run is named; the
+tables read from run 016 (tag v1.0) are marked so and were not read again on run 019, whose outline constants and pin
+script are unchanged. Figures that
 rest on the SRAM macros' models are estimates, because those models are abstract and have a typical view only.
 
 Outline and pins
@@ -90,9 +92,8 @@ because the SRAM models are abstract macros with a typical view only (0.7 V, 25 
    ============================== ============ ============================= =====================
    figure                         limit        result                        run
    ============================== ============ ============================= =====================
-   power at TT, bench workload    none         155.5 mW                      016
-   static IR drop, VDD            3%           2.66%                         016
-   static IR drop, VSS            3%           2.75%                         016
+   power at TT, bench workload    none         157.0 mW                      019
+   static IR drop, worst rail     3%           2.74%                         019
    ============================== ============ ============================= =====================
 
 The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
@@ -120,19 +121,19 @@ divided-clock registers at 450 ps. The block's tree aims its port registers at t
 that a controller register and the block's port register that face each other are clocked together. The port budgets
 below hold only while the controller's tree keeps these figures.
 
-.. table:: Clock arrival at the port registers, SS, run 016
+.. table:: Clock arrival at the port registers, SS, run 019
 
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
-   ck_in port registers, divider counter    380 +- 10 ps 377.1 to 382.4 ps     24
-   ck_div4 port registers                   450 +- 10 ps 438.0 to 447.5 ps     197
+   ck_in port registers, divider counter    380 +- 10 ps 373.3 to 387.8 ps     24
+   ck_div4 port registers                   450 +- 10 ps 448.2 to 456.3 ps     197
    ======================================== ============ ===================== =============
 
-The figures come from the clock report on the layout and parasitics of run 016, which ``make views`` runs for the
-crossing table. The ck_in port registers lie within their window. 34 of the 190 registers on the command link
-arrive at 438.0 to 440 ps, up to 2 ps before their window, which stays open in the pending list. At FF the same
-registers arrive at 220.4 to 226.7 ps and 258.7 to 263.9 ps.
+The figures come from the clock report on the layout and parasitics of run 019, which ``make views`` runs for the
+crossing table. Every port register lies within its window. The block's mean ck_in arrival is 411.0 ps at SS, so
+the ck_in port registers are up to 37.0 ps ahead of it, beyond the sign-off's 5% of the period (listed in the pending
+list). At FF the same registers arrive at 220.4 to 224.8 ps and 264.0 to 269.3 ps.
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -239,19 +240,20 @@ scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is l
 shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
 chain must be taken from the delivered netlist.
 
-.. table:: Scan chains, run 016
+.. table:: Scan chains, run 019
 
    ========= ========= ============= =======================
    chains    domain    flops each    shift at 100 MHz
    ========= ========= ============= =======================
-   0 to 3    ck_div4   946           9.46 us
+   0 to 2    ck_div4   998           9.98 us
+   3         ck_div4   997           9.97 us
    4 to 10   ck_in     1035          10.35 us
-   11        ck_in     1029          10.29 us
+   11        ck_in     1031          10.31 us
    12 to 14  ck_div2   784           7.84 us
    15        ck_div2   782           7.82 us
    ========= ========= ============= =======================
 
-A full load takes 1035 shift cycles (10.35 us), set by the longest chains. The chains hold 15,192 scan flops in all.
+A full load takes 1035 shift cycles (10.35 us), set by the longest chains. The chains hold 15,401 scan flops in all.
 
 Views
 -----
@@ -320,7 +322,7 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
   clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
   folded into their delays and the multicycle paths above.
 
-.. table:: Views check on the views of run 016
+.. table:: Views check on the views of run 019
 
    ============ ========================================================================================
    session      result
@@ -328,17 +330,17 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 105,161 instances linked, every driver with a load annotated, worst setup
-                +25.0 ps, worst hold +31.7 ps
-   netlist_ff   loaded: as at SS, worst setup +203.1 ps, worst hold +8.8 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +863.1 ps
-                and hold +1516.0 ps, dec_valid setup +1373.9 ps and hold +113.4 ps
+   netlist_ss   loaded: 104,577 instances linked, every driver with a load annotated, worst setup
+                +5.5 ps, worst hold +31.8 ps
+   netlist_ff   loaded: as at SS, worst setup +177.6 ps, worst hold +9.8 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +865.0 ps
+                and hold +1514.3 ps, dec_valid setup +1327.0 ps and hold +146.1 ps
    ============ ========================================================================================
 
-The SPEF leaves 573 drivers unannotated, every one of them an output that meets no load (unused adder carries and
+The SPEF leaves 329 drivers unannotated, every one of them an output that meets no load (unused adder carries and
 SRAM read bits), so they are not counted against it. Through the SS view, the two ports of the wrapper top are timed
 against the controller's 450 ps rather than against the block's mean arrival, so their slacks differ from the
-netlist's (cmd_in_valid setup +804.1 ps and hold +1420.2 ps, dec_valid setup +1168.6 ps and hold +150.5 ps).
+netlist's (cmd_in_valid setup +789.0 ps and hold +1433.1 ps, dec_valid setup +1119.9 ps and hold +177.1 ps).
 
 The same check on a copy of the views of an earlier layout (tree 7 of run 015) with the LEF cut to its first half, the SS SPEF cut after 1,000 of its
 116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It reported the LEF's read error in
@@ -355,38 +357,37 @@ launch-to-capture clock skew over the register-to-register paths between them, i
 parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
 pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 016
+.. table:: Crossings in func mode, run 019
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    28.89    31.73    -57.4    309.47   8.83     35.0
-   ck_in    ck_div2  37.70    50.66    44.9     304.63   21.29    27.1
-   ck_in    ck_div4  117.89   89.46    60.7     350.09   18.05    34.0
-   ck_div2  ck_in    401.80   164.75   20.3     536.08   70.76    11.8
-   ck_div2  ck_div2  59.38    39.72    53.7     510.20   10.08    38.5
-   ck_div2  ck_div4  310.99   67.21    61.3     689.52   21.27    40.3
-   ck_div4  ck_in    25.01    70.57    37.8     302.73   25.45    28.0
-   ck_div4  ck_div2  369.44   104.88   54.0     858.68   31.40    40.6
-   ck_div4  ck_div4  1334.65  34.76    -60.7    2001.74  10.60    -40.5
+   ck_in    ck_in    9.72     33.94    -59.8    298.49   9.78     42.2
+   ck_in    ck_div2  45.74    43.11    51.5     301.73   17.97    29.6
+   ck_in    ck_div4  179.56   97.41    46.6     366.71   23.62    29.0
+   ck_div2  ck_in    318.51   193.43   -30.9    496.63   94.87    -18.9
+   ck_div2  ck_div2  31.82    41.69    59.6     498.70   12.27    34.3
+   ck_div2  ck_div4  303.73   66.79    58.6     770.82   18.17    39.9
+   ck_div4  ck_in    5.52     64.09    -47.0    287.54   21.30    -27.1
+   ck_div4  ck_div2  355.19   92.79    53.8     840.20   32.82    34.2
+   ck_div4  ck_div4  1287.26  31.79    60.4     1981.46  10.42    41.8
    ======== ======== ======== ======== ======== ======== ======== ========
 
 Every path among ck_in, ck_div2 and ck_div4 is timed as synchronous: the block's constraints hold no false path,
 clock group or multicycle path among the three clocks. The only multicycle paths are the ones the top adds when it
-times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. At SS three pairs exceed the 60 ps skew limit by up to 1.3 ps:
-ck_div2 to ck_div4 at 61.3 ps (the u_stats.u_even[0] macro to u_command.cmd_out_data[17]), ck_in to ck_div4 at
-60.7 ps (u_input.sample_valid to u_command.stats_request) and ck_div4 to ck_div4 at 60.7 ps (u_command.payload[29] to
-the u_params.u_ram0 macro). At FF every pair is within 41 ps. In shift mode, where every register runs on ck_shift,
-the worst register-to-register setup slack is +8,400 ps at SS, the worst hold slack +31.7 ps at SS and +8.8 ps at FF,
-and the largest skew 61.3 ps at SS and 40.6 ps at FF, on the same pairs as in func mode.
+times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. At SS one pair
+exceeds the 60 ps skew limit by 0.4 ps: ck_div4 to ck_div4 at 60.4 ps (u_params.record[10] to
+u_command.response_here[10]). At FF every pair is within 43 ps. In shift mode, where every register runs on ck_shift,
+the worst register-to-register setup slack is +8,350 ps at SS, the worst hold slack +31.8 ps at SS and +9.8 ps at FF,
+and the largest skew 60.4 ps at SS (the same pair, and a scan hop at 60.0 ps) and 42.2 ps at FF.
 
-.. table:: Block timing, run 016
+.. table:: Block timing, run 019
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +25.0 ps     +24.0 ps     +202.8 ps    +8.8 ps
-   views check, delivered constraints     +25.0 ps     +31.7 ps     +203.1 ps    +8.8 ps
+   final report of the layout flow        +5.5 ps      +24.3 ps     +177.8 ps    +9.8 ps
+   views check, delivered constraints     +5.5 ps      +31.8 ps     +177.6 ps    +9.8 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its SS hold
@@ -397,8 +398,8 @@ figure differs from the views check's.
    ============================== ============================= =====================
    figure                         result                        run
    ============================== ============================= =====================
-   worst setup slack, SS          +31.6 ps                      016
-   worst hold slack, all corners  +8.7 ps                       016
+   worst setup slack, SS          +10.1 ps                      019
+   worst hold slack, all corners  +9.5 ps                       019
    ============================== ============================= =====================
 
 Not measured

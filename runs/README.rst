@@ -26,4 +26,6 @@ before the clock tree. Records of the runs that decided something are beside thi
    015   0c6da14 to 70eb29a        routing      +25.0 SS   0          +8.8 FF   none       0       15,551 cells  015
    016   70eb29a                   sign-off     +31.6 SS   0          +8.7      none       0       15,551 cells  016
    017   b1af545 (v1.0)            release      +31.6 SS   0          +8.7      none       0       15,551 cells  017
+   018   3a5560f to ce933a6        routing      +5.5 SS    0          +9.8 FF   none       0       15,478 cells  018
+   019   ce933a6                   sign-off     +10.1 SS   0          +9.5 FF   none       0       15,478 cells  019
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
