@@ -10,6 +10,10 @@ set dbu [$block getDbUnitsPerMicron]
 set estimate_bias 13
 set macro_bias 8
 set target_in_port [expr {386 + $estimate_bias}]
+# the u_input port cells read about 20 ps later estimated than extracted (run 019), and the sign-off holds every ck_in
+# port register within 33.95 ps of the clock's mean arrival, which the crossing registers raise to about 411 ps
+set input_port_bias 20
+set target_input_port [expr {384 + $input_port_bias}]
 set target_in_other [expr {404 + $estimate_bias}]
 set target_crossing [expr {418 + $estimate_bias}]
 set target_div2 [expr {420 + $estimate_bias}]
@@ -473,12 +477,27 @@ foreach leaf $leaves_in {
 }
 set port_cells {}
 dict for {feed_name pins} $by_feed {
-    set buffer [own_cell clock_port_[llength $port_cells] $pins [$block findNet $feed_name] $target_in_port]
-    lappend port_cells [list $buffer [pin_name [lindex $pins 0]]]
+    set target [expr {[string match u_input.* [plain_name [[lindex $pins 0] getInst]]] ? $target_input_port : $target_in_port}]
+    set buffer [own_cell clock_port_[llength $port_cells] $pins [$block findNet $feed_name] $target]
+    lappend port_cells [list $buffer [pin_name [lindex $pins 0]] $target]
 }
 detailed_placement
 estimate_parasitics -placement
-set arrivals [lmap entry $port_cells { tune_cell {*}$entry $target_in_port }]
+set arrivals {}
+foreach entry $port_cells {
+    lassign $entry buffer probe target
+    set arrival [tune_cell $buffer $probe $target]
+    # a feed too early for any one cell gets delay cells ahead of the port cell
+    set added 0
+    while {$target - $arrival > 4 && $added < 2} {
+        insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$buffer getName]/A] -location [location_of $buffer] \
+            -buffer_name clock_port_delay -net_name clock_port_delay
+        estimate_parasitics -placement
+        set arrival [tune_cell $buffer $probe $target]
+        incr added
+    }
+    lappend arrivals $arrival
+}
 puts "clock plan: [llength $port_cells] cells for the ck_in port registers,\
     [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
 

@@ -52,9 +52,10 @@ export POST_CTS_TCL = flow/cts.tcl
 # global route
 export POST_GLOBAL_ROUTE_TCL = flow/global_route.tcl
 
-# repair margins, at both corners
-export SETUP_SLACK_MARGIN = 0
-export HOLD_SLACK_MARGIN = 10
+# repair margins at both corners, in ps
+# a repair to zero setup slack left 10 ps at SS after routing (run 019), and routing takes 2 to 3 ps from hold
+export SETUP_SLACK_MARGIN = 30
+export HOLD_SLACK_MARGIN = 12
 
 # final report
 export PRE_FINAL_REPORT_TCL = flow/final_rc.tcl
