@@ -471,8 +471,8 @@ size limit (twice the estimate) is met either way, and no function is padded or 
 
 The placer is not bound by regions. It puts u_pairing and u_trellis where their inputs come from, at the east side
 of the pattern bank: none of their cell area lies in the east band between the statistics rows (region report of
-run 019). The two placement regions are then equally full, 67.7% west of the statistics rows and 67.7% in the east
-band after placement, 70.8% and 70.3% at global route, rather than the 65% and 48% that the plan
+run 021). The two placement regions are then equally full, 67.7% west of the statistics rows and 67.7% in the east
+band after placement, 72.5% and 71.4% at global route, rather than the 65% and 48% that the plan
 expected with the trellis in the band. A guide into the band was not used: the clock report shows no pair from
 u_pairing or u_trellis among the worst, and moving them east would lengthen the branch metric bus from the bank,
 which the requirements name as a risk.

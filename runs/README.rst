@@ -28,4 +28,6 @@ before the clock tree. Records of the runs that decided something are beside thi
    017   b1af545 (v1.0)            release      +31.6 SS   0          +8.7      none       0       15,551 cells  017
    018   3a5560f to ce933a6        routing      +5.5 SS    0          +9.8 FF   none       0       15,478 cells  018
    019   ce933a6                   sign-off     +10.1 SS   0          +9.5 FF   none       0       15,478 cells  019
+   020   trials on ce933a6         routing      +34.7 SS   0          +8.0 FF   none       n/a     n/a           020
+   021   41e5923                   sign-off     +39.6 SS   0          +11.3 FF  none       0       15,796 cells  021
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
