@@ -151,7 +151,7 @@ BENCH_RUNS = workload delays sync_slots commands collisions reset_in reset_div2 
 	div_sync_early metrics
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: model cases sim bench ci signoff route-gate route-gate-selftest picture
+.PHONY: model cases sim bench ci signoff route-gate route-gate-selftest vt-report vt-report-selftest picture
 
 model:
 	python3 model/test_model.py
@@ -178,7 +178,7 @@ ci:
 	signoff run signoff/kelibia_det.toml --early $(RESULTS)/3_5_place_dp.def
 	$(MAKE) check-floorplan check-floorplan-selftest sim-4state sim-4state-selftest sim-scan sim-scan-selftest
 	$(MAKE) final
-	$(MAKE) route-gate route-gate-selftest
+	$(MAKE) route-gate route-gate-selftest vt-report vt-report-selftest
 	$(MAKE) equiv equiv-selftest
 
 # every stage from an empty build folder, the whole sign-off and the own checks; every step runs, and any failure
@@ -188,14 +188,16 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	signoff run signoff/kelibia_det.toml --record --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in check-floorplan region-report sim-4state sim-scan clock-report route-gate equiv views views-check; do \
+	for check in check-floorplan region-report sim-4state sim-scan clock-report \
+		vt-report route-gate equiv views views-check; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
 	exit $$status
 
-# picture of the routed layout for the README: M3 and M4 (GDS layers 30 and 40) with the macros, without the power
-# mesh above them
+# picture of the routed layout for the README: the macros by role, the floorplan regions and the clock nodes over the
+# standard-cell density, without routing, sized to be read 480 px wide
 picture:
-	GDS=$(RESULTS)/6_final.gds LAYERS="30 40" PIXELS=1000 PNG=runs/layout.png $(PYTHON_EXE) scripts/layout_picture.py
+	DEF=$(RESULTS)/6_final.def LEFS="$(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" PIXELS=1200 \
+		PNG=runs/layout.png $(PYTHON_EXE) scripts/layout_picture.py
 
 # router faults and final slack against the pending list
 ROUTE_GATE = python3 scripts/route_gate.py
@@ -216,6 +218,39 @@ route-gate-selftest:
 	grep -q "^FAIL  router faults: 1$$" $(BUILD)/checks/route_gate/gate.log
 	grep -q "^FAIL  setup at slow" $(BUILD)/checks/route_gate/gate.log
 	@echo "route gate selftest: the fault and the setup miss fail the gate"
+
+# threshold-voltage mix of the final netlist
+VT_NETLIST ?= $(RESULTS)/6_final.v
+VT_REPORT = python3 scripts/vt_report.py
+
+vt-report:
+	$(VT_REPORT) $(VT_NETLIST) $(CHECKS_DIR)/vt/vt.rpt --macros $(MACRO_NAMES)
+
+# copies of the final netlist with RVT and LVT cells renamed to SLVT, in netlist order, until SLVT reaches the
+# largest count within a quarter of the standard cells or one cell past it; one with a cell of unknown flavour, and
+# an empty one
+slvt_copy = awk -v over=$(2) 'NR == FNR { if (/^ [A-Za-z0-9_]+_ASAP7_75t_(R|L|SL) / && !/^ (TAPCELL|FILLER|DECAP)/) \
+		{ cells++; if (/_SL /) fast++ }; next } \
+	FNR == 1 { extra = int(cells / 4) + over - fast } \
+	extra > 0 && /^ [A-Za-z0-9_]+_ASAP7_75t_(R|L) / && !/^ (TAPCELL|FILLER|DECAP)/ \
+		{ sub(/_ASAP7_75t_(R|L) /, "_ASAP7_75t_SL "); extra-- } { print }' $(1) $(1) > $(3)
+
+vt-report-selftest:
+	@rm -rf $(CHECKS_DIR)/vt_selftest
+	@mkdir -p $(CHECKS_DIR)/vt_selftest
+	$(call slvt_copy,$(VT_NETLIST),0,$(CHECKS_DIR)/vt_selftest/limit.v)
+	$(call slvt_copy,$(VT_NETLIST),1,$(CHECKS_DIR)/vt_selftest/over.v)
+	sed '0,/^ INVx1_ASAP7_75t_R /s// INVx1_ASAP7_75t_XL /' $(VT_NETLIST) > $(CHECKS_DIR)/vt_selftest/unknown.v
+	: > $(CHECKS_DIR)/vt_selftest/empty.v
+	$(VT_REPORT) $(CHECKS_DIR)/vt_selftest/limit.v $(CHECKS_DIR)/vt_selftest/limit.rpt --macros $(MACRO_NAMES) > /dev/null
+	grep -E "^PASS  SLVT ([0-9,]+) of .*, limit \1 " $(CHECKS_DIR)/vt_selftest/limit.rpt
+	! $(VT_REPORT) $(CHECKS_DIR)/vt_selftest/over.v $(CHECKS_DIR)/vt_selftest/over.rpt --macros $(MACRO_NAMES) > /dev/null
+	grep -E "^FAIL  SLVT [0-9,]+ of .*, limit " $(CHECKS_DIR)/vt_selftest/over.rpt
+	! $(VT_REPORT) $(CHECKS_DIR)/vt_selftest/unknown.v $(CHECKS_DIR)/vt_selftest/unknown.rpt --macros $(MACRO_NAMES) > /dev/null
+	grep -E "^FAIL  unclassified cell INVx1_ASAP7_75t_XL " $(CHECKS_DIR)/vt_selftest/unknown.rpt
+	! $(VT_REPORT) $(CHECKS_DIR)/vt_selftest/empty.v $(CHECKS_DIR)/vt_selftest/empty.rpt --macros $(MACRO_NAMES) > /dev/null
+	grep -E "^FAIL  no module" $(CHECKS_DIR)/vt_selftest/empty.rpt
+	@echo "vt report selftest: one SLVT cell over a quarter fails, as do an unknown flavour and an empty netlist"
 
 include tools/equiv.mk
 
