@@ -1,29 +1,44 @@
 # the flow sources this file inside a procedure, so the names that the procedures below share are made global
-global block db dbu delay_cell sink_cell tune_cells tuned target_in_other target_div2 target_crossing target_clocks_divided
+global block db dbu delay_cell sink_cell tune_cells tuned target_in_other target_div2 target_crossing target_clocks_divided \
+    target_clocks_in target_divided_port target_divided_port_crossing target_port_near leaves_clocks leaves_in leaves_divided
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # arrival targets at the slow corner, in ps
-# the estimate of placed clock wires reads later than the extracted routed tree (17 to 21 ps at the port registers in
-# run 015), and more at the macros, whose branches are long; the targets below are the routed ones plus a bias
-set estimate_bias 13
-set macro_bias 8
-set target_in_port [expr {386 + $estimate_bias}]
-# the u_input port cells read about 20 ps later estimated than extracted (run 019), and the sign-off holds every ck_in
-# port register within 33.95 ps of the clock's mean arrival, which the crossing registers raise to about 411 ps
-set input_port_bias 20
-set target_input_port [expr {384 + $input_port_bias}]
-set target_in_other [expr {404 + $estimate_bias}]
-set target_crossing [expr {418 + $estimate_bias}]
-set target_div2 [expr {420 + $estimate_bias}]
-set target_divided_port [expr {454 + $estimate_bias}]
-set target_divided_port_crossing [expr {452 + $estimate_bias}]
-set target_port_near [expr {428 + $estimate_bias}]
+# the targets are the routed arrivals that the skew limit leaves room for, and several lie outside the bands of the
+# specification (the other divided registers at 414 against 415 to 440 ps, the registers beside the divided port
+# registers at 422 against 430 to 440 ps, the crossing ck_in registers of u_clocks at 404 against 410 to 425 ps),
+# since the bands' centres raised the skew to 70.7 ps (run 023); the sign-off holds every ck_in port register within
+# 33.95 ps of the clock's mean arrival
+set target_in_port 384
+set target_input_port 383
+set target_in_other 398
+set target_crossing 412
+set target_div2 414
+set target_port_near 422
+set target_divided_port 452
+set target_divided_port_crossing 450
 # the synchronized resets leave u_clocks for every region: its divided gates aim between the divided registers of the
-# other regions and the command port registers, and its crossing ck_in registers at the bottom of band C
-set target_clocks_divided [expr {430 + $estimate_bias}]
-set target_clocks_in [expr {410 + $estimate_bias}]
+# other regions and the command port registers, and its crossing ck_in registers with the ck_in bulk of the regions
+set target_clocks_divided 424
+set target_clocks_in 404
+# macros aim 10 ps after the crossing registers of their domain
+set macro_lead 10
+
+# the estimate of placed clock wires that the plan works with reads later than the extracted routed tree, by 15 ps
+# at the port registers, 21 ps at the reader port registers and at the macros, whose branches are long, and 19 ps at
+# the other registers (runs 021 and 023, and the clock estimate report of every build), so each target is moved by
+# its difference
+set port_bias 15
+set input_port_bias 21
+set macro_bias 21
+set register_bias 19
+foreach name {target_in_port target_divided_port target_divided_port_crossing} { incr $name $port_bias }
+incr target_input_port $input_port_bias
+foreach name {target_in_other target_crossing target_div2 target_port_near target_clocks_divided target_clocks_in} {
+    incr $name $register_bias
+}
 # clock pin slew at the slow corner, so that the typical corner stays under the kit's 60 ps
 set ::clock_slew_limit 75
 set delay_cell BUFx4_ASAP7_75t_L
@@ -190,7 +205,7 @@ proc delay_group {leaves wanted target} {
         set pins [lmap iterm [clock_sinks $leaf] { expr {[group_of $iterm] eq $wanted ? $iterm : [continue]} }]
         if {![llength $pins]} continue
         set arrival [clock_arrival [pin_name [lindex $pins 0]]]
-        if {$arrival eq "" || $target - $arrival < 8} continue
+        if {$arrival eq "" || $target - $arrival < 5} continue
         set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [lmap iterm $pins { pin_name $iterm }]] \
             -location [centre_of $pins] -buffer_name clock_group -net_name clock_group]
         lappend added [list [get_full_name $buffer] [pin_name [lindex $pins 0]]]
@@ -236,6 +251,20 @@ proc place_beside {inst other} {
     $inst setPlacementStatus PLACED
 }
 
+# a trunk buffer left without loads goes, and so does each one above it that this empties
+proc drop_empty {nets} {
+    foreach net [lsort -unique $nets] {
+        while {![llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
+            set above [feed_net $net]
+            odb::dbInst_destroy [$driver getInst]
+            odb::dbNet_destroy $net
+            set net $above
+        }
+    }
+}
+
 # clock roots
 # the clock gates are held by dont_touch against resizing, which also bars a cell behind them, so the hold is lifted
 # while the plan edits the tree
@@ -276,36 +305,70 @@ dict for {node gates} $::node_gates {
         $clock connect $net
     }
     place_beside $buffer [lindex $gates 0]
-    # a trunk buffer left without loads goes, and so does each one above it that this empties
-    foreach old_net [lsort -unique $old_nets] {
-        while {![llength [lmap iterm [$old_net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]]} {
-            set driver [$old_net getFirstOutput]
-            if {$driver eq "NULL" || ![is_tree_buffer [$driver getInst]]} break
-            set above [feed_net $old_net]
-            odb::dbInst_destroy [$driver getInst]
-            odb::dbNet_destroy $old_net
-            set old_net $above
-        }
-    }
+    drop_empty $old_nets
     dict set node_nets $node [$net getName]
 }
 puts "clock plan: [dict size $node_nets] nodes on cells of their own"
+
+# branches for regions that exchange data
+# the statistics, parameter, control, decision-wait and divider regions trade data across the die, so their nodes
+# hang on one branch cell of their own below the trunk, where their paths part, and the delay that they all need
+# goes ahead of it; the parameter store, the control region and the divider share a second branch inside it
+set branches {
+    u_branch_back {u_node_stats u_node_hold u_node_params u_node_control u_clocks.u_node}
+    u_branch_control {u_node_params u_node_control u_clocks.u_node}
+}
+proc nets_up {net} {
+    set found [list $net]
+    while {[set driver [$net getFirstOutput]] ne "NULL" && [is_tree_buffer [$driver getInst]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        lappend found $net
+    }
+    return $found
+}
+set branch_nets {}
+dict for {branch nodes} $branches {
+    set members [lmap node $nodes { [[$block findNet [dict get $node_nets $node]] getFirstOutput] getInst }]
+    # the lowest net on the way to the root that every member's path passes
+    set paths [lmap member $members { nets_up [[$member findITerm A] getNet] }]
+    set feed ""
+    foreach net [lindex $paths 0] {
+        set shared 1
+        foreach path $paths {
+            if {$net ni $path} { set shared 0 }
+        }
+        if {$shared} {
+            set feed $net
+            break
+        }
+    }
+    if {$feed eq ""} { error "clock plan: the nodes of $branch share no net" }
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_cell] clock_$branch]
+    set net [odb::dbNet_create $block clock_${branch}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    set old_nets {}
+    foreach member $members {
+        lappend old_nets [[$member findITerm A] getNet]
+        [$member findITerm A] disconnect
+        [$member findITerm A] connect $net
+    }
+    lassign [centre_of [lmap member $members { $member findITerm A }]] x y
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    drop_empty [lsearch -all -inline -not -exact $old_nets $net]
+    dict set branch_nets $branch [$net getName]
+}
+detailed_placement
+estimate_parasitics -placement
 
 proc group_of {iterm} {
     set name [plain_name [$iterm getInst]]
     expr {[dict exists $::clock_groups $name] ? [dict get $::clock_groups $name] : "other"}
 }
 
-# leaves by clock
 proc gate_net {gate} { [output_of [$::block findInst $gate]] getNet }
-set leaves_in {}
-foreach gate $in_gates {
-    lappend leaves_in {*}[leaf_nets [gate_net $gate] 1]
-}
-set leaves_divided {}
-foreach gate $divided_gates {
-    lappend leaves_divided {*}[leaf_nets [gate_net $gate] 1]
-}
 proc probes {leaves wanted} {
     set found {}
     foreach leaf $leaves {
@@ -358,6 +421,15 @@ dict for {node net} $node_nets {
 }
 lassign $common slack found target
 delay_behind $root_net $target $found
+dict for {branch nodes} $branches {
+    set need ""
+    foreach node $nodes {
+        set wanted [node_need $node]
+        if {$wanted ne "" && ($need eq "" || [lindex $wanted 0] < [lindex $need 0])} { set need $wanted }
+    }
+    lassign $need slack found target
+    delay_behind [dict get $branch_nets $branch] $target $found
+}
 dict for {node net} $node_nets {
     set need [node_need $node]
     if {$need eq ""} continue
@@ -371,6 +443,17 @@ foreach gate [concat $in_gates $divided_gates] {
     if {[llength $found]} { delay_behind [[gate_net $gate] getName] $target $found }
 }
 
+# leaves by clock
+# taken after the delays by region, since a delay cell that overshoots is taken out again and its net with it
+set leaves_in {}
+foreach gate $in_gates {
+    lappend leaves_in {*}[leaf_nets [gate_net $gate] 1]
+}
+set leaves_divided {}
+foreach gate $divided_gates {
+    lappend leaves_divided {*}[leaf_nets [gate_net $gate] 1]
+}
+
 # macro clock pins back on the register tree
 # a macro's clock pin lies at a corner of its pin edge, often far from any leaf of its clock, so each macro gets a
 # branch of two cells: the first beside the driver of a net of the register tree, the second beside the macro's pins;
@@ -379,8 +462,7 @@ foreach gate [concat $in_gates $divided_gates] {
 set macro_branches {}
 dict for {gate pins} $::macro_clock_pins {
     set gate_net [[output_of [$block findInst $gate]] getNet]
-    set target [expr {[mean_arrival [probes [leaf_nets $gate_net 1] crossing]] + \
-        4 + $macro_bias}]
+    set target [expr {[mean_arrival [probes [leaf_nets $gate_net 1] crossing]] + $macro_lead + $macro_bias - $register_bias}]
     set leaves [leaf_nets [[output_of [$block findInst $gate]] getNet]]
     set by_macro {}
     foreach pin $pins {
@@ -455,19 +537,22 @@ set leaves_clocks {}
 foreach gate $in_gates {
     if {[string match u_clocks.* [plain_name [$block findInst $gate]]]} { lappend leaves_clocks {*}[leaf_nets [gate_net $gate] 1] }
 }
-delay_group $leaves_clocks crossing $target_clocks_in
-delay_group [lmap leaf $leaves_in { expr {$leaf in $leaves_clocks ? [continue] : $leaf} }] crossing $target_crossing
-
 # leaves of the bulk that the gate delays left early, such as a short leaf beside its gate, are brought to their band;
 # the enable registers stay beside their gates, where a cell of their own would sharpen their slew and make them earlier
 foreach inst [$block getInsts] {
     if {[regexp {\.div[24]\.enable\$} [plain_name $inst]]} { dict set ::clock_groups [plain_name $inst] enable }
 }
-delay_group $leaves_in other $target_in_other
-delay_group $leaves_divided other $target_div2
-delay_group $leaves_divided port_divided $target_divided_port
-delay_group $leaves_divided port_divided_crossing $target_divided_port_crossing
-delay_group $leaves_divided port_near $target_port_near
+proc group_delays {} {
+    global leaves_clocks leaves_in leaves_divided
+    delay_group $leaves_clocks crossing $::target_clocks_in
+    delay_group [lmap leaf $leaves_in { expr {$leaf in $leaves_clocks ? [continue] : $leaf} }] crossing $::target_crossing
+    delay_group $leaves_in other $::target_in_other
+    delay_group $leaves_divided other $::target_div2
+    delay_group $leaves_divided port_divided $::target_divided_port
+    delay_group $leaves_divided port_divided_crossing $::target_divided_port_crossing
+    delay_group $leaves_divided port_near $::target_port_near
+}
+group_delays
 
 # ck_in port registers and the counter, ahead of the bulk on cells of their own
 set by_feed {}
@@ -506,7 +591,7 @@ set arrivals {}
 foreach entry $macro_pins {
     lassign $entry first second probe
     set clock [lindex [lmap clock [get_property [get_pins $probe] clocks] { get_name $clock }] 0]
-    set target [expr {($clock eq "ck_div2" ? $target_div2 + 4 : $target_crossing + 4) + $macro_bias}]
+    set target [expr {($clock eq "ck_div2" ? $target_div2 : $target_crossing) + $macro_lead + $macro_bias - $register_bias}]
     set arrival [tune_cell $second $probe $target]
     if {abs($arrival - $target) > 4} { set arrival [tune_cell $first $probe $target] }
     set added 0
@@ -538,6 +623,10 @@ puts "clock plan: $retuned of [dict size $tuned] cells tuned again"
 detailed_placement
 estimate_parasitics -placement
 
+# a retuned cell above a leaf that was within a delay cell of its target can leave that leaf short of it, so the group
+# cells are placed once more for the registers still on their leaves
+group_delays
+
 # divided port registers still short of their window, such as those on a leaf whose delay cell was tuned for other
 # sinks, get a cell of their own
 set short {}
@@ -565,11 +654,15 @@ puts "clock plan: [llength $port_fixes] cells for divided port registers short o
 
 # the tree is held as planned
 # timing repair takes out buffers and resizes cells that lie on clock paths too, which would undo the plan, so every
-# cell of the tree is held by dont_touch from here on
+# cell of the tree is held by dont_touch from here on; a clock inverter stops the flow here, since neither the plan
+# nor the clock report follows one
 proc tree_cells {net} {
     set found {}
     foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match *INV* [[$inst getMaster] getName]]} {
+            error "clock plan: inverter [$inst getName] on clock net [$net getName]"
+        }
         if {[$iterm isInputSignal] && ([is_tree_buffer $inst] || [is_clock_gate $inst])} {
             lappend found [$inst getName] {*}[tree_cells [[output_of $inst] getNet]]
         }
