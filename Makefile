@@ -188,7 +188,7 @@ signoff:
 	$(MAKE) final
 	@status=0; \
 	signoff run signoff/kelibia_det.toml --record --out $(SIGNOFF_OUT)/full || status=1; \
-	for check in check-floorplan region-report sim-4state sim-scan clock-report \
+	for check in check-floorplan region-report sim-4state sim-scan clock-report clock-estimate clock-estimate-selftest \
 		vt-report route-gate equiv views views-check; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
 	exit $$status
