@@ -24,7 +24,7 @@ simulate_gates = $(SIMULATOR) sim -nospecify $(CHECKS_DIR)/scan/cells.v $(MACRO_
 FLOORPLAN_LINES = ^(ok|FAIL|PASS|design|core|utilization|chain lengths|Error)
 
 .PHONY: check-floorplan check-floorplan-selftest sim-4state sim-4state-selftest sim-scan sim-scan-selftest
-.PHONY: clock-report clock-report-selftest region-report
+.PHONY: clock-report clock-report-selftest clock-estimate clock-estimate-selftest region-report
 
 # floorplan and scan targets: the outline on the floorplan database, the rest on the placed one
 check-floorplan:
@@ -118,6 +118,27 @@ clock-report-selftest:
 	! python3 scripts/clock_report.py $(CHECKS_DIR)/clock_selftest $(CHECKS_DIR)/clock_selftest/clock.rpt > /dev/null
 	grep -E "^FAIL  skew .*u_pairing.branch" $(CHECKS_DIR)/clock_selftest/clock.rpt
 	@echo "clock report selftest: the late register breaks the skew limit"
+
+# the clock-tree stage's estimate of the arrivals against the extracted ones of the clock report, which the biases of
+# the clock plan assume
+ESTIMATE_DB ?= $(RESULTS)/4_cts.odb
+
+clock-estimate:
+	@rm -rf $(CHECKS_DIR)/clock_estimate
+	@mkdir -p $(CHECKS_DIR)/clock_estimate
+	MODE=func CORNER=slow DATABASE=$(ESTIMATE_DB) SDC=constraints/func.sdc SPEF= \
+		OUTPUT=$(CHECKS_DIR)/clock_estimate/func_slow.tsv $(check_layout) scripts/clock_arrivals.tcl \
+		> $(CHECKS_DIR)/clock_estimate/func_slow.log 2>&1 || { grep -E "Error|ERROR" $(CHECKS_DIR)/clock_estimate/func_slow.log; exit 1; }
+	python3 scripts/clock_estimate.py $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/clock flow/clock_plan.tcl \
+		$(CHECKS_DIR)/clock_estimate/estimate.rpt
+
+# the comparison against a plan that takes the estimate for earlier than extraction
+clock-estimate-selftest:
+	sed 's/^set register_bias .*/set register_bias -19/' flow/clock_plan.tcl > $(CHECKS_DIR)/clock_estimate/wrong_bias.tcl
+	! python3 scripts/clock_estimate.py $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/clock \
+		$(CHECKS_DIR)/clock_estimate/wrong_bias.tcl $(CHECKS_DIR)/clock_estimate/selftest.rpt > /dev/null
+	grep -E "^FAIL  other registers: the plan's register_bias of -19.0 ps" $(CHECKS_DIR)/clock_estimate/selftest.rpt
+	@echo "clock estimate selftest: a register bias of the wrong sign fails"
 
 # utilization by floorplan region on the placed design and at global route
 GRT_DB ?= $(RESULTS)/5_1_grt.odb
