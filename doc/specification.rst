@@ -270,11 +270,15 @@ across domains and in both modes, the skew is at most 60 ps including 5% OCV bel
 paths, after common-path pessimism removal.
 
 OCV acts only on the part of two clock paths that they do not share, so the tree is built to share as much as the
-data flow allows. All padding delay sits on the ck_in trunk ahead of its first branch. The trunk then fans out to one
-clock node for each region below. A node (kd_clock_node) holds a ck_in branch gate, whose enable is tied high, and
-the divided-clock gates that its region needs, all clocked from one net, so the ck_in branch and the divided branches
-of a region have the same cell delay at every corner. Each divided gate has its enable register beside it, clocked
-from the node's ck_in branch. Below each gate come the leaf levels of its region.
+data flow allows. The delay that every region needs sits on the ck_in trunk ahead of its first branch at the die
+centre. The regions that trade data across the die (u_stats, u_hold, u_params, the control region and u_clocks) hang
+on a branch of their own below it, and u_params, the control region and u_clocks on a second branch inside that one.
+Each branch carries the delay that all of its regions need, so their clock paths part below it. The other regions
+hang on the trunk's fan-out. Each region has one clock node (kd_clock_node), fed by a cell of its own that carries the
+rest of the region's delay. A node holds a ck_in branch gate, whose enable is tied high, and the divided-clock gates
+that its region needs, all clocked from one net, so the ck_in branch and the divided branches of a region have the
+same cell delay at every corner. Each divided gate has its enable register beside it, clocked from the node's ck_in
+branch. Below each gate come the leaf levels of its region.
 
 .. table:: Clock nodes
 
@@ -291,11 +295,20 @@ from the node's ck_in branch. Below each gate come the leaf levels of its region
    u_node_control                u_command, u_output                               in, div2, div4
    ============================= ================================================= ==============
 
-The uncommon part of a launch and capture pair inside one region is the gate, the leaf levels and any delay cell
-below the node, about 100 to 150 ps a side, so OCV costs 10 to 15 ps there. A pair across regions adds the trunk's
-fan-out below its first branch, and OCV costs 15 to 25 ps. The bands below are drawn so that the nominal difference
-plus that OCV is at most 55 ps on every pair that can face, which leaves 5 ps for the difference between estimated
-and extracted clock wires.
+OCV on a pair is about 8% of its two clock paths below their common point, of which 5% is the derates and 3% the
+pin capacitance ranges of the kit's libraries (the timer loads a net with the low end of each range for early
+arrivals and the high end for late ones). Inside one region the uncommon part is the leaf levels and any delay cell
+below the gate, 50 to 100 ps a side, so OCV costs 8 to 15 ps there. A pair across regions adds the node cells, the
+delay behind them, the gates and the fan-out below the branch that the two regions share, 150 to 240 ps a side, so
+OCV costs 25 to 35 ps. The bands below are drawn so that the nominal difference plus that OCV is at most 55 ps on the
+pairs that face across their centres, which leaves 5 ps for the difference between estimated and extracted clock
+wires.
+
+The built tree misses the bands (run 023). The clock plan aims three groups outside them: the other divided registers
+at 414 ps, the registers beside the divided port registers at 422 ps and the crossing ck_in registers of u_clocks at
+404 ps. Aiming every group at the centre of its band raised the skew to 70.7 ps. The last stage of u_joint and its
+takers, which the plan places with the crossing registers, are counted by the band table with the other ck_in
+registers, and the response registers, which sit beside the divided port registers, in band C.
 
 .. table:: Clock arrival bands (SS, func mode)
 
@@ -314,14 +327,14 @@ and extracted clock wires.
 .. table:: Facing pairs
 
    =========== ===================== ================== =========
-   groups      largest nominal gap   OCV (across)       total
+   groups      gap between centres   OCV                total
    =========== ===================== ================== =========
-   A and B     30 ps                 20 ps              50 ps
-   B and C     40 ps                 15 ps (in region)  55 ps
-   C and D     30 ps                 20 ps              50 ps
-   C and F     40 ps                 15 ps (in region)  55 ps
-   D and E     25 ps                 20 ps              45 ps
-   E and G     25 ps                 15 ps (in region)  40 ps
+   A and B     15 ps                 35 ps (across)     50 ps
+   B and C     22.5 ps               15 ps (in region)  37.5 ps
+   C and D     10 ps                 35 ps (across)     45 ps
+   C and F     29 ps                 15 ps (in region)  44 ps
+   D and E     7.5 ps                35 ps (across)     42.5 ps
+   E and G     15 ps                 15 ps (in region)  30 ps
    =========== ===================== ================== =========
 
 A ck_in port register never faces a register of group C: a crossing register that faces one stays in group B, and
@@ -336,11 +349,17 @@ units and u_stats, the decisions into u_output, the samples of u_hold into u_sta
 handshake between u_stats and u_command, and the synchronized resets and aborts of u_clocks. The clock report lists
 every region pair, crossing or not.
 
-The clock reports of runs 015 and 016 measured 35 to 45 ps of OCV after common-path credit on pairs across regions,
-more than the 15 to 25 ps assumed above (the early and late arrivals of one register differ by about 14% of its
-insertion at SS, and the cause of the excess was not traced). A port register at 440 to 450 ps that faces a register
-of another region at 410 to 420 ps then exceeds 60 ps. Every path that reached a port register of u_node_control from
-another region therefore ends first on a register of the control region.
+The OCV figures above come from a trace of the worst pair of run 021 (u_params.record[115] into
+u_command.response_here[22], 61.6 ps at SS) and of a pair inside u_node_control (47.2 ps), cell by cell, with and
+without the derates (run 022). The timer finds the same common point and common-path credit as the clock report, also
+between the gates of different nodes. Early and late arrivals of one register differ by about 14% of its insertion at
+SS, 10% from the derates and 4 to 5% from the pin capacitance ranges, which the specification had not budgeted. The
+worst pair's clock paths ran 175 and 236 ps below their common point, not 100 to 150 ps, because 49 to 85 ps of delay
+sat behind each node cell and a 28 ps group cell below the leaves. Its 61.6 ps were 28.85 ps of nominal difference,
+12.2 ps from the capacitance ranges and 20.55 ps from the derates. The branches above were built for that finding. A
+port register at 440 to 450 ps that faces a register of another region at 410 to 420 ps would exceed 60 ps, so every
+path that reached a port register of u_node_control from another region ends first on a register of the control
+region.
 
 .. list-table:: Registers at the region boundaries
    :header-rows: 1
@@ -374,7 +393,7 @@ The synchronized resets and the aborts still leave u_clocks for every region. A 
 was built and taken out again, because synthesis finds the copies equal (they load one value on branches that it
 takes for one clock) and moves the readers of every copy onto one of them, so a copy per region cannot be held
 without netlist edits. Instead, the reader port register (port_valid) has no reset, so that no register of u_clocks
-faces a ck_in port register, and the divided gates of u_clocks aim at 430 ps, between the divided registers of the
+faces a ck_in port register, and the divided gates of u_clocks aim at 424 ps, between the divided registers of the
 other regions and the command port registers that take the ck_div4 synchronizer's output. The joint vector enters
 every pattern unit from u_node_front, and the samples for u_hold enter u_hold, where some of the registers that take
 them are crossing registers and some are not, so the last stage of u_joint and every register that takes it are
@@ -471,11 +490,11 @@ size limit (twice the estimate) is met either way, and no function is padded or 
 
 The placer is not bound by regions. It puts u_pairing and u_trellis where their inputs come from, at the east side
 of the pattern bank: none of their cell area lies in the east band between the statistics rows (region report of
-run 021). The two placement regions are then equally full, 67.7% west of the statistics rows and 67.7% in the east
-band after placement, 72.5% and 71.4% at global route, rather than the 65% and 48% that the plan
-expected with the trellis in the band. A guide into the band was not used: the clock report shows no pair from
-u_pairing or u_trellis among the worst, and moving them east would lengthen the branch metric bus from the bank,
-which the requirements name as a risk.
+run 024). The two placement regions are then equally full, 67.7% west of the statistics rows and 67.7% in the east
+band after placement, 72.1% and 71.1% at global route, rather than the 65% and 48% that the plan
+expected with the trellis in the band. A guide into the band was not used: moving them east would lengthen the
+branch metric bus from the bank, which the requirements name as a risk. The pattern units of u_bank.u_pair[0] lie in
+the east band, and their metrics into u_pairing are one of the two worst pairs of run 024 (55.5 ps).
 
 Power uses M1 and M2 rails, M5 and M6 straps across the core and over the macros, and an M8 and M9 mesh with the
 block's supply pins on M9. Signals use M1 to M7. For analysis every statistics macro is taken at 1.0 mW and every
