@@ -3,13 +3,13 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist links 107,418 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
+on M9. Its netlist links 107,312 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
-Figures in these notes come from run 021, the layout that commit 41e5923 builds, unless another run is named; the
-tables read from run 016 (tag v1.0) are marked so and were not read again on run 021, whose outline constants and pin
-script are unchanged. Figures that
+Figures in these notes come from run 024, the layout that commit 927ce7e builds (release 1.1), unless another run is
+named; the tables read from run 016 (tag v1.0) are marked so and were not read again on run 024, whose outline
+constants and pin script are unchanged. Figures that
 rest on the SRAM macros' models are estimates, because those models are abstract and have a typical view only.
 
 Outline and pins
@@ -92,8 +92,8 @@ because the SRAM models are abstract macros with a typical view only (0.7 V, 25 
    ============================== ============ ============================= =====================
    figure                         limit        result                        run
    ============================== ============ ============================= =====================
-   power at TT, bench workload    none         157.8 mW                      021
-   static IR drop, worst rail     3%           2.74%                         021
+   power at TT, bench workload    none         157.6 mW                      024
+   static IR drop, worst rail     3%           2.74%                         024
    ============================== ============ ============================= =====================
 
 The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
@@ -121,19 +121,19 @@ divided-clock registers at 450 ps. The block's tree aims its port registers at t
 that a controller register and the block's port register that face each other are clocked together. The port budgets
 below hold only while the controller's tree keeps these figures.
 
-.. table:: Clock arrival at the port registers, SS, run 021
+.. table:: Clock arrival at the port registers, SS, run 024
 
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
-   ck_in port registers, divider counter    380 +- 10 ps 378.3 to 386.3 ps     24
-   ck_div4 port registers                   450 +- 10 ps 447.4 to 454.2 ps     197
+   ck_in port registers, divider counter    380 +- 10 ps 381.2 to 383.9 ps     24
+   ck_div4 port registers                   450 +- 10 ps 440.6 to 454.9 ps     197
    ======================================== ============ ===================== =============
 
-The figures come from the clock report on the layout and parasitics of run 021, which ``make views`` runs for the
+The figures come from the clock report on the layout and parasitics of run 024, which ``make views`` runs for the
 crossing table. Every port register lies within its window. The block's mean ck_in arrival is 409.3 ps at SS in the
-clock report (410.6 ps in the sign-off's), so the ck_in port registers are at most 31.3 ps ahead of it, within the
-sign-off's 5% of the period. At FF the same registers arrive at 222.5 to 228.6 ps and 263.6 to 268.6 ps.
+clock report (410.4 ps in the sign-off's), so the ck_in port registers are at most 29.1 ps ahead of it, within the
+sign-off's 5% of the period. At FF the same registers arrive at 221.4 to 228.7 ps and 259.2 to 266.0 ps.
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -240,7 +240,7 @@ scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is l
 shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
 chain must be taken from the delivered netlist.
 
-.. table:: Scan chains, run 021
+.. table:: Scan chains, run 024
 
    ========= ========= ============= =======================
    chains    domain    flops each    shift at 100 MHz
@@ -322,7 +322,7 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
   clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
   folded into their delays and the multicycle paths above.
 
-.. table:: Views check on the views of run 021
+.. table:: Views check on the views of run 024
 
    ============ ========================================================================================
    session      result
@@ -330,17 +330,17 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 107,418 instances linked, every driver with a load annotated, worst setup
-                +34.7 ps, worst hold +33.7 ps
-   netlist_ff   loaded: as at SS, worst setup +182.9 ps, worst hold +11.0 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +873.7 ps
-                and hold +1499.1 ps, dec_valid setup +1329.5 ps and hold +143.6 ps
+   netlist_ss   loaded: 107,312 instances linked, every driver with a load annotated, worst setup
+                +35.3 ps, worst hold +36.6 ps
+   netlist_ff   loaded: as at SS, worst setup +175.4 ps, worst hold +9.3 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +846.1 ps
+                and hold +1499.1 ps, dec_valid setup +1350.1 ps and hold +126.0 ps
    ============ ========================================================================================
 
-The SPEF leaves 653 drivers unannotated, every one of them an output that meets no load (unused adder carries and
+The SPEF leaves 591 drivers unannotated, every one of them an output that meets no load (unused adder carries and
 SRAM read bits), so they are not counted against it. Through the SS view, the two ports of the wrapper top are timed
 against the controller's 450 ps rather than against the block's mean arrival, so their slacks differ from the
-netlist's (cmd_in_valid setup +799.0 ps and hold +1414.6 ps, dec_valid setup +1149.9 ps and hold +202.1 ps).
+netlist's (cmd_in_valid setup +781.7 ps and hold +1403.7 ps, dec_valid setup +1143.1 ps and hold +168.7 ps).
 
 The same check on a copy of the views of an earlier layout (tree 7 of run 015) with the LEF cut to its first half, the SS SPEF cut after 1,000 of its
 116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It reported the LEF's read error in
@@ -357,49 +357,49 @@ launch-to-capture clock skew over the register-to-register paths between them, i
 parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
 pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 021
+.. table:: Crossings in func mode, run 024
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    40.12    35.21    -58.3    305.83   11.72    42.9
-   ck_in    ck_div2  51.25    35.76    52.4     314.60   15.58    30.0
-   ck_in    ck_div4  172.37   83.06    47.0     364.18   24.06    29.2
-   ck_div2  ck_in    335.49   183.51   -31.1    501.39   91.64    -19.0
-   ck_div2  ck_div2  52.16    40.97    60.0     515.68   11.84    35.0
-   ck_div2  ck_div4  358.43   66.69    59.3     794.32   18.33    39.8
-   ck_div4  ck_in    34.67    69.69    -48.6    304.92   22.94    -26.5
-   ck_div4  ck_div2  417.89   100.42   53.8     876.93   35.32    34.1
-   ck_div4  ck_div4  1289.98  33.70    61.6     1982.62  10.99    42.4
+   ck_in    ck_in    35.31    36.57    55.5     311.13   11.72    42.5
+   ck_in    ck_div2  65.48    43.28    47.1     319.96   16.77    26.4
+   ck_in    ck_div4  167.58   90.40    44.5     372.99   21.73    28.7
+   ck_div2  ck_in    336.55   179.47   -32.8    507.76   85.78    -17.2
+   ck_div2  ck_div2  72.32    46.24    -51.0    513.34   12.92    -28.4
+   ck_div2  ck_div4  297.17   66.14    51.8     783.43   16.67    34.0
+   ck_div4  ck_in    35.93    69.72    -43.5    305.06   24.90    32.5
+   ck_div4  ck_div2  381.37   91.97    46.6     865.67   31.56    30.5
+   ck_div4  ck_div4  1247.80  38.85    -52.8    1965.52  9.27     34.2
    ======== ======== ======== ======== ======== ======== ======== ========
 
 Every path among ck_in, ck_div2 and ck_div4 is timed as synchronous: the block's constraints hold no false path,
 clock group or multicycle path among the three clocks. The only multicycle paths are the ones the top adds when it
-times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. At SS one pair
-exceeds the 60 ps skew limit by 1.6 ps: ck_div4 to ck_div4 at 61.6 ps (u_params.record[115] to
-u_command.response_here[22]). At FF every pair is within 43 ps. In shift mode, where every register runs on ck_shift,
-the worst register-to-register setup slack is +8,356 ps at SS, the worst hold slack +33.7 ps at SS and +11.0 ps at FF,
-and the largest skew 61.6 ps at SS (the same pair; the worst scan hop is 59.7 ps) and 42.9 ps at FF.
+times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners, and every pair
+is within the 60 ps skew limit: 55.5 ps at SS (ck_in to ck_in, u_bank.u_pattern[0].u_unit.metric1[1] to
+u_pairing.even[13]) and 42.5 ps at FF. In shift mode, where every register runs on ck_shift, the worst
+register-to-register setup slack is +8,313 ps at SS, the worst hold slack +36.6 ps at SS and +9.3 ps at FF, and the
+largest skew 58.2 ps at SS (a scan hop) and 42.5 ps at FF.
 
-.. table:: Block timing, run 021
+.. table:: Block timing, run 024
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +34.7 ps     +28.2 ps     +183.1 ps    +8.0 ps
-   views check, delivered constraints     +34.7 ps     +33.7 ps     +182.9 ps    +11.0 ps
+   final report of the layout flow        +35.3 ps     +29.4 ps     +176.1 ps    +9.3 ps
+   views check, delivered constraints     +35.3 ps     +36.6 ps     +175.4 ps    +9.3 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its hold
-figures differ from the views check's. Its worst hold at FF (+8.0 ps) is the input path into u_command.operand[0].
+figures differ from the views check's.
 
 .. table:: Timing at sign-off
 
    ============================== ============================= =====================
    figure                         result                        run
    ============================== ============================= =====================
-   worst setup slack, SS          +39.6 ps                      021
-   worst hold slack, all corners  +11.3 ps                      021
+   worst setup slack, SS          +40.9 ps                      024
+   worst hold slack, all corners  +9.7 ps                       024
    ============================== ============================= =====================
 
 Not measured
