@@ -57,6 +57,22 @@ Fixes that the trials needed:
    divided port registers                          447.4-454.2 440.6-454.9
    =============================================== ========== ==========
 
+Each tree was judged first with the clock report at the clock-tree stage, on estimated wires, and then routed.
+The estimate did not rank the trees reliably: it read the worst pair up to 9 ps off the extracted figure, in both
+directions, so every tree within a few ps of the limit at the clock-tree stage was routed and judged on the
+extracted layout.
+
+.. table:: Worst skew at SS, clock-tree stage against extracted (ps)
+
+   ===== ============================================== ==============================================
+   tree  clock-tree stage                               extracted
+   ===== ============================================== ==============================================
+   17    65.3 (u_clocks.count[0] into                   61.6 (u_params.record into response_here;
+         u_node_front.div4.enable)                      the u_clocks pair 56.7)
+   20    65.4 (the same pair)                           62.9 (u_pattern[0] into u_pairing)
+   21    57.2 (u_pattern[0] into u_pairing)             65.8 (the same pair)
+   ===== ============================================== ==============================================
+
 Tree 22 is the fourth structure. Every launch-capture pair is within 60 ps in both modes at SS (55.5 ps worst) and FF
 (42.5 ps worst), every scan hop too (58.2 ps), and every port register is in its window. Its clock report, in part:
 
