@@ -9,8 +9,9 @@ phase with them through div_sync.
 
 Figures in these notes come from run 024, the layout that commit 927ce7e builds (release 1.1), unless another run is
 named; the tables read from run 016 (tag v1.0) are marked so and were not read again on run 024, whose outline
-constants and pin script are unchanged. Figures that
-rest on the SRAM macros' models are estimates, because those models are abstract and have a typical view only.
+constants and pin script are unchanged. Run 026 rebuilt the same layout from commit 0352a3d, whose design inputs
+are those of 927ce7e, and gave the same figures, crossing table and views check. Figures that rest on the SRAM
+macros' models are estimates, because those models are abstract and have a typical view only.
 
 Outline and pins
 ----------------

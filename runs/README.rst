@@ -30,4 +30,10 @@ before the clock tree. Records of the runs that decided something are beside thi
    019   ce933a6                   sign-off     +10.1 SS   0          +9.5 FF   none       0       15,478 cells  019
    020   trials on ce933a6         routing      +34.7 SS   0          +8.0 FF   none       n/a     n/a           020
    021   41e5923                   sign-off     +39.6 SS   0          +11.3 FF  none       0       15,796 cells  021
+   022   41e5923 (run 021 layout)  clock trace  n/a        n/a        n/a       n/a        n/a     n/a           022
+   023   trees on 41e5923          routing      +35.3 SS   0          +9.3 FF   none       0       n/a           023
+   024   927ce7e                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,718 cells  024
+   025   927ce7e (run 024 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,718 cells  027
+   026   0352a3d                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,718 cells  026
+   027   0352a3d (run 026 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,718 cells  027
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
