@@ -28,3 +28,15 @@ the arrival bands alone (runs/026-signoff.rst), which signoff/pending lists, so 
 project's own definition. The rtl check's equivalence of RTL and netlist rests on random cycles for 3,300 of its
 49,339 compare points; the routed netlist's own proof (make equiv, run 026) ended
 EQUIVALENT, with scan_en held at 0 and the 22 macros compared at their pins.
+
+Release 1.0 still builds. Run 028 is ``make final`` on a clean clone of tag v1.0 (commit b1af545) with an empty
+build folder, in 16.3 minutes: the flow's final report gives the figures of run 016 again (setup +25.0 ps at SS,
+hold +8.8 ps at FF, 24.0 ps at SS), with no router fault, and the route gate passes on it. The whole sign-off was
+not run again on it.
+
+.. code-block:: text
+
+   slow  worst setup     25.0 ps, worst hold     24.0 ps
+   fast  worst setup    202.8 ps, worst hold      8.8 ps
+   ok    router faults: 0
+   route gate: PASS

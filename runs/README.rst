@@ -36,4 +36,5 @@ before the clock tree. Records of the runs that decided something are beside thi
    025   927ce7e (run 024 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,718 cells  027
    026   0352a3d                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,718 cells  026
    027   0352a3d (run 026 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,718 cells  027
+   028   b1af545 (v1.0)            routing      +25.0 SS   0          +8.8 FF   none       0       n/a           027
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
