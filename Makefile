@@ -39,8 +39,8 @@ STAGE_INPUTS_synth = $(RTL_FILES) rtl/files.f $(SDC_FUNC) tools/synth.tcl
 STAGE_INPUTS_floorplan = $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/pins.tcl flow/plan.tcl \
 	flow/macros.tcl flow/pdn.tcl
 STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place.tcl flow/vt_bound.tcl flow/place_report.tcl
-STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/clock_plan.tcl flow/cts.tcl \
-	flow/vt_bound.tcl
+STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/clock_plan.tcl flow/clock_bands.tsv \
+	flow/cts.tcl flow/vt_bound.tcl
 STAGE_INPUTS_grt = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/vt_bound.tcl
 STAGE_INPUTS_route = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_rc.tcl flow/final_timing.tcl

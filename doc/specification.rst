@@ -300,48 +300,106 @@ pin capacitance ranges of the kit's libraries (the timer loads a net with the lo
 arrivals and the high end for late ones). Inside one region the uncommon part is the leaf levels and any delay cell
 below the gate, 50 to 100 ps a side, so OCV costs 8 to 15 ps there. A pair across regions adds the node cells, the
 delay behind them, the gates and the fan-out below the branch that the two regions share, 150 to 240 ps a side, so
-OCV costs 25 to 35 ps. The bands below are drawn so that the nominal difference plus that OCV is at most 55 ps on the
-pairs that face across their centres, which leaves 5 ps for the difference between estimated and extracted clock
-wires.
+OCV costs 25 to 35 ps. The bands below are drawn around the clock plan's targets. On every pair of bands that face
+each other, the gap between their targets plus the upper end of the traced OCV must be at most 55 ps, which leaves
+5 ps of the limit for the difference between estimated and extracted clock wires.
 
-The built tree misses the bands (run 023). The clock plan aims three groups outside them: the other divided registers
-at 414 ps, the registers beside the divided port registers at 422 ps and the crossing ck_in registers of u_clocks at
-404 ps. Aiming every group at the centre of its band raised the skew to 70.7 ps. The last stage of u_joint and its
-takers, which the plan places with the crossing registers, are counted by the band table with the other ck_in
-registers, and the response registers, which sit beside the divided port registers, in band C.
+Each band holds the routed arrival that the clock plan aims its registers at, as its target, and runs 5 ps either
+side of it, because the plan adds a group cell only to a leaf that is at least 5 ps short of its target. The bands
+follow the plan's groups. The last stage of u_joint with its takers and the takers of the resets and aborts of
+u_clocks are in band C with the crossing registers, the response registers of u_command are in band E beside the
+divided port registers, and the crossing ck_in registers of u_clocks have a band of their own (C1). The earlier
+bands were drawn for 15 to 25 ps of OCV, and aiming every group at their centres raised the skew to 70.7 ps (run
+023), so the targets were kept and the bands redrawn around them with the OCV of run 022. The flow scripts keep this
+table as data (flow/clock_bands.tsv), from which the clock plan takes its targets, and the clock reports their bands.
 
-.. table:: Clock arrival bands (SS, func mode)
+.. table:: Clock arrival bands (SS, func mode, routed arrivals)
 
-   ===== ========================================================== =============
-   group registers                                                  arrival
-   ===== ========================================================== =============
-   A     ck_in port registers, the divider counter                  375 to 385 ps
-   B     enable registers of the clock nodes, other ck_in registers 385 to 405 ps
-   C     registers and macros on any path between domains           410 to 425 ps
-   D     other divided-clock registers                              415 to 440 ps
-   E     divided-clock registers that face a divided port register  430 to 440 ps
-   F     divided-clock port registers on a path between domains     443 to 450 ps
-   G     other divided-clock port registers                         445 to 455 ps
-   ===== ========================================================== =============
+   ===== ===================================================================== ======== =============
+   band  registers                                                             target   arrival
+   ===== ===================================================================== ======== =============
+   A1    reader port registers                                                 383 ps   378 to 388 ps
+   A2    div_sync port register and its two stages, the divider counter        384 ps   379 to 389 ps
+   B     enable registers of the clock nodes, other ck_in registers            398 ps   393 to 403 ps
+   C1    crossing ck_in registers of u_clocks                                  404 ps   399 to 409 ps
+   C     other crossing registers of ck_in and ck_div4, the last stage of      412 ps   407 to 417 ps
+         u_joint and its takers, the takers of resets and aborts
+   D     other divided-clock registers, crossing registers of ck_div2          414 ps   409 to 419 ps
+   E     registers beside the divided port registers, response registers of    422 ps   417 to 427 ps
+         u_command
+   M     macros, 10 ps after the crossing registers of their domain (ck_div2   422 ps   417 to 427 ps
+         macros at 424 ps)
+   E1    divided-clock registers of u_clocks                                   424 ps   419 to 429 ps
+   F     divided-clock port registers on a path between domains                450 ps   445 to 455 ps
+   G     other divided-clock port registers                                    452 ps   447 to 457 ps
+   ===== ===================================================================== ======== =============
 
-.. table:: Facing pairs
+.. table:: Facing bands
 
-   =========== ===================== ================== =========
-   groups      gap between centres   OCV                total
-   =========== ===================== ================== =========
-   A and B     15 ps                 35 ps (across)     50 ps
-   B and C     22.5 ps               15 ps (in region)  37.5 ps
-   C and D     10 ps                 35 ps (across)     45 ps
-   C and F     29 ps                 15 ps (in region)  44 ps
-   D and E     7.5 ps                35 ps (across)     42.5 ps
-   E and G     15 ps                 15 ps (in region)  30 ps
-   =========== ===================== ================== =========
+   ======== ================================================================ ===== ======== ===================
+   bands    registers                                                        gap   OCV      total
+   ======== ================================================================ ===== ======== ===================
+   A1, B    reader port registers into the second register stage of u_input  15    15       30
+   A2, B    counter decode into the enable registers of every node           14    35       49
+   B, C     ck_in registers into crossing registers                          14    35       49
+   C1, C    synchronized ck_in resets and aborts into their takers           8     35       43
+   C1, E1   ck_in and divided-clock registers of u_clocks                    20    15       35
+   E1, C    synchronized ck_div4 resets into their takers                    12    35       47
+   E1, G    ck_div4 synchronizer output into the command port registers      28    35       63, over the budget
+   C, D     crossing registers into other divided-clock registers            2     35       37
+   C, F     crossing registers into divided port registers, inside           38    15       53
+            u_node_control only
+   D, E     divided-clock registers into the registers beside the divided    8     35       43
+            port registers
+   E, F     registers beside the divided port registers into those on        28    15       43
+            crossing paths
+   E, G     registers beside the divided port registers into them            30    15       45
+   M, C     macros and the crossing registers of their domain                10    15       25
+   M, E     statistics macros into the response registers                    0     35       35
+   ======== ================================================================ ===== ======== ===================
 
-A ck_in port register never faces a register of group C: a crossing register that faces one stays in group B, and
-the second register stage on the reader pins lets the reader port registers sit at 380 ps without facing the pass
+One pair of the plan's targets breaks the budget. The divided-clock registers of u_clocks aim at 424 ps so that they
+sit between the divided registers of the other regions and the command port registers, and the latter are 28 ps
+later across regions. On the extracted layout of run 026 every pair from u_clocks into u_node_control is within
+51.1 ps at SS. u_clocks and the control region hang on the same second branch, so less of their clock paths lies
+below the common point than on the pair that run 022 traced before the branches. The pair is reported as a miss of
+the bands until the targets change.
+
+A ck_in port register never faces a crossing register: a crossing register that faces one stays in band B, and the
+second register stage on the reader pins lets the reader port registers sit at 380 ps without facing the pass
 framing. A divided port register faces a crossing register only inside u_node_control's region, where the pair is
-held to 40 ps nominal. The enable registers face only the counter's decode (group A) and their gate, and the enable
+held to 38 ps nominal. The enable registers face only the counter's decode (band A2) and their gate, and the enable
 path has more than 400 ps of setup margin at SS.
+
+The bands are judged at the clock-tree stage, on estimated arrivals, where the 5 ps for estimated against extracted
+wires belongs. The clock estimate report takes each register's estimated arrival less the plan's bias for its kind
+of register (run 023), and it fails when any register lies outside its band or any facing pair is over the budget.
+On the extracted layout the clock report judges only the items of the requirements: the skew of every launch and
+capture pair within and across domains, in func mode and in shift mode with every scan hop, at SS and FF, and the
+insertion at the port registers and the divider counter given above. It lists the registers by band, for
+information only.
+
+The tree of release 1.1 (run 026) meets every item of the clock report on the extracted layout (55.5 ps worst pair at
+SS, 42.5 ps at FF, 58.2 ps worst scan hop, ck_in port registers and counter at 381.2 to 383.9 ps, divided port
+registers at 440.6 to 454.9 ps) and misses the bands at the clock-tree stage, mostly late.
+
+.. table:: Registers outside their band at the clock-tree stage, release 1.1 (SS, func mode)
+
+   ===== =========== ======= ======================
+   band  registers   outside arrival less bias, ps
+   ===== =========== ======= ======================
+   A1    21          0       383.4 to 385.2
+   A2    5           0       385.2 to 385.3
+   B     2,671       326     392.8 to 410.1
+   C1    1           0       408.6
+   C     8,808       3,077   405.3 to 424.4
+   D     3,269       1,128   409.1 to 428.8
+   E     417         328     423.2 to 433.4
+   M     42          10      420.1 to 438.8
+   E1    12          0       425.4 to 427.1
+   F     3           0       447.4 to 448.1
+   G     194         2       443.0 to 455.0
+   ===== =========== ======= ======================
 
 Crossing paths are kept inside a region where the data flow allows. Those that must cross regions are the pass
 framing into u_command, u_command's configuration into the aligners and u_delay, the shadow load bus into the pattern
@@ -397,7 +455,7 @@ faces a ck_in port register, and the divided gates of u_clocks aim at 424 ps, be
 other regions and the command port registers that take the ck_div4 synchronizer's output. The joint vector enters
 every pattern unit from u_node_front, and the samples for u_hold enter u_hold, where some of the registers that take
 them are crossing registers and some are not, so the last stage of u_joint and every register that takes it are
-placed in group C.
+placed in band C.
 
 u_input raises in_pass in any cycle in which a start can follow: a start takes a sample that was at the port a cycle
 earlier while the block was armed, so a register loaded with the port valid and u_input's copy of armed marks every

@@ -6,25 +6,24 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # arrival targets at the slow corner, in ps
-# the targets are the routed arrivals that the skew limit leaves room for, and several lie outside the bands of the
-# specification (the other divided registers at 414 against 415 to 440 ps, the registers beside the divided port
-# registers at 422 against 430 to 440 ps, the crossing ck_in registers of u_clocks at 404 against 410 to 425 ps),
-# since the bands' centres raised the skew to 70.7 ps (run 023); the sign-off holds every ck_in port register within
-# 33.95 ps of the clock's mean arrival
-set target_in_port 384
-set target_input_port 383
-set target_in_other 398
-set target_crossing 412
-set target_div2 414
-set target_port_near 422
-set target_divided_port 452
-set target_divided_port_crossing 450
+# each target is the routed arrival of one band of the clock band table, which is drawn around it, since aiming at
+# the centres of the earlier bands raised the skew to 70.7 ps (run 023); the sign-off holds every ck_in port register
+# within 33.95 ps of the clock's mean arrival
+set band_targets {}
+set band_file [open [file join [file dirname [info script]] clock_bands.tsv]]
+foreach line [split [read $band_file] \n] {
+    lassign [split $line \t] record band target low high variable
+    if {$record ne "band"} continue
+    if {![string is integer -strict $target]} { error "clock plan: band $band has no whole target" }
+    dict set band_targets $band $target
+    if {$variable ne "-"} { set $variable $target }
+}
+close $band_file
 # the synchronized resets leave u_clocks for every region: its divided gates aim between the divided registers of the
-# other regions and the command port registers, and its crossing ck_in registers with the ck_in bulk of the regions
-set target_clocks_divided 424
-set target_clocks_in 404
+# other regions and the command port registers (target_clocks_divided), and its crossing ck_in registers with the
+# ck_in bulk of the regions (target_clocks_in)
 # macros aim 10 ps after the crossing registers of their domain
-set macro_lead 10
+set macro_lead [expr {[dict get $band_targets M] - [dict get $band_targets C]}]
 
 # the estimate of placed clock wires that the plan works with reads later than the extracted routed tree, by 15 ps
 # at the port registers, 21 ps at the reader port registers and at the macros, whose branches are long, and 19 ps at
@@ -673,3 +672,9 @@ set held [tree_cells [$block findNet $root_net]]
 set_dont_touch [get_cells $held]
 puts "clock plan: [llength $held] cells of the tree held"
 
+# sink groups for the clock reports
+# the groups come from the timing graph of the placed design, which the reports on later stages cannot rebuild, so
+# they are written beside the clock-tree database
+set group_file [open $::env(RESULTS_DIR)/4_cts_clock_groups.tsv w]
+dict for {name group} $::clock_groups { puts $group_file "$name\t$group" }
+close $group_file

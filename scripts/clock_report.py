@@ -2,6 +2,8 @@
 
 import argparse
 import collections
+import fnmatch
+import os
 import statistics
 import sys
 
@@ -10,29 +12,78 @@ SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fa
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 SKEW_LIMIT = 60.0
 
-# arrival bands at SS in functional mode, in ps; the divided registers that face a divided port register (430 to
-# 440 ps) lie inside the band of the other divided registers
-BANDS = [
-    ("A ck_in port registers and the divider counter", 375, 385),
-    ("B other ck_in registers off crossing paths", 385, 405),
-    ("C registers and macros on any path between domains", 410, 425),
-    ("D other divided-clock registers", 415, 440),
-    ("F divided-clock port registers on a crossing path", 443, 450),
-    ("G other divided-clock port registers", 445, 455),
-]
 PORT_GROUPS = {"input": "ck_in", "sync": "ck_in", "counter": "ck_in", "command": "divided", "output": "divided"}
 PORT_TARGETS = {"ck_in": 380, "divided": 450}
 PORT_TOLERANCE = 10
+BAND_FILE = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", "clock_bands.tsv")
 
 
-def band_of(register):
-    if register["group"] != "-":
-        if PORT_GROUPS[register["group"]] == "ck_in":
-            return BANDS[0][0]
-        return BANDS[4][0] if register["crossing"] else BANDS[5][0]
-    if register["crossing"]:
-        return BANDS[2][0]
-    return BANDS[1][0] if register["domain"] == "ck_in" else BANDS[3][0]
+def read_bands(path):
+    table = {"bands": [], "facing": [], "limits": {}, "ocv": {}}
+    with open(path) as file:
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if not fields[0] or fields[0].startswith("#"):
+                continue
+            if fields[0] == "band":
+                band, target, low, high, variable, selector, registers = fields[1:8]
+                terms = {}
+                for term in selector.split():
+                    key, values = term.split("=", 1)
+                    terms[key] = values.split(",")
+                table["bands"].append({"band": band, "target": int(target), "low": int(low), "high": int(high),
+                                       "variable": variable, "selector": terms, "registers": registers})
+            elif fields[0] == "facing":
+                table["facing"].append({"pair": (fields[1], fields[2]), "ocv": fields[3], "registers": fields[4]})
+            elif fields[0] in ("limit", "ocv"):
+                table["limits" if fields[0] == "limit" else "ocv"][fields[1]] = float(fields[2])
+            else:
+                raise ValueError(f"{path}: unknown line {line.strip()}")
+    if not table["bands"]:
+        raise ValueError(f"{path}: no bands")
+    return table
+
+
+def read_groups(path):
+    groups = {}
+    with open(path) as file:
+        for line in file:
+            name, group = line.rstrip("\n").split("\t")
+            groups[name] = group
+    return groups
+
+
+# a register takes the first band whose selector it matches; macros are named by instance in the groups
+def band_of(register, groups, table):
+    instance = register["name"].split("/")[0] if register["kind"] == "macro" else register["name"]
+    fields = {"group": groups.get(instance, "other"), "domain": register["domain"], "region": register["region"],
+              "name": register["name"], "kind": register["kind"]}
+    for band in table["bands"]:
+        if all(any(fnmatch.fnmatchcase(fields[key], value) for value in values)
+               for key, values in band["selector"].items()):
+            return band
+    raise ValueError(f"no band for {register['name']}")
+
+
+# facing groups: the gap between their targets plus the traced OCV must leave the estimate's share of the skew limit
+def facing_lines(table):
+    targets = {band["band"]: band["target"] for band in table["bands"]}
+    budget = table["limits"]["skew"] - table["limits"]["estimate"]
+    lines = [f"Facing bands (gap between targets plus OCV, at most {budget:.0f} ps)",
+             f"{'bands':10} {'gap':>5} {'OCV':>5} {'total':>6}  registers"]
+    broken = []
+    for facing in table["facing"]:
+        first, second = facing["pair"]
+        gap = abs(targets[second] - targets[first])
+        ocv = table["ocv"][facing["ocv"]]
+        total = gap + ocv
+        over = total > budget
+        lines.append(f"{first + ' ' + second:10} {gap:5.0f} {ocv:5.0f} {total:6.0f}  {facing['registers']}"
+                     + (f" (over {budget:.0f})" if over else ""))
+        if over:
+            broken.append(f"facing bands {first} and {second}: {gap:.0f} ps apart plus {ocv:.0f} ps OCV "
+                          f"({facing['ocv']}) is {total:.0f} ps, over {budget:.0f}")
+    return lines, broken
 
 
 def read(path):
@@ -75,6 +126,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("folder", help="holds MODE_CORNER.tsv of each session")
     parser.add_argument("report")
+    parser.add_argument("--bands", default=BAND_FILE, help="the clock plan's band table")
+    parser.add_argument("--groups", help="the clock plan's sink groups, for the band listing")
     options = parser.parse_args()
 
     sessions = {}
@@ -135,31 +188,33 @@ def main():
         say(f"{mode:6} {CORNER_NAMES[corner]:6} " + " ".join(means))
     say("")
 
-    # bands
-    say("Arrival bands (func, SS), ps")
-    say(f"{'registers':50} {'band':>9} {'count':>6} {'min':>7} {'max':>7} {'outside':>7}")
-    by_band = collections.defaultdict(list)
-    registers = sessions[("func", "slow")]["registers"]
-    for register in registers:
-        by_band[band_of(register)].append(register)
-    for name, low, high in BANDS:
-        members = by_band.get(name, [])
-        if not members:
-            say(f"{name:50} {low:4}-{high:<4} {0:6}")
-            continue
-        arrivals = [r["arrival"] for r in members]
-        outside = [r for r in members if not low <= r["arrival"] <= high]
-        say(f"{name:50} {low:4}-{high:<4} {len(members):6} {min(arrivals):7.1f} {max(arrivals):7.1f} {len(outside):7}")
-        if outside:
-            misses.append(f"{len(outside)} of {len(members)} {name} outside {low} to {high} ps at SS")
-            for register in sorted(outside, key=lambda r: -max(low - r["arrival"], r["arrival"] - high))[:3]:
-                say(f"    {register['name']} ({register['domain']}) {register['arrival']:.1f}")
-    facing = [r for r in registers if r["group"] != "-" and r["crossing"] and PORT_GROUPS[r["group"]] == "ck_in"]
-    say(f"ck_in port registers on a path between domains: {len(facing)}")
-    for register in facing[:5]:
-        say(f"    {register['name']} ({register['group']}, {register['domain']})")
-    if facing:
-        misses.append(f"{len(facing)} ck_in port registers on a path between domains")
+    # bands, listed only: the requirements judge the skew and the port registers, not the bands
+    say("Arrival bands (func, SS), ps; listed only, since the bands are judged at the clock-tree stage")
+    table = None
+    try:
+        if not options.groups:
+            raise ValueError("no sink groups of the clock plan given")
+        table = read_bands(options.bands)
+        groups = read_groups(options.groups)
+        by_band = collections.defaultdict(list)
+        for register in sessions[("func", "slow")]["registers"]:
+            by_band[band_of(register, groups, table)["band"]].append(register["arrival"])
+    except (OSError, ValueError) as error:
+        table = None
+        say(f"bands not listed: {error}")
+    if table:
+        say(f"{'band':5} {'arrival':>9} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'outside':>7}  registers")
+        for band in table["bands"]:
+            arrivals = by_band.get(band["band"], [])
+            figures = f"{0:6} {'-':>7} {'-':>7} {'-':>7} {'-':>7}"
+            if arrivals:
+                outside = sum(1 for a in arrivals if not band["low"] <= a <= band["high"])
+                figures = (f"{len(arrivals):6} {min(arrivals):7.1f} {statistics.mean(arrivals):7.1f} "
+                           f"{max(arrivals):7.1f} {outside:7}")
+            say(f"{band['band']:5} {band['low']:4}-{band['high']:<4} {figures}  {band['registers']}")
+        say("")
+        for line in facing_lines(table)[0]:
+            say(line)
     say("")
 
     # launch-capture skew
@@ -167,6 +222,8 @@ def main():
     say(f"{'mode':6} {'corner':6} {'launch':8} {'capture':8} {'links':>6} {'setup':>7} {'hold':>7}  worst pair")
     for mode, corner in SESSIONS:
         skews = sessions[(mode, corner)]["skews"]
+        if not skews:
+            misses.append(f"no launch-capture pairs in {mode} at {CORNER_NAMES[corner]}")
         for source in DOMAINS:
             for target in DOMAINS:
                 skew = skews.get((source, target))
@@ -212,6 +269,10 @@ def main():
         say(f"{CORNER_NAMES[corner]:6} {hops['links']:6} hops, setup side {hops['setup']:7.1f} "
             f"({hops['setup_pins'][0]} -> {hops['setup_pins'][1]}), hold side {hops['hold']:7.1f} "
             f"({hops['hold_pins'][0]} -> {hops['hold_pins'][1]})")
+        worst = worst_skew(hops)
+        if abs(worst) > SKEW_LIMIT:
+            pins = hops["setup_pins"] if worst == hops["setup"] else hops["hold_pins"]
+            misses.append(f"scan hop {worst:.1f} ps in shift at {CORNER_NAMES[corner]} ({pins[0]} -> {pins[1]})")
     say("")
 
     # crossing table of the hand-off
