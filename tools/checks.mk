@@ -102,14 +102,51 @@ clock_sessions = for session in $(CLOCK_SESSIONS); do \
 		OUTPUT=$(2)/$$session.tsv $(check_layout) scripts/clock_arrivals.tcl > $(2)/$$session.log 2>&1 \
 		|| { grep -E "Error|ERROR" $(2)/$$session.log; exit 1; }; done
 
+# the clock plan's band table and the sink groups that it wrote beside the clock-tree database
+CLOCK_BANDS = flow/clock_bands.tsv
+CLOCK_GROUPS ?= $(RESULTS)/4_cts_clock_groups.tsv
+band_options = --bands $(CLOCK_BANDS) $(if $(wildcard $(CLOCK_GROUPS)),--groups $(CLOCK_GROUPS))
+
 clock-report:
 	@rm -rf $(CHECKS_DIR)/clock
 	@mkdir -p $(CHECKS_DIR)/clock
 	@$(call clock_sessions,$(CLOCK_DB),$(CHECKS_DIR)/clock)
-	python3 scripts/clock_report.py $(CHECKS_DIR)/clock $(CHECKS_DIR)/clock/clock.rpt
+	python3 scripts/clock_report.py $(CHECKS_DIR)/clock $(CHECKS_DIR)/clock/clock.rpt $(band_options)
 
-# the report on a copy of the tree with one capture register clocked late through delay cells
+# a copy of the session outputs of clock-report with one pair or register moved by an awk program, on which the
+# report must fail with the line given
+# arguments: case, session, awk program, expected line
+clock_report_case = rm -rf $(CHECKS_DIR)/clock_selftest/$(1) && mkdir -p $(CHECKS_DIR)/clock_selftest/$(1) && \
+	cp $(CHECKS_DIR)/clock/*.tsv $(CHECKS_DIR)/clock_selftest/$(1)/ && \
+	awk -F'\t' -v OFS='\t' '$(3)' $(CHECKS_DIR)/clock/$(2).tsv > $(CHECKS_DIR)/clock_selftest/$(1)/$(2).tsv && \
+	! python3 scripts/clock_report.py $(CHECKS_DIR)/clock_selftest/$(1) $(CHECKS_DIR)/clock_selftest/$(1)/clock.rpt \
+		> /dev/null && \
+	grep -E '$(4)' $(CHECKS_DIR)/clock_selftest/$(1)/clock.rpt
+
+# pair within a domain, func SS
+moved_within = $$1 == "skew" && $$4 == "ck_in" && $$5 == "ck_in" { $$10 = "61.00" } 1
+failed_within = ^FAIL  skew 61\.0 ps from ck_in to ck_in in func at SS \(.+ -> .+\)$$
+# pair across domains, func FF
+moved_across = $$1 == "skew" && $$4 == "ck_div2" && $$5 == "ck_div4" { $$7 = "-60.50" } 1
+failed_across = ^FAIL  skew -60\.5 ps from ck_div2 to ck_div4 in func at FF \(.+ -> .+\)$$
+# region pair, shift FF
+moved_region = $$1 == "region_skew" && $$4 == "u_node_stats" && $$5 == "u_node_stats" { $$10 = "60.50" } 1
+failed_region = ^FAIL  skew 60\.5 ps from region u_node_stats to u_node_stats in shift at FF \(.+ -> .+\)$$
+# scan hop, shift SS
+moved_hop = $$1 == "scan_skew" { $$10 = "60.20" } 1
+failed_hop = ^FAIL  scan hop 60\.2 ps in shift at SS \(.+ -> .+\)$$
+# one reader port register late, one counter register early and one command port register early, func SS
+moved_port_in = $$1 == "register" && $$7 == "input" && !moved { $$9 = "360.50"; $$10 = "420.50"; moved = 1 } 1
+failed_port_in = ^FAIL  1 of [0-9]+ input port registers outside 380 \+/- 10 ps at SS \([0-9.]+ to 390\.5\)$$
+moved_counter = $$1 == "register" && $$7 == "counter" && !moved { $$9 = "340.50"; $$10 = "398.50"; moved = 1 } 1
+failed_counter = ^FAIL  1 of [0-9]+ counter port registers outside 380 \+/- 10 ps at SS \(369\.5 to [0-9.]+\)$$
+moved_port_divided = $$1 == "register" && $$7 == "command" && !moved { $$9 = "409.50"; $$10 = "469.50"; moved = 1 } 1
+failed_port_divided = ^FAIL  1 of [0-9]+ command port registers outside 450 \+/- 10 ps at SS \(439\.5 to [0-9.]+\)$$
+
+# the report on a copy of the tree with one capture register clocked late through delay cells, then on copies of the
+# session outputs of clock-report with one item of the requirements moved past its limit
 clock-report-selftest:
+	@test -s $(CHECKS_DIR)/clock/func_slow.tsv || { echo "clock report selftest: run clock-report first"; exit 1; }
 	@rm -rf $(CHECKS_DIR)/clock_selftest
 	@mkdir -p $(CHECKS_DIR)/clock_selftest
 	ODB=$(CLOCK_DB) OUTPUT=$(CHECKS_DIR)/clock_selftest/late.odb REGISTER='u_pairing.branch*' $(check_layout) \
@@ -117,10 +154,17 @@ clock-report-selftest:
 	@$(call clock_sessions,$(CHECKS_DIR)/clock_selftest/late.odb,$(CHECKS_DIR)/clock_selftest)
 	! python3 scripts/clock_report.py $(CHECKS_DIR)/clock_selftest $(CHECKS_DIR)/clock_selftest/clock.rpt > /dev/null
 	grep -E "^FAIL  skew .*u_pairing.branch" $(CHECKS_DIR)/clock_selftest/clock.rpt
-	@echo "clock report selftest: the late register breaks the skew limit"
+	@$(call clock_report_case,within,func_slow,$(moved_within),$(failed_within))
+	@$(call clock_report_case,across,func_fast,$(moved_across),$(failed_across))
+	@$(call clock_report_case,region,shift_fast,$(moved_region),$(failed_region))
+	@$(call clock_report_case,hop,shift_slow,$(moved_hop),$(failed_hop))
+	@$(call clock_report_case,port_in,func_slow,$(moved_port_in),$(failed_port_in))
+	@$(call clock_report_case,counter,func_slow,$(moved_counter),$(failed_counter))
+	@$(call clock_report_case,port_divided,func_slow,$(moved_port_divided),$(failed_port_divided))
+	@echo "clock report selftest: the late register, each moved pair, the scan hop and each moved port register fail"
 
 # the clock-tree stage's estimate of the arrivals against the extracted ones of the clock report, which the biases of
-# the clock plan assume
+# the clock plan assume, and the estimate less those biases against the bands of the plan
 ESTIMATE_DB ?= $(RESULTS)/4_cts.odb
 
 clock-estimate:
@@ -130,15 +174,29 @@ clock-estimate:
 		OUTPUT=$(CHECKS_DIR)/clock_estimate/func_slow.tsv $(check_layout) scripts/clock_arrivals.tcl \
 		> $(CHECKS_DIR)/clock_estimate/func_slow.log 2>&1 || { grep -E "Error|ERROR" $(CHECKS_DIR)/clock_estimate/func_slow.log; exit 1; }
 	python3 scripts/clock_estimate.py $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/clock flow/clock_plan.tcl \
-		$(CHECKS_DIR)/clock_estimate/estimate.rpt
+		$(CHECKS_DIR)/clock_estimate/estimate.rpt --bands $(CLOCK_BANDS) --groups $(CLOCK_GROUPS)
 
-# the comparison against a plan that takes the estimate for earlier than extraction
+# the comparison against a plan that takes the estimate for earlier than extraction, against a copy of the estimate
+# with one reader port register out of its band, and against bands wide enough for every register
+estimate_selftest = python3 scripts/clock_estimate.py $(1) $(CHECKS_DIR)/clock $(2) $(CHECKS_DIR)/clock_estimate/$(3).rpt \
+	--bands $(4) --groups $(CLOCK_GROUPS) > /dev/null
+
 clock-estimate-selftest:
 	sed 's/^set register_bias .*/set register_bias -19/' flow/clock_plan.tcl > $(CHECKS_DIR)/clock_estimate/wrong_bias.tcl
-	! python3 scripts/clock_estimate.py $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/clock \
-		$(CHECKS_DIR)/clock_estimate/wrong_bias.tcl $(CHECKS_DIR)/clock_estimate/selftest.rpt > /dev/null
+	! $(call estimate_selftest,$(CHECKS_DIR)/clock_estimate,$(CHECKS_DIR)/clock_estimate/wrong_bias.tcl,selftest,$(CLOCK_BANDS))
 	grep -E "^FAIL  other registers: the plan's register_bias of -19.0 ps" $(CHECKS_DIR)/clock_estimate/selftest.rpt
-	@echo "clock estimate selftest: a register bias of the wrong sign fails"
+	mkdir -p $(CHECKS_DIR)/clock_estimate/late_port
+	awk -F'\t' -v OFS='\t' '$$1 == "register" && $$7 == "input" && !moved {$$9 = "384.00"; $$10 = "444.00"; moved = 1} 1' \
+		$(CHECKS_DIR)/clock_estimate/func_slow.tsv > $(CHECKS_DIR)/clock_estimate/late_port/func_slow.tsv
+	! $(call estimate_selftest,$(CHECKS_DIR)/clock_estimate/late_port,flow/clock_plan.tcl,late_port,$(CLOCK_BANDS))
+	grep -E "^FAIL  band A1: 1 of [0-9]+ registers outside 378 to 388 ps \(0 early, 1 late; [0-9.]+ to 393\.0\)$$" \
+		$(CHECKS_DIR)/clock_estimate/late_port.rpt
+	awk -F'\t' -v OFS='\t' '$$1 == "band" {$$4 = 0; $$5 = 9999} $$1 != "facing"' $(CLOCK_BANDS) \
+		> $(CHECKS_DIR)/clock_estimate/wide_bands.tsv
+	$(call estimate_selftest,$(CHECKS_DIR)/clock_estimate,flow/clock_plan.tcl,wide_bands,$(CHECKS_DIR)/clock_estimate/wide_bands.tsv)
+	grep -E "^PASS  every mean difference within 5 ps of the plan's bias, every register in its band$$" \
+		$(CHECKS_DIR)/clock_estimate/wide_bands.rpt
+	@echo "clock estimate selftest: a register bias of the wrong sign and a late port register fail, wide bands pass"
 
 # utilization by floorplan region on the placed design and at global route
 GRT_DB ?= $(RESULTS)/5_1_grt.odb
