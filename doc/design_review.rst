@@ -112,7 +112,7 @@ under runs/ are named by their record.
      - a div_sync rise that moves the phase in the first cycles of a pass aborts it, but STATUS reads 0x20008 (phase_moved without aborted), since the pass's in_pass pulse ends before any ck_div4 edge sees it across the suppressed edges; the same run trips the framing assertions of u_input, u_delay and u_pairing on first marks of the aborted pass
      - minor
      - in_pass is held seven cycles past an abort, longer than the widest gap between ck_div4 edges; u_delay drops the pass's joint framing on an abort, and the phase-move abort lasts sixteen cycles, which covers the marks still in the bank
-     - bench div_sync_early (rises in slots 0 to 19 of a pass): failed before the fix, passes after it
+     - bench div_sync_early (rises in slots 0 to 19 of a pass; part of div_sync in the release 1.2 bench): failed before the fix, passes after it
    * - 21
      - the trunk is common only to its first branch, so two registers at 380 ps whose paths part at 125 to 175 ps carry 20 to 25 ps of OCV; with both divided-clock gates at the root every crossing pair carries 30 to 40 ps
      - serious
@@ -122,7 +122,7 @@ under runs/ are named by their record.
      - a region that registers its decoded enable while another decodes straight from the counter opens one ck_in edge later, so a ck_div4 path between them gets 679 ps where timing assumes 2716 ps; static timing sees neither
      - serious
      - every divided gate has its own enable register, loaded from one decode of the counter's next state with the div_sync clear included
-     - bench check tb/kd_clock_check.sv on every make sim run, the div_sync and div_sync_early runs included; shown to fail with one node's enable delayed by a cycle
+     - bench check tb/kd_clock_check.sv on every make sim run, the div_sync and div_sync_early runs included (one run, div_sync, in the release 1.2 bench); shown to fail with one node's enable delayed by a cycle
    * - 23
      - u_clocks holds registers of all three domains, and without a node of its own its crossings part in the trunk's fan-out
      - minor
@@ -201,6 +201,29 @@ under runs/ are named by their record.
    * - 38
      - a ck_div2 reset during the statistics handshake drops the acknowledge, while stats_ack_seen and the command state keep their values for a cycle, so a clear can end on an acknowledge that the reset has dropped
      - minor
-     - none; a reset during a statistics command leaves the command's outcome undefined, and the aborted pass's statistics are not kept
-     - reasoning only, no bench run
+     - the specification gives the outcome of each reset alone and of all three together in every cycle of a statistics read or clear (release 1.2, made as an ECO): a ck_div2 reset makes u_stats repeat the read or the whole clear once it ends, since the request stays up, and a ck_div4 reset ends the command and sets the new STATUS.stats_cut; the case is not seen at the ports
+     - bench reset_stats of the release 1.2 bench (run 029): on the 1.1 RTL it fails only on the new flag and version, and it passes on the patched RTL
+   * - 39
+     - a clear of every row cut by a ck_div4 reset: the specification did not say what u_stats does when the request falls before its acknowledge, and had it finished the clear, its acknowledge would have come during the next read, which would then send stale words
+     - serious
+     - the specification says that u_stats stops in the next ck_div2 cycle, writes no further row and raises no acknowledge, which the design already does
+     - bench reset_stats: the ck_div4 and all-three cases in 40 of the 148 start cycles of a clear of every row, each followed by reads of the first and last filled rows of each bank with their data checked
+   * - 40
+     - after an abort in mid-pass, "no statistics row changes" left open which updates of the aborted pass stay in the rows, and what a statistics command waiting when rst_ck_in_n or rst_ck_div2_n falls does
+     - serious
+     - the specification says that no row changes once the abort reaches u_stats, that the rows of the pass's offset keep an unknown part of its updates, and that firmware clears them before it reads them or repeats the pass; a waiting command waits until the abort has ended
+     - bench reset_in, reset_div2, reset_div4 and reset_all, whose cases clear the rows of an aborted pass before reading them (the reference model marks them unknown); the waiting command is reasoning only
+   * - 41
+     - STATUS.stats_cut is set by every ck_div4 reset, and the text told firmware to send again the command that the reset ended, so firmware could repeat a clear that had completed before an unrelated reset
+     - minor
+     - the specification says that the flag means a ck_div4 reset came after the last statistics command started, and that firmware sends a command again only if it was still outstanding
+     - bench reset_stats reads STATUS after every case and after the next statistics command
+   * - 42
+     - the specification did not give the edge at which a ck_div4 reset stops the command link (a word can still move at the first two ck_div4 edges that see the pin low), and it said that every register of a domain enters reset on one edge, which the command logic of u_command does not
+     - minor
+     - the specification gives the edges, and the one cycle by which u_command's command logic follows its port registers
+     - bench reset_stats checks cmd_in_ready and cmd_out_valid from the third ck_div4 edge after the pin falls; bench reset_div4
 
+Rows 39 to 42 come from the review of the release 1.2 change. The reviewer had only the specification and the change
+(the RTL difference and the ECO script), worked each reset through every phase of a statistics read and clear, and
+checked the ECO's gates against the changed next-state functions over every opcode, operand byte and response index.

@@ -116,10 +116,11 @@ on cmd_out_data.
    ======= ============== ====== ========= =========================================================================
    address name           access reset     fields
    ======= ============== ====== ========= =========================================================================
-   0x00    ID             R      see text  [30:16] 0x4B44, [15:8] 1 (version), [7:0] STATES
-   0x01    STATUS         R/W1C  0x4       [0] armed (R), [1] in_pass (R), [2] aborted, [3] phase_moved, [4]
+   0x00    ID             R      see text  [30:16] 0x4B44, [15:8] 2 (version), [7:0] STATES
+   0x01    STATUS         R/W1C  0x80004   [0] armed (R), [1] in_pass (R), [2] aborted, [3] phase_moved, [4]
                                            sync_found, [5] sync_miss, [6] short, [7] pass_done, [15:8] lost (R,
-                                           cleared by writing 1 to bit 8), [18:16] active offset (R)
+                                           cleared by writing 1 to bit 8), [18:16] active offset (R), [19]
+                                           stats_cut (R)
    0x02    SYNC_MARK      R/W    0x4F1B    [15:0] sync mark, bit 15 the first bit on the medium
    0x03    DATA_LEN       R/W    0x8000    [15:0] data bits per pass, N (0 means 65,536)
    0x04    SYNC_POS       R      0         [15:0] decided-bit index of the last sync mark bit, i_s, of the last pass
@@ -135,6 +136,8 @@ are cleared by writing a one to them. A pass sets pass_done when its last group 
 and short as the specification (Decision output) states. An aborted pass sets aborted and no other pass flag. A ck_div4 reset also leaves aborted set, since it aborts any
 pass in flight and clears the register that would otherwise record it.
 The staged settings (0x10 to 0x14) become active only when a step is accepted.
+STATUS.stats_cut is set by every ck_div4 reset, which ends any statistics command that is running or waiting, and
+falls when the next STATS_READ or STATS_CLEAR starts. Version 1 of the block (release 1.1) has no such bit.
 
 Parameter record
 ----------------
@@ -207,6 +210,14 @@ Requests that meet
    even and odd samples of one context in one cycle         go to different banks, so both are applied
    div_sync rise during a pass                              no effect if the phases agree; otherwise the pass is aborted
    any reset during a pass                                  the pass is aborted in every domain and the block is disarmed
+   rst_ck_in_n during STATS_READ or STATS_CLEAR             no effect on the command
+   rst_ck_div2_n during STATS_READ or STATS_CLEAR           the statistics engine reads the row again, or starts the clear
+                                                            again, once its reset has ended; every response word is sent
+                                                            once and every named row is cleared
+   rst_ck_div4_n during STATS_READ or STATS_CLEAR, alone    the command ends: its response stops, each named row is
+   or with the other resets                                 cleared or unchanged, and STATUS.stats_cut reads 1
+   STATS_READ or STATS_CLEAR during a ck_div2 reset         waits until the abort that the reset raises has ended, then
+                                                            runs
    a reset during a shadow load                             the block stays disarmed until a later step completes
    rdr_valid high while not armed                           samples are dropped until slot 0 of a group with the block armed
    REG_WRITE to STATUS during a pass                        clears the written sticky bits; a flag set in the same cycle

@@ -473,7 +473,9 @@ Resets
 
 Each domain has its own active-low reset pin (rst_ck_in_n, rst_ck_div2_n, rst_ck_div4_n), asynchronous at the pin.
 Each pin is synchronized in its own domain by two plain registers without asynchronous clear, so assertion and
-release both happen on a clock edge, and every register of the domain enters and leaves reset on the same edge.
+release both happen on a clock edge, and every register of the domain enters and leaves reset on the same edge,
+except the command logic of u_command, which follows the command port registers by one ck_div4 cycle so that no word
+is taken while the parser is in reset.
 Registers use the synchronized reset synchronously. The clocks never stop, because the divider counter is not reset.
 Each domain's synchronized reset is retimed by one register into the other two domains. The reader port register
 (port_valid) has no reset; the register behind it is the first that rst_ck_in_n clears, and no sample is taken while
@@ -493,14 +495,64 @@ handshake that it owns.
                   the statistics handshake
    rst_ck_div4_n  clears the command parser, every register to its reset value, the staging and
                   active configuration, the load sequencer, the output stage and the hold and delay
-                  pointers; cmd_in_ready and cmd_out_valid are low
+                  pointers; cmd_in_ready and cmd_out_valid are low; ends any statistics command and
+                  sets STATUS.stats_cut
    any of them    aborts a pass in flight and disarms the block
    ============== ================================================================================
 
 Memories keep their contents through every reset. An abort, by any reset or by a div_sync rise that moves the phase,
 ends the pass at once in every domain: samples are dropped, dec_valid stays low for the rest of the pass, no
-statistics row changes, and STATUS reports the aborted pass. The block is disarmed, so detection restarts only with
+statistics row changes once the abort has reached u_stats, and STATUS reports the aborted pass. The rows of the pass's
+offset keep the updates of the decisions that reached u_stats before the abort, an unknown part of the pass, so
+firmware clears them before it reads them or repeats the pass. The block is disarmed, so detection restarts only with
 the first pass after a step that was accepted after every reset had been released and that finished its shadow load.
+
+Statistics commands and resets
+------------------------------
+
+A statistics command is a handshake between u_command (ck_div4) and u_stats (ck_div2). u_command raises
+stats_request with the operation, bank and row once the command may start, which is when the last pass has drained,
+the block is disarmed, no abort is active and stats_ack is low. u_stats then reads the row, or clears the row or
+every row of both banks, and raises stats_ack. For a read, u_command sends the header at once and each payload word
+only after it has seen stats_ack with the row's data, and it lowers the request after the last word has been loaded.
+For a clear, it lowers the request once it has seen stats_ack. u_stats lowers stats_ack after the request falls. If
+the request falls before u_stats has raised stats_ack, which only a ck_div4 reset can cause, u_stats stops in the next
+ck_div2 cycle: it writes no further row and raises no acknowledge. No pass runs while a statistics command does, so
+the rows cannot change under it.
+
+A ck_div4 reset reaches the command ports through the two-register synchronizer. Counting from the first ck_div4 edge
+that samples rst_ck_div4_n low, a word can still move on cmd_in or cmd_out at that edge and the next; from the third
+edge on, cmd_in_ready and cmd_out_valid are low until the reset has been released. A word taken at one of the first
+two edges is dropped with the parser's state.
+
+The outcomes below hold for a reset of at least the minimum length that starts in any ck_div2 cycle from the rise of
+the request to the last word sent or the last row cleared. A statistics command that arrives while rst_ck_in_n or
+rst_ck_div2_n is low, or that is waiting when one of them falls, waits until the abort that the reset raises has ended
+and then runs. In every case the first command after the reset runs as it would without one.
+
+.. table:: Statistics commands under each reset
+
+   ============== ======================================================= =====================================================
+   reset          STATS_READ                                              STATS_CLEAR
+   ============== ======================================================= =====================================================
+   rst_ck_in_n    no effect, so every word is sent once                   no effect, so every row that it names is cleared
+   rst_ck_div2_n  u_stats drops stats_ack and reads the row again once    u_stats starts the clear again from its first row
+                  its reset has ended; the response waits at the first    once its reset has ended, so every row that it names
+                  word not yet loaded and goes on from it, so every word  is cleared; the command ends later
+                  is sent once, with the row's content
+   rst_ck_div4_n  the response ends: cmd_out_valid is low from the third  the clear ends: each row that it names is either
+                  ck_div4 edge of the reset, the words taken before it    cleared or unchanged; STATUS.stats_cut reads 1
+                  lead the response, and no later word belongs to it;
+                  STATUS.stats_cut reads 1
+   all three      as rst_ck_div4_n alone                                  as rst_ck_div4_n alone
+   ============== ======================================================= =====================================================
+
+STATUS.stats_cut is 1 after every ck_div4 reset and falls when the next statistics command raises its request, which
+comes before its first payload word and its first cleared row. It therefore means that a ck_div4 reset came after the
+last statistics command started, and it is set whether or not a command was running or waiting when the reset came.
+Firmware that had a statistics command outstanding (a read whose last word it has not taken, or a clear after which
+cmd_in_ready has not risen again) and finds the flag set sends that command again. A ck_div2 reset alone never sets
+it, since the command then completes. ID reads version 2 in release 1.2, the first to have this flag.
 
 Offset steps and the minimum gap
 --------------------------------
