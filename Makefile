@@ -147,8 +147,8 @@ clean:
 # verification
 include tools/sim.mk
 
-BENCH_RUNS = workload delays sync_slots commands collisions reset_in reset_div2 reset_div4 reset_all div_sync \
-	div_sync_early metrics
+# the runs of the sign-off bench, by their +test plusarg
+BENCH_RUNS = $(shell sed -n 's/.*"+test=\([a-z0-9_]*\).*/\1/p' design.json)
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: model cases sim bench ci signoff route-gate route-gate-selftest vt-report vt-report-selftest picture
@@ -257,6 +257,8 @@ include tools/equiv.mk
 include tools/checks.mk
 
 include views.mk
+
+include eco.mk
 
 # any stage of the flow by its own name, for work on one stage
 flow-%:
