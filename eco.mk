@@ -44,9 +44,10 @@ eco-bench-frozen: $(ECO_SRC)/.patched
 	mkdir -p $(ECO_DIR)/frozen_bench
 	cp -r $(ECO_SRC)/tb $(ECO_SRC)/tests $(ECO_DIR)/frozen_bench/
 	cp -r rtl $(ECO_DIR)/frozen_bench/
-	! (cd $(ECO_DIR)/frozen_bench && $(simulate) +test=reset_stats +seed=1 +period_ns=0.679) \
+	-(cd $(ECO_DIR)/frozen_bench && $(simulate) +test=reset_stats +seed=1 +period_ns=0.679) \
 		> $(ECO_DIR)/frozen_bench/reset_stats.log 2>&1
-	grep -m 5 -E "BENCH FAIL|ERROR|Error" $(ECO_DIR)/frozen_bench/reset_stats.log
+	! grep -q -x "BENCH PASS" $(ECO_DIR)/frozen_bench/reset_stats.log
+	grep -m 3 "^BENCH FAIL reset_stats: " $(ECO_DIR)/frozen_bench/reset_stats.log
 	@echo "the statistics reset run fails on the frozen RTL"
 
 # synthesis of the patched RTL, which the ECO netlist is proved equal to
@@ -82,7 +83,8 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/layout.sum
 	cp $(RESULTS)/5_route.odb $(ECO_RESULTS)/5_0_start.odb
 	cp $(RESULTS)/5_route.sdc $(ECO_RESULTS)/5_0_start.sdc
 	$(FLOW_ECO) run RUN_SCRIPT=$(ECO_SCRIPT) RUN_LOG_NAME_STEM=5_eco > /dev/null
-	grep -E "^eco:|violations\.$$" $(ECO_DESIGN_DIR)/logs/5_eco.log | tail -4
+	grep -E "^eco:" $(ECO_DESIGN_DIR)/logs/5_eco.log
+	grep -E "violations\.$$" $(ECO_DESIGN_DIR)/logs/5_eco.log | tail -1
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/5_route.odb
 	$(FLOW_ECO) do-finish
@@ -103,7 +105,8 @@ eco-signoff: eco $(ECO_DIR)/design.json
 ECO_CHECK_VARIABLES = RESULTS=$(ECO_RESULTS) REPORTS=$(ECO_REPORTS) CHECKS_DIR=$(ECO_CHECKS) \
 	FLOORPLAN_DB=$(RESULTS)/2_1_floorplan.odb PLACED_DB=$(ECO_RESULTS)/6_final.odb \
 	CLOCK_DB=$(ECO_RESULTS)/6_final.odb CLOCK_SPEF=$(ECO_RESULTS)/6_final.spef ESTIMATE_DB=$(RESULTS)/4_cts.odb \
-	VT_NETLIST=$(ECO_RESULTS)/6_final.v
+	VT_NETLIST=$(ECO_RESULTS)/6_final.v CLOCK_GROUPS=$(RESULTS)/4_cts_clock_groups.tsv \
+	CLOCK_ADDED='u_command.stats_cut*'
 ECO_CHECKS_LIST = check-floorplan sim-scan clock-report clock-estimate vt-report route-gate
 
 eco-checks: eco $(ECO_DIR)/design.json

@@ -1,3 +1,48 @@
+--- a/rtl/kd_command.sv
++++ b/rtl/kd_command.sv
+@@ -60,7 +60,7 @@
+   // is one short of the 48 cycles that the pipelines need
+   localparam logic [5:0] DRAIN_CYCLES = 6'd47;
+   localparam logic [14:0] ID_CODE = 15'h4B44;
+-  localparam logic [7:0] ID_VERSION = 8'd1;
++  localparam logic [7:0] ID_VERSION = 8'd2;
+ 
+   typedef enum logic [1:0] {
+     PARSE_HEADER,
+@@ -124,6 +124,7 @@
+   logic         stats_start;
+   logic         stats_stop;
+   logic         stats_ack_seen;
++  logic         stats_cut;
+   logic         rvalid_seen;
+   logic         load_busy_seen;
+   logic         load_done_seen;
+@@ -270,6 +271,16 @@
+     end
+   end
+ 
++  // a ck_div4 reset ends any statistics command, read or clear, so the flag leaves reset set and stays set until
++  // the next statistics request
++  always_ff @(posedge clock) begin
++    if (reset_logic) begin
++      stats_cut <= 1'b1;
++    end else if (stats_request) begin
++      stats_cut <= 1'b0;
++    end
++  end
++
+   // the parameter store's status comes from its own region, so the command logic takes it through registers of this
+   // region too; a load only starts from a step of this unit, so the later view never lets an access meet a load
+   always_ff @(posedge clock) begin
+@@ -532,7 +543,7 @@
+   assign cfg_lead = delay[10];
+ 
+   // register read
+-  assign status_value = {12'd0, active_offset, lost, flags, in_pass_seen, armed};
++  assign status_value = {11'd0, stats_cut, active_offset, lost, flags, in_pass_seen, armed};
+ 
+   always_comb begin
+     case (operand[7:0])
 --- a/design.json
 +++ b/design.json
 @@ -70,8 +70,8 @@

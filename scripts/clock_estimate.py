@@ -2,6 +2,7 @@
 
 import argparse
 import collections
+import fnmatch
 import re
 import statistics
 import sys
@@ -95,6 +96,8 @@ def main():
     parser.add_argument("report")
     parser.add_argument("--bands", default=clock_report.BAND_FILE, help="the clock plan's band table")
     parser.add_argument("--groups", required=True, help="the clock plan's sink groups")
+    parser.add_argument("--added", action="append", default=[],
+                        help="registers that an ECO added after the clock-tree stage (a name with * wildcards)")
     options = parser.parse_args()
 
     lines = ["Clock arrivals at SS (func), estimated at the clock-tree stage less extracted after routing, ps"]
@@ -107,7 +110,13 @@ def main():
         estimated = {r["name"]: r for r in estimated_registers}
         extracted = clock_report.read(f"{options.extracted}/func_slow.tsv")["registers"]
         differences = {name: [] for name, _ in CLASSES}
+        added = [register for register in extracted if register["name"] not in estimated
+                 and any(fnmatch.fnmatchcase(register["name"], pattern) for pattern in options.added)]
+        for register in added:
+            lines.append(f"added after the clock-tree stage, not compared: {register['name']}")
         for register in extracted:
+            if register in added:
+                continue
             if register["name"] not in estimated:
                 raise ValueError(f"{register['name']} has no estimated arrival")
             differences[class_of(register)].append(estimated[register["name"]]["arrival"] - register["arrival"])
