@@ -174,7 +174,8 @@ clock-estimate:
 		OUTPUT=$(CHECKS_DIR)/clock_estimate/func_slow.tsv $(check_layout) scripts/clock_arrivals.tcl \
 		> $(CHECKS_DIR)/clock_estimate/func_slow.log 2>&1 || { grep -E "Error|ERROR" $(CHECKS_DIR)/clock_estimate/func_slow.log; exit 1; }
 	python3 scripts/clock_estimate.py $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/clock flow/clock_plan.tcl \
-		$(CHECKS_DIR)/clock_estimate/estimate.rpt --bands $(CLOCK_BANDS) --groups $(CLOCK_GROUPS)
+		$(CHECKS_DIR)/clock_estimate/estimate.rpt --bands $(CLOCK_BANDS) --groups $(CLOCK_GROUPS) \
+		$(foreach register,$(CLOCK_ADDED),--added '$(register)')
 
 # the comparison against a plan that takes the estimate for earlier than extraction, against a copy of the estimate
 # with one reader port register out of its band, and against bands wide enough for every register
