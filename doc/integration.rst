@@ -69,10 +69,11 @@ straps from above, at its bumps or pads, and not along M9 from outside.
 The macros' M4 supply pins are joined to the M5 straps that cross them, or to the M6 straps where a macro is
 turned.
 
-Power and static IR drop were analysed with the SRAM power below, added to each macro instance. Sign-off keys this
-power by macro type, so the two delay-line macros, which are of the statistics macros' type, count at 1.0 mW rather
-than the 0.5 mW that the requirements give for macros other than the statistics ones. The figures are estimates,
-because the SRAM models are abstract macros with a typical view only (0.7 V, 25 C).
+Power and static IR drop were analysed with the SRAM power below added to each macro instance, on top of the power
+that the macros' own timing views give at the bench workload's activity. Sign-off keys the added power by macro type,
+so the two delay-line macros, which are of the statistics macros' type, count at 1.0 mW rather than the 0.5 mW that
+the requirements give for macros other than the statistics ones. The figures are estimates, because the SRAM models
+are abstract macros with a typical view only (0.7 V, 25 C).
 
 .. table:: SRAM power assumed for analysis
 
@@ -87,6 +88,25 @@ because the SRAM models are abstract macros with a typical view only (0.7 V, 25 
    u_params.u_ram1.u_macro
    all                                                                22                    20.0 mW
    ============================================== =================== ======= ============= ==========
+
+The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 157.6 mW at TT
+(sign-off power report of run 026, whose figures equal run 024's) is 96.4 mW:
+
+.. table:: Power at TT by part, bench workload (run 026)
+
+   ================================= ============================ ============= ============ ==========
+   part                              source                       from views    added        total
+   ================================= ============================ ============= ============ ==========
+   standard cells                    the kit's Liberty, activity  61.2 mW                    61.2 mW
+                                     of the workload
+   fakeregfile_128x64, 18 instances  the macro's view (internal   69.9 mW       18.0 mW      87.9 mW
+                                     67.3, switching 0.3,
+                                     leakage 2.3 mW) and the
+                                     table above
+   fakeregfile_64x64, 2 instances    as above                     4.2 mW        1.0 mW       5.2 mW
+   fakeram7_128x64, 2 instances      as above                     2.2 mW        1.0 mW       3.2 mW
+   all                                                            137.6 mW      20.0 mW      157.6 mW
+   ================================= ============================ ============= ============ ==========
 
 .. table:: Power and static IR drop, estimates
 
@@ -193,6 +213,16 @@ reset. cmd_in_ready and cmd_out_valid are low while the ck_div4 domain is in res
 other guard. Inside the block each reset pin meets only the first register of its synchronizer, within one ck_in
 period and without a hold check. The top bounds the wire from its reset source in the same way (set_max_delay 679
 -ignore_clock_latency with set_false_path -hold).
+
+A statistics command survives a reset of ck_in or ck_div2 alone: the block repeats the read or the whole clear once
+the reset ends, and the response only waits. A ck_div4 reset, alone or with the others, ends the command. A read's
+response then stops after its leading words, and a clear leaves each of its rows cleared or unchanged. Release 1.2 (ID
+version 2) reports this in STATUS.stats_cut (bit 19), which every ck_div4 reset sets and the next STATS_READ or
+STATS_CLEAR clears. Firmware that had a statistics command outstanding when a ck_div4 reset came, that is a read whose
+last word it has not taken or a clear after which cmd_in_ready has not risen again, reads STATUS after the reset and
+sends the command again if stats_cut is set. Release 1.1 (ID version 1) has no such bit, so firmware that drives
+rst_ck_div4_n must repeat any statistics command that was outstanding. After an aborted pass the rows of its offset
+hold part of its updates, so firmware clears them before it reads them or repeats the pass.
 
 Port timing
 -----------

@@ -2,7 +2,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_0_start.odb 5_0_start.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
-set dbu [$block getDbUnitsPerMicron]
 
 # register outputs that the change reads; every scan flop of the block gives only QN
 proc qn {register} {
@@ -93,8 +92,8 @@ global_route -start_incremental
 
 # new nets and cells
 set new_insts {}
-# cells take the name of the net that they drive within u_command, since a cell and a net of one name trip netlist
-# readers
+# each cell is named after the net that it drives, under u_command, since a cell and a net of one name stop the
+# sign-off's netlist reader
 foreach cell $cells {
     set name [lindex $cell 0]
     if {[string match eco_* $name]} { set name u_command.$name }
@@ -154,7 +153,7 @@ foreach round {1 2} {
     }
 }
 
-# fill cells under the new cells make way, the others stay as they were
+# the fill cells leave for the legalizer and come back wherever no new cell stands
 set fillers {}
 foreach inst [$block getInsts] {
     if {[string match FILLER_* [$inst getName]]} {
