@@ -50,14 +50,6 @@ from = ["rst_ck_in_n", "rst_ck_div2_n", "rst_ck_div4_n"]
 modes = ["shift"]
 reason = "the reset pins stay asynchronous to ck_shift in shift mode and feed the same two-register synchronizers, which have no scan bypass"
 
-# the check of the final netlist against the RTL leaves its first reading of the RTL on this configuration and
-# reports from its second, optimised reading, which names the two-dimensional noise registers of u_stats by a
-# flattened index (add_noise[0][42]) where the netlist keeps add_noise[0][0][0]; eqcheck proves the ECO netlist
-# equal to the patched RTL with these registers included (make eco-checks)
-[[retimed]]
-registers = ["u_stats.add_noise*"]
-reason = "the second reading of the RTL names the two-dimensional noise registers by a flattened index, so they are paired by random runs; eqcheck proves them (make eco-checks)"
-
 # the layout of release 1.1 outside the change
 [frozen]
 start = "$start/6_final.def"
