@@ -37,4 +37,7 @@ before the clock tree. Records of the runs that decided something are beside thi
    026   0352a3d                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,718 cells  026
    027   0352a3d (run 026 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,718 cells  027
    028   b1af545 (v1.0)            routing      +25.0 SS   0          +8.8 FF   none       0       n/a           027
+   029   7d2b64f (patched bench)   bench        n/a        n/a        n/a       n/a        n/a     n/a           029
+   030   6f813c5 to ab96cf1        ECO          +40.9 SS   0          +9.7 FF   none       0       15,721 cells  030
+   031   ab96cf1                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,721 cells  031
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
