@@ -3,14 +3,14 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist links 107,312 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
+on M9. Its netlist links 107,339 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
-Figures in these notes come from run 024, the layout that commit 927ce7e builds (release 1.1), unless another run is
-named; the tables read from run 016 (tag v1.0) are marked so and were not read again on run 024, whose outline
-constants and pin script are unchanged. Run 026 rebuilt the same layout from commit 0352a3d, whose design inputs
-are those of 927ce7e, and gave the same figures, crossing table and views check. Figures that rest on the SRAM
+Figures in these notes come from run 031, the ECO layout of release 1.2 that ``make signoff`` builds from commit
+ab96cf1 on the rebuilt layout of release 1.1, unless another run is named; the tables read from run 016 (tag v1.0)
+are marked so and were not read again later, since the outline constants and pin script are unchanged, and the ECO
+keeps the outline and every pin. Figures that rest on the SRAM
 macros' models are estimates, because those models are abstract and have a typical view only.
 
 Outline and pins
@@ -90,9 +90,9 @@ are abstract macros with a typical view only (0.7 V, 25 C).
    ============================================== =================== ======= ============= ==========
 
 The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 157.6 mW at TT
-(sign-off power report of run 026, whose figures equal run 024's) is 96.4 mW:
+(sign-off power report of run 031, the same to 0.01 mW as in runs 024 and 026) is 96.4 mW:
 
-.. table:: Power at TT by part, bench workload (run 026)
+.. table:: Power at TT by part, bench workload (run 031)
 
    ================================= ============================ ============= ============ ==========
    part                              source                       from views    added        total
@@ -113,8 +113,8 @@ The 20.0 mW above is only the part that the analysis adds. The macros' total in 
    ============================== ============ ============================= =====================
    figure                         limit        result                        run
    ============================== ============ ============================= =====================
-   power at TT, bench workload    none         157.6 mW                      024
-   static IR drop, worst rail     3%           2.74%                         024
+   power at TT, bench workload    none         157.6 mW                      031
+   static IR drop, worst rail     3%           2.74%                         031
    ============================== ============ ============================= =====================
 
 The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
@@ -142,19 +142,19 @@ divided-clock registers at 450 ps. The block's tree aims its port registers at t
 that a controller register and the block's port register that face each other are clocked together. The port budgets
 below hold only while the controller's tree keeps these figures.
 
-.. table:: Clock arrival at the port registers, SS, run 024
+.. table:: Clock arrival at the port registers, SS, run 031
 
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
    ck_in port registers, divider counter    380 +- 10 ps 381.2 to 383.9 ps     24
-   ck_div4 port registers                   450 +- 10 ps 440.6 to 454.9 ps     197
+   ck_div4 port registers                   450 +- 10 ps 440.6 to 455.2 ps     197
    ======================================== ============ ===================== =============
 
-The figures come from the clock report on the layout and parasitics of run 024, which ``make views`` runs for the
-crossing table. Every port register lies within its window. The block's mean ck_in arrival is 409.3 ps at SS in the
+The figures come from the clock report on the ECO layout and parasitics of run 031, whose crossing table ``make
+views`` delivers. Every port register lies within its window. The block's mean ck_in arrival is 409.3 ps at SS in the
 clock report (410.4 ps in the sign-off's), so the ck_in port registers are at most 29.1 ps ahead of it, within the
-sign-off's 5% of the period. At FF the same registers arrive at 221.4 to 228.7 ps and 259.2 to 266.0 ps.
+sign-off's 5% of the period. At FF the same registers arrive at 221.4 to 228.7 ps and 259.2 to 266.1 ps.
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -271,20 +271,19 @@ scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is l
 shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
 chain must be taken from the delivered netlist.
 
-.. table:: Scan chains, run 024
+.. table:: Scan chains, run 031
 
    ========= ========= ============= =======================
    chains    domain    flops each    shift at 100 MHz
    ========= ========= ============= =======================
-   0 to 2    ck_div4   998           9.98 us
-   3         ck_div4   997           9.97 us
+   0 to 3    ck_div4   998           9.98 us
    4 to 10   ck_in     1035          10.35 us
    11        ck_in     1031          10.31 us
    12 to 14  ck_div2   784           7.84 us
    15        ck_div2   782           7.82 us
    ========= ========= ============= =======================
 
-A full load takes 1035 shift cycles (10.35 us), set by the longest chains. The chains hold 15,401 scan flops in all.
+A full load takes 1035 shift cycles (10.35 us), set by the longest chains. The chains hold 15,402 scan flops in all, the ECO's stats_cut register among them (chain 3).
 
 Views
 -----
@@ -353,7 +352,7 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
   clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
   folded into their delays and the multicycle paths above.
 
-.. table:: Views check on the views of run 024
+.. table:: Views check on the views of run 031
 
    ============ ========================================================================================
    session      result
@@ -361,11 +360,11 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 107,312 instances linked, every driver with a load annotated, worst setup
+   netlist_ss   loaded: 107,339 instances linked, every driver with a load annotated, worst setup
                 +35.3 ps, worst hold +36.6 ps
-   netlist_ff   loaded: as at SS, worst setup +175.4 ps, worst hold +9.3 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +846.1 ps
-                and hold +1499.1 ps, dec_valid setup +1350.1 ps and hold +126.0 ps
+   netlist_ff   loaded: as at SS, worst setup +175.3 ps, worst hold +9.3 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +846.4 ps
+                and hold +1499.1 ps, dec_valid setup +1349.4 ps and hold +126.8 ps
    ============ ========================================================================================
 
 The SPEF leaves 591 drivers unannotated, every one of them an output that meets no load (unused adder carries and
@@ -388,20 +387,20 @@ launch-to-capture clock skew over the register-to-register paths between them, i
 parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
 pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 024
+.. table:: Crossings in func mode, run 031
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    35.31    36.57    55.5     311.13   11.72    42.5
+   ck_in    ck_in    35.31    36.56    55.5     311.13   11.72    42.5
    ck_in    ck_div2  65.48    43.28    47.1     319.96   16.77    26.4
-   ck_in    ck_div4  167.58   90.40    44.5     372.99   21.73    28.7
+   ck_in    ck_div4  167.58   90.40    44.9     372.99   21.73    28.9
    ck_div2  ck_in    336.55   179.47   -32.8    507.76   85.78    -17.2
    ck_div2  ck_div2  72.32    46.24    -51.0    513.34   12.92    -28.4
-   ck_div2  ck_div4  297.17   66.14    51.8     783.43   16.67    34.0
+   ck_div2  ck_div4  282.22   66.14    52.0     783.68   16.67    34.1
    ck_div4  ck_in    35.93    69.72    -43.5    305.06   24.90    32.5
-   ck_div4  ck_div2  381.37   91.97    46.6     865.67   31.56    30.5
-   ck_div4  ck_div4  1247.80  38.85    -52.8    1965.52  9.27     34.2
+   ck_div4  ck_div2  367.13   92.49    46.4     859.44   31.75    30.3
+   ck_div4  ck_div4  1248.15  38.85    52.9     1965.67  9.27     34.2
    ======== ======== ======== ======== ======== ======== ======== ========
 
 Every path among ck_in, ck_div2 and ck_div4 is timed as synchronous: the block's constraints hold no false path,
@@ -409,16 +408,16 @@ clock group or multicycle path among the three clocks. The only multicycle paths
 times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners, and every pair
 is within the 60 ps skew limit: 55.5 ps at SS (ck_in to ck_in, u_bank.u_pattern[0].u_unit.metric1[1] to
 u_pairing.even[13]) and 42.5 ps at FF. In shift mode, where every register runs on ck_shift, the worst
-register-to-register setup slack is +8,313 ps at SS, the worst hold slack +36.6 ps at SS and +9.3 ps at FF, and the
+register-to-register setup slack is +8,314 ps at SS, the worst hold slack +36.6 ps at SS and +9.3 ps at FF, and the
 largest skew 58.2 ps at SS (a scan hop) and 42.5 ps at FF.
 
-.. table:: Block timing, run 024
+.. table:: Block timing, run 031
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +35.3 ps     +29.4 ps     +176.1 ps    +9.3 ps
-   views check, delivered constraints     +35.3 ps     +36.6 ps     +175.4 ps    +9.3 ps
+   final report of the layout flow        +35.3 ps     +29.3 ps     +176.0 ps    +9.3 ps
+   views check, delivered constraints     +35.3 ps     +36.6 ps     +175.3 ps    +9.3 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its hold
@@ -429,8 +428,8 @@ figures differ from the views check's.
    ============================== ============================= =====================
    figure                         result                        run
    ============================== ============================= =====================
-   worst setup slack, SS          +40.9 ps                      024
-   worst hold slack, all corners  +9.7 ps                       024
+   worst setup slack, SS          +40.9 ps                      031
+   worst hold slack, all corners  +9.7 ps                       031
    ============================== ============================= =====================
 
 Not measured

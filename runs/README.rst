@@ -40,4 +40,5 @@ before the clock tree. Records of the runs that decided something are beside thi
    029   7d2b64f (patched bench)   bench        n/a        n/a        n/a       n/a        n/a     n/a           029
    030   6f813c5 to ab96cf1        ECO          +40.9 SS   0          +9.7 FF   none       0       15,721 cells  030
    031   ab96cf1                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,721 cells  031
+   032   da8fa02 (run 031 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,721 cells  032
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
