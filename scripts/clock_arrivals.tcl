@@ -148,6 +148,119 @@ dict for {key register} $registers {
     dict set leaf_path [lindex $path end] $path
 }
 set domains [lsort -unique [dict values $leaf_domain]]
+
+set capturing {}
+foreach entry $data_pins {
+    lassign $entry iterm key
+    dict set capturing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $key
+}
+
+# port registers: the first registers behind each input and the last in front of each output, and the counter
+proc forward {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set key "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {[dict exists $::capturing $key]} {
+                lappend found [dict get $::capturing $key]
+            } elseif {![dict exists $::launching [$inst getName]] && ![$inst isBlock]} {
+                foreach out [$inst getITerms] {
+                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
+                }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+proc backward {net} {
+    set found {}
+    set queue [list $net]
+    set seen {}
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        if {[dict exists $::launching [$inst getName]]} {
+            lappend found [dict get $::launching [$inst getName]]
+        } elseif {![$inst isBlock]} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
+            }
+        }
+    }
+    lsort -unique $found
+}
+
+set port_groups {
+    input   {in {rdr0_sample* rdr1_sample* rdr_valid}}
+    sync    {in {div_sync}}
+    command {in {cmd_in_data* cmd_in_valid cmd_out_ready} out {cmd_in_ready cmd_out_data* cmd_out_valid}}
+    output  {out {dec_bits* dec_mark* dec_valid}}
+}
+set port_of {}
+dict for {group sides} $port_groups {
+    foreach bterm [$block getBTerms] {
+        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
+        if {![dict exists $sides $direction]} continue
+        set match 0
+        foreach pattern [dict get $sides $direction] {
+            if {[string match $pattern [$bterm getName]]} { set match 1 }
+        }
+        if {!$match || [$bterm getNet] eq "NULL"} continue
+        set found [expr {$direction eq "in" ? [forward [$bterm getNet]] : [backward [$bterm getNet]]}]
+        foreach key $found { dict set port_of $key $group }
+    }
+}
+dict for {key register} $registers {
+    if {[string match u_clocks.count* $key]} { dict set port_of $key counter }
+}
+
+# predicted routed arrivals: the clock plan's bias for each class of register is taken off the estimate, and at the
+# fast corner it is scaled by the register's own arrival against that of the slow session of the same mode
+set biases [expr {[info exists ::env(BIASES)] ? $::env(BIASES) : {}}]
+set reference {}
+if {[llength $biases] && $corner eq "fast"} {
+    set file [open $::env(REFERENCE)]
+    foreach line [split [read $file] \n] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] ne "register"} continue
+        lassign [lrange $fields 3 end] name - - - - early late - applied
+        dict set reference $name [expr {($early + $late) / 2.0 + $applied}]
+    }
+    close $file
+    if {![dict size $reference]} { error "no register arrivals in $::env(REFERENCE)" }
+}
+dict for {key register} $registers {
+    set applied 0.0
+    if {[llength $biases]} {
+        set group [expr {[dict exists $port_of $key] ? [dict get $port_of $key] : "-"}]
+        set class [expr {$group eq "input" ? "input_port_bias" : $group ne "-" ? "port_bias" :
+                         [dict get $register kind] eq "macro" ? "macro_bias" : "register_bias"}]
+        set applied [dict get $biases $class]
+        if {$corner eq "fast"} {
+            set name [string map {\\ ""} $key]
+            if {![dict exists $reference $name]} { error "$name has no arrival in $::env(REFERENCE)" }
+            set middle [expr {([dict get $register early] + [dict get $register late]) / 2.0}]
+            set applied [expr {$applied * $middle / [dict get $reference $name]}]
+        }
+    }
+    dict set registers $key applied $applied
+    dict set registers $key early [expr {[dict get $register early] - $applied}]
+    dict set registers $key late [expr {[dict get $register late] - $applied}]
+}
+if {[llength $biases]} { puts $out "note\t$mode\t$corner\tarrivals less the clock plan's biases $biases" }
+
 puts "[dict size $registers] register clock pins on [dict size $leaf_domain] leaf nets, domains $domains"
 
 # launch cones
@@ -281,11 +394,6 @@ proc reach {net} {
     return $found
 }
 set reaches {}
-set capturing {}
-foreach entry $data_pins {
-    lassign $entry iterm key
-    dict set capturing "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $key
-}
 set crossing {}
 foreach entry $data_pins {
     lassign $entry iterm key
@@ -305,82 +413,11 @@ dict for {name key} $launching {
     }
 }
 
-# port registers: the first registers behind each input and the last in front of each output, and the counter
-proc forward {net} {
-    set found {}
-    set queue [list $net]
-    set seen {}
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set key "[$inst getName]/[[$iterm getMTerm] getName]"
-            if {[dict exists $::capturing $key]} {
-                lappend found [dict get $::capturing $key]
-            } elseif {![dict exists $::launching [$inst getName]] && ![$inst isBlock]} {
-                foreach out [$inst getITerms] {
-                    if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend queue [$out getNet] }
-                }
-            }
-        }
-    }
-    lsort -unique $found
-}
-
-proc backward {net} {
-    set found {}
-    set queue [list $net]
-    set seen {}
-    while {[llength $queue]} {
-        set queue [lassign $queue net]
-        if {[dict exists $seen $net]} continue
-        dict set seen $net 1
-        set driver [driver_iterm $net]
-        if {$driver eq "NULL"} continue
-        set inst [$driver getInst]
-        if {[dict exists $::launching [$inst getName]]} {
-            lappend found [dict get $::launching [$inst getName]]
-        } elseif {![$inst isBlock]} {
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
-            }
-        }
-    }
-    lsort -unique $found
-}
-
-set port_groups {
-    input   {in {rdr0_sample* rdr1_sample* rdr_valid}}
-    sync    {in {div_sync}}
-    command {in {cmd_in_data* cmd_in_valid cmd_out_ready} out {cmd_in_ready cmd_out_data* cmd_out_valid}}
-    output  {out {dec_bits* dec_mark* dec_valid}}
-}
-set port_of {}
-dict for {group sides} $port_groups {
-    foreach bterm [$block getBTerms] {
-        set direction [expr {[$bterm getIoType] eq "INPUT" ? "in" : "out"}]
-        if {![dict exists $sides $direction]} continue
-        set match 0
-        foreach pattern [dict get $sides $direction] {
-            if {[string match $pattern [$bterm getName]]} { set match 1 }
-        }
-        if {!$match || [$bterm getNet] eq "NULL"} continue
-        set found [expr {$direction eq "in" ? [forward [$bterm getNet]] : [backward [$bterm getNet]]}]
-        foreach key $found { dict set port_of $key $group }
-    }
-}
-dict for {key register} $registers {
-    if {[string match u_clocks.count* $key]} { dict set port_of $key counter }
-}
-
 dict for {key register} $registers {
     dict with register {
         set group [expr {[dict exists $port_of $key] ? [dict get $port_of $key] : "-"}]
         puts $out [join [list register $mode $corner [string map {\\ ""} $key] $domain $kind $group [dict exists $crossing $key] \
-            [format %.2f $early] [format %.2f $late] [string map {\\ ""} $region]] \t]
+            [format %.2f $early] [format %.2f $late] [string map {\\ ""} $region] [format %.2f $applied]] \t]
     }
 }
 

@@ -98,7 +98,7 @@ def read(path):
                 name, domain, cell, group, crossing, early, late, region = fields[3:11]
                 data["registers"].append({"name": name, "domain": domain, "kind": cell, "group": group,
                                           "crossing": crossing == "1", "arrival": (float(early) + float(late)) / 2,
-                                          "region": region})
+                                          "region": region, "bias": float(fields[11]) if len(fields) > 11 else 0.0})
             elif kind in ("skew", "region_skew", "scan_skew"):
                 source, target, links, setup, setup_from, setup_to, hold, hold_from, hold_to = fields[3:12]
                 figures = {
@@ -122,38 +122,7 @@ def worst_skew(skew):
     return skew["setup"] if abs(skew["setup"]) > abs(skew["hold"]) else skew["hold"]
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("folder", help="holds MODE_CORNER.tsv of each session")
-    parser.add_argument("report")
-    parser.add_argument("--bands", default=BAND_FILE, help="the clock plan's band table")
-    parser.add_argument("--groups", help="the clock plan's sink groups, for the band listing")
-    options = parser.parse_args()
-
-    sessions = {}
-    for mode, corner in SESSIONS:
-        path = f"{options.folder}/{mode}_{corner}.tsv"
-        try:
-            sessions[(mode, corner)] = read(path)
-        except OSError as error:
-            sys.exit(f"FAIL: {error}")
-        if not sessions[(mode, corner)]["registers"]:
-            sys.exit(f"FAIL: no register arrivals in {path}")
-
-    lines = []
-    misses = []
-    say = lines.append
-
-    say("Clock report")
-    say("")
-    for note in sessions[("func", "slow")]["notes"]:
-        say(note)
-    say("Arrivals are the midpoint of the early and late arrival with the SDC's derates; skews take the late launch")
-    say("against the early capture (setup side) and the reverse (hold side), less the common-path pessimism.")
-    say("Links count each capture pin once for every leaf net of the tree that launches into it.")
-    say("")
-
-    # insertion at the port registers
+def port_insertion(sessions, say, misses):
     say("Insertion at the port registers (func), ps")
     say(f"{'group':10} {'clock':8} {'corner':6} {'count':>5} {'min':>7} {'mean':>7} {'max':>7}  target")
     for corner in ("slow", "fast"):
@@ -174,50 +143,9 @@ def main():
                                   f"{target} +/- {PORT_TOLERANCE} ps at SS ({min(arrivals):.1f} to {max(arrivals):.1f})")
     say("")
 
-    # domain means
-    say("Mean arrival by domain, ps")
-    say(f"{'mode':6} {'corner':6} " + " ".join(f"{d:>9}" for d in DOMAINS) + f" {'macros':>9}")
-    for mode, corner in SESSIONS:
-        registers = sessions[(mode, corner)]["registers"]
-        means = []
-        for domain in DOMAINS:
-            arrivals = [r["arrival"] for r in registers if r["domain"] == domain and r["kind"] == "flop"]
-            means.append(f"{statistics.mean(arrivals):9.1f}" if arrivals else f"{'-':>9}")
-        macros = [r["arrival"] for r in registers if r["kind"] == "macro"]
-        means.append(f"{statistics.mean(macros):9.1f}" if macros else f"{'-':>9}")
-        say(f"{mode:6} {CORNER_NAMES[corner]:6} " + " ".join(means))
-    say("")
 
-    # bands, listed only: the requirements judge the skew and the port registers, not the bands
-    say("Arrival bands (func, SS), ps; listed only, since the bands are judged at the clock-tree stage")
-    table = None
-    try:
-        if not options.groups:
-            raise ValueError("no sink groups of the clock plan given")
-        table = read_bands(options.bands)
-        groups = read_groups(options.groups)
-        by_band = collections.defaultdict(list)
-        for register in sessions[("func", "slow")]["registers"]:
-            by_band[band_of(register, groups, table)["band"]].append(register["arrival"])
-    except (OSError, ValueError) as error:
-        table = None
-        say(f"bands not listed: {error}")
-    if table:
-        say(f"{'band':5} {'arrival':>9} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'outside':>7}  registers")
-        for band in table["bands"]:
-            arrivals = by_band.get(band["band"], [])
-            figures = f"{0:6} {'-':>7} {'-':>7} {'-':>7} {'-':>7}"
-            if arrivals:
-                outside = sum(1 for a in arrivals if not band["low"] <= a <= band["high"])
-                figures = (f"{len(arrivals):6} {min(arrivals):7.1f} {statistics.mean(arrivals):7.1f} "
-                           f"{max(arrivals):7.1f} {outside:7}")
-            say(f"{band['band']:5} {band['low']:4}-{band['high']:<4} {figures}  {band['registers']}")
-        say("")
-        for line in facing_lines(table)[0]:
-            say(line)
-    say("")
-
-    # launch-capture skew
+# launch-capture skew by domain pair and region pair, and the scan hops
+def pair_skews(sessions, say, misses):
     say(f"Launch-capture skew by ordered domain pair, ps (limit {SKEW_LIMIT:.0f})")
     say(f"{'mode':6} {'corner':6} {'launch':8} {'capture':8} {'links':>6} {'setup':>7} {'hold':>7}  worst pair")
     for mode, corner in SESSIONS:
@@ -274,6 +202,112 @@ def main():
             pins = hops["setup_pins"] if worst == hops["setup"] else hops["hold_pins"]
             misses.append(f"scan hop {worst:.1f} ps in shift at {CORNER_NAMES[corner]} ({pins[0]} -> {pins[1]})")
     say("")
+
+
+# the worst of each judged item, skews by size, for the estimate's comparison with extraction
+def worst_items(sessions):
+    items = []
+    for mode, corner in SESSIONS:
+        session = sessions[(mode, corner)]
+        name = f"{mode} {CORNER_NAMES[corner]}"
+        if session["skews"]:
+            pair, skew = max(session["skews"].items(), key=lambda item: abs(worst_skew(item[1])))
+            items.append((f"{name} domain pair", abs(worst_skew(skew)), f"{pair[0]} to {pair[1]}"))
+        if session["region_skews"]:
+            pair, skew = max(session["region_skews"].items(), key=lambda item: abs(worst_skew(item[1])))
+            items.append((f"{name} region pair", abs(worst_skew(skew)), f"{pair[0]} to {pair[1]}"))
+        if session["scan"]:
+            items.append((f"{name} scan hop", abs(worst_skew(session["scan"])), ""))
+    registers = sessions[("func", "slow")]["registers"]
+    for group in PORT_GROUPS:
+        arrivals = [r["arrival"] for r in registers if r["group"] == group]
+        if arrivals:
+            items.append((f"func SS {group} port registers, earliest", min(arrivals), ""))
+            items.append((f"func SS {group} port registers, latest", max(arrivals), ""))
+    return items
+
+
+# the clock plan's bands, listed only: the requirements judge the skew and the port registers, not the bands
+def list_bands(registers, bands, groups, say):
+    say("Arrival bands of the clock plan (func, SS), ps; listed only, without a verdict")
+    table = None
+    try:
+        if not groups:
+            raise ValueError("no sink groups of the clock plan given")
+        table = read_bands(bands)
+        groups = read_groups(groups)
+        by_band = collections.defaultdict(list)
+        for register in registers:
+            by_band[band_of(register, groups, table)["band"]].append(register["arrival"])
+    except (OSError, ValueError) as error:
+        table = None
+        say(f"bands not listed: {error}")
+    if table:
+        say(f"{'band':5} {'arrival':>9} {'count':>6} {'min':>7} {'mean':>7} {'max':>7} {'outside':>7}  registers")
+        for band in table["bands"]:
+            arrivals = by_band.get(band["band"], [])
+            figures = f"{0:6} {'-':>7} {'-':>7} {'-':>7} {'-':>7}"
+            if arrivals:
+                outside = sum(1 for a in arrivals if not band["low"] <= a <= band["high"])
+                figures = (f"{len(arrivals):6} {min(arrivals):7.1f} {statistics.mean(arrivals):7.1f} "
+                           f"{max(arrivals):7.1f} {outside:7}")
+            say(f"{band['band']:5} {band['low']:4}-{band['high']:<4} {figures}  {band['registers']}")
+        say("")
+        for line in facing_lines(table)[0]:
+            say(line)
+    say("")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("folder", help="holds MODE_CORNER.tsv of each session")
+    parser.add_argument("report")
+    parser.add_argument("--bands", default=BAND_FILE, help="the clock plan's band table")
+    parser.add_argument("--groups", help="the clock plan's sink groups, for the band listing")
+    options = parser.parse_args()
+
+    sessions = {}
+    for mode, corner in SESSIONS:
+        path = f"{options.folder}/{mode}_{corner}.tsv"
+        try:
+            sessions[(mode, corner)] = read(path)
+        except OSError as error:
+            sys.exit(f"FAIL: {error}")
+        if not sessions[(mode, corner)]["registers"]:
+            sys.exit(f"FAIL: no register arrivals in {path}")
+
+    lines = []
+    misses = []
+    say = lines.append
+
+    say("Clock report")
+    say("")
+    for note in sessions[("func", "slow")]["notes"]:
+        say(note)
+    say("Arrivals are the midpoint of the early and late arrival with the SDC's derates; skews take the late launch")
+    say("against the early capture (setup side) and the reverse (hold side), less the common-path pessimism.")
+    say("Links count each capture pin once for every leaf net of the tree that launches into it.")
+    say("")
+
+    port_insertion(sessions, say, misses)
+
+    # domain means
+    say("Mean arrival by domain, ps")
+    say(f"{'mode':6} {'corner':6} " + " ".join(f"{d:>9}" for d in DOMAINS) + f" {'macros':>9}")
+    for mode, corner in SESSIONS:
+        registers = sessions[(mode, corner)]["registers"]
+        means = []
+        for domain in DOMAINS:
+            arrivals = [r["arrival"] for r in registers if r["domain"] == domain and r["kind"] == "flop"]
+            means.append(f"{statistics.mean(arrivals):9.1f}" if arrivals else f"{'-':>9}")
+        macros = [r["arrival"] for r in registers if r["kind"] == "macro"]
+        means.append(f"{statistics.mean(macros):9.1f}" if macros else f"{'-':>9}")
+        say(f"{mode:6} {CORNER_NAMES[corner]:6} " + " ".join(means))
+    say("")
+
+    list_bands(sessions[("func", "slow")]["registers"], options.bands, options.groups, say)
+
+    pair_skews(sessions, say, misses)
 
     # crossing table of the hand-off
     say("Crossings (func), register to register, ps")
