@@ -163,41 +163,57 @@ clock-report-selftest:
 	@$(call clock_report_case,port_divided,func_slow,$(moved_port_divided),$(failed_port_divided))
 	@echo "clock report selftest: the late register, each moved pair, the scan hop and each moved port register fail"
 
-# the clock-tree stage's estimate of the arrivals against the extracted ones of the clock report, which the biases of
-# the clock plan assume, and the estimate less those biases against the bands of the plan
+# the requirements' clock items on the arrivals that the clock-tree stage predicts, which are its estimate less the
+# clock plan's bias of each class of register, and the estimate against the extracted arrivals of clock-report, which
+# those biases assume
 ESTIMATE_DB ?= $(RESULTS)/4_cts.odb
+clock_biases = $(shell sed -n 's/^set \([a-z_]*_bias\) \(-*[0-9.]*\)$$/\1 \2/p' flow/clock_plan.tcl)
+estimate_report = python3 scripts/clock_estimate.py $(1) $(CHECKS_DIR)/clock flow/clock_plan.tcl $(1)/estimate.rpt \
+	--bands $(CLOCK_BANDS) --groups $(CLOCK_GROUPS) $(foreach register,$(CLOCK_ADDED),--added '$(register)')
 
 clock-estimate:
 	@rm -rf $(CHECKS_DIR)/clock_estimate
 	@mkdir -p $(CHECKS_DIR)/clock_estimate
-	MODE=func CORNER=slow DATABASE=$(ESTIMATE_DB) SDC=constraints/func.sdc SPEF= \
-		OUTPUT=$(CHECKS_DIR)/clock_estimate/func_slow.tsv $(check_layout) scripts/clock_arrivals.tcl \
-		> $(CHECKS_DIR)/clock_estimate/func_slow.log 2>&1 || { grep -E "Error|ERROR" $(CHECKS_DIR)/clock_estimate/func_slow.log; exit 1; }
-	python3 scripts/clock_estimate.py $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/clock flow/clock_plan.tcl \
-		$(CHECKS_DIR)/clock_estimate/estimate.rpt --bands $(CLOCK_BANDS) --groups $(CLOCK_GROUPS) \
-		$(foreach register,$(CLOCK_ADDED),--added '$(register)')
+	@for session in $(CLOCK_SESSIONS); do \
+		MODE=$${session%_*} CORNER=$${session#*_} DATABASE=$(ESTIMATE_DB) SDC=constraints/$${session%_*}.sdc SPEF= \
+		BIASES="$(clock_biases)" REFERENCE=$(CHECKS_DIR)/clock_estimate/$${session%_*}_slow.tsv \
+		OUTPUT=$(CHECKS_DIR)/clock_estimate/$$session.tsv $(check_layout) scripts/clock_arrivals.tcl \
+		> $(CHECKS_DIR)/clock_estimate/$$session.log 2>&1 \
+		|| { grep -E "Error|ERROR" $(CHECKS_DIR)/clock_estimate/$$session.log; exit 1; }; done
+	$(call estimate_report,$(CHECKS_DIR)/clock_estimate)
 
-# the comparison against a plan that takes the estimate for earlier than extraction, against a copy of the estimate
-# with one reader port register out of its band, and against bands wide enough for every register
-estimate_selftest = python3 scripts/clock_estimate.py $(1) $(CHECKS_DIR)/clock $(2) $(CHECKS_DIR)/clock_estimate/$(3).rpt \
-	--bands $(4) --groups $(CLOCK_GROUPS) > /dev/null
+# a copy of the estimate's sessions with one item moved by an awk program, or of the extracted sessions with the
+# other registers made 6 ps later, on which the report must fail with the line given
+# arguments: case, folder copied, session, awk program, expected line
+estimate_case = rm -rf $(CHECKS_DIR)/estimate_selftest/$(1) && mkdir -p $(CHECKS_DIR)/estimate_selftest/$(1) && \
+	cp $(CHECKS_DIR)/clock_estimate/*.tsv $(CHECKS_DIR)/estimate_selftest/$(1)/ && \
+	awk -F'\t' -v OFS='\t' '$(4)' $(2)/$(3).tsv > $(CHECKS_DIR)/estimate_selftest/$(1)/$(3).tsv && \
+	! $(call estimate_report,$(CHECKS_DIR)/estimate_selftest/$(1)) > /dev/null && \
+	grep -E '$(5)' $(CHECKS_DIR)/estimate_selftest/$(1)/estimate.rpt
 
+moved_bias = $$1 == "register" && $$7 == "-" && $$6 == "flop" { $$9 += 6; $$10 += 6 } 1
+failed_bias = ^FAIL  other registers: the plan.s register_bias of 19\.0 ps is -[0-9.]+ ps off the measured
+estimate_bias_case = rm -rf $(CHECKS_DIR)/estimate_selftest/bias && mkdir -p $(CHECKS_DIR)/estimate_selftest/bias && \
+	cp $(CHECKS_DIR)/clock/*.tsv $(CHECKS_DIR)/estimate_selftest/bias/ && \
+	awk -F'\t' -v OFS='\t' '$(moved_bias)' $(CHECKS_DIR)/clock/func_slow.tsv > $(CHECKS_DIR)/estimate_selftest/bias/func_slow.tsv && \
+	! python3 scripts/clock_estimate.py $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/estimate_selftest/bias \
+		flow/clock_plan.tcl $(CHECKS_DIR)/estimate_selftest/bias/estimate.rpt --bands $(CLOCK_BANDS) \
+		--groups $(CLOCK_GROUPS) $(foreach register,$(CLOCK_ADDED),--added '$(register)') > /dev/null && \
+	grep -E '$(failed_bias)' $(CHECKS_DIR)/estimate_selftest/bias/estimate.rpt
+
+# each judged item of the requirements moved past its limit in the prediction, and a bias missed by the extraction
 clock-estimate-selftest:
-	sed 's/^set register_bias .*/set register_bias -19/' flow/clock_plan.tcl > $(CHECKS_DIR)/clock_estimate/wrong_bias.tcl
-	! $(call estimate_selftest,$(CHECKS_DIR)/clock_estimate,$(CHECKS_DIR)/clock_estimate/wrong_bias.tcl,selftest,$(CLOCK_BANDS))
-	grep -E "^FAIL  other registers: the plan's register_bias of -19.0 ps" $(CHECKS_DIR)/clock_estimate/selftest.rpt
-	mkdir -p $(CHECKS_DIR)/clock_estimate/late_port
-	awk -F'\t' -v OFS='\t' '$$1 == "register" && $$7 == "input" && !moved {$$9 = "384.00"; $$10 = "444.00"; moved = 1} 1' \
-		$(CHECKS_DIR)/clock_estimate/func_slow.tsv > $(CHECKS_DIR)/clock_estimate/late_port/func_slow.tsv
-	! $(call estimate_selftest,$(CHECKS_DIR)/clock_estimate/late_port,flow/clock_plan.tcl,late_port,$(CLOCK_BANDS))
-	grep -E "^FAIL  band A1: 1 of [0-9]+ registers outside 378 to 388 ps \(0 early, 1 late; [0-9.]+ to 393\.0\)$$" \
-		$(CHECKS_DIR)/clock_estimate/late_port.rpt
-	awk -F'\t' -v OFS='\t' '$$1 == "band" {$$4 = 0; $$5 = 9999} $$1 != "facing"' $(CLOCK_BANDS) \
-		> $(CHECKS_DIR)/clock_estimate/wide_bands.tsv
-	$(call estimate_selftest,$(CHECKS_DIR)/clock_estimate,flow/clock_plan.tcl,wide_bands,$(CHECKS_DIR)/clock_estimate/wide_bands.tsv)
-	grep -E "^PASS  every mean difference within 5 ps of the plan's bias, every register in its band$$" \
-		$(CHECKS_DIR)/clock_estimate/wide_bands.rpt
-	@echo "clock estimate selftest: a register bias of the wrong sign and a late port register fail, wide bands pass"
+	@test -s $(CHECKS_DIR)/clock_estimate/func_slow.tsv || { echo "clock estimate selftest: run clock-estimate first"; exit 1; }
+	@rm -rf $(CHECKS_DIR)/estimate_selftest
+	@$(call estimate_case,within,$(CHECKS_DIR)/clock_estimate,func_slow,$(moved_within),$(failed_within))
+	@$(call estimate_case,across,$(CHECKS_DIR)/clock_estimate,func_fast,$(moved_across),$(failed_across))
+	@$(call estimate_case,region,$(CHECKS_DIR)/clock_estimate,shift_fast,$(moved_region),$(failed_region))
+	@$(call estimate_case,hop,$(CHECKS_DIR)/clock_estimate,shift_slow,$(moved_hop),$(failed_hop))
+	@$(call estimate_case,port_in,$(CHECKS_DIR)/clock_estimate,func_slow,$(moved_port_in),$(failed_port_in))
+	@$(call estimate_case,counter,$(CHECKS_DIR)/clock_estimate,func_slow,$(moved_counter),$(failed_counter))
+	@$(call estimate_case,port_divided,$(CHECKS_DIR)/clock_estimate,func_slow,$(moved_port_divided),$(failed_port_divided))
+	@$(estimate_bias_case)
+	@echo "clock estimate selftest: each moved pair, the scan hop, each moved port register and the missed bias fail"
 
 # utilization by floorplan region on the placed design and at global route
 GRT_DB ?= $(RESULTS)/5_1_grt.odb
