@@ -358,12 +358,12 @@ table as data (flow/clock_bands.tsv), from which the clock plan takes its target
    M, E     statistics macros into the response registers                    0     35       35
    ======== ================================================================ ===== ======== ===================
 
-One pair of the plan's targets breaks the budget. The divided-clock registers of u_clocks aim at 424 ps so that they
+One pair of the plan's targets is over the budget. The divided-clock registers of u_clocks aim at 424 ps so that they
 sit between the divided registers of the other regions and the command port registers, and the latter are 28 ps
 later across regions. On the extracted layout of run 026 every pair from u_clocks into u_node_control is within
 51.1 ps at SS. u_clocks and the control region hang on the same second branch, so less of their clock paths lies
-below the common point than on the pair that run 022 traced before the branches. The pair is reported as a miss of
-the bands until the targets change.
+below the common point than on the pair that run 022 traced before the branches. The pair is judged as every other
+pair is, by its own OCV below its common point.
 
 A ck_in port register never faces a crossing register: a crossing register that faces one stays in band B, and the
 second register stage on the reader pins lets the reader port registers sit at 380 ps without facing the pass
@@ -371,19 +371,24 @@ framing. A divided port register faces a crossing register only inside u_node_co
 held to 38 ps nominal. The enable registers face only the counter's decode (band A2) and their gate, and the enable
 path has more than 400 ps of setup margin at SS.
 
-The bands are judged at the clock-tree stage, on estimated arrivals, where the 5 ps for estimated against extracted
-wires belongs. The clock estimate report takes each register's estimated arrival less the plan's bias for its kind
-of register (run 023), and it fails when any register lies outside its band or any facing pair is over the budget.
-On the extracted layout the clock report judges only the items of the requirements: the skew of every launch and
-capture pair within and across domains, in func mode and in shift mode with every scan hop, at SS and FF, and the
-insertion at the port registers and the divider counter given above. It lists the registers by band, for
-information only.
+The bands are the clock plan's targets and a guide for reading the tree, not limits of their own. The items of the
+requirements are judged twice, with the same pair analysis and the same limits. At the clock-tree stage, the clock
+estimate report judges them on the predicted routed arrivals, which are the estimated arrivals less the plan's bias
+for each kind of register (run 023). At FF each bias is scaled by the register's own arrival at FF against SS, since
+the biases were measured at SS. On the extracted layout, the clock report judges them on the final arrivals. Both take
+every launch and capture pair within and across domains, each with its OCV below its own common point and the
+common-path credit, in func and shift mode at SS and FF, with every scan hop, against 60 ps, and the port registers
+and the divider counter against 380 +/- 10 ps and 450 +/- 10 ps at SS. The estimate report tests its own accuracy on
+the biases. It fails when the mean difference between estimated and extracted arrivals of any kind of register
+strays more than 5 ps from the plan's bias, and it prints the predicted worst pair, hop and port register beside the
+extracted ones. Both reports list each band's spread and the registers outside it, without a verdict.
 
-The tree of release 1.1 (run 026) meets every item of the clock report on the extracted layout (55.5 ps worst pair at
-SS, 42.5 ps at FF, 58.2 ps worst scan hop, ck_in port registers and counter at 381.2 to 383.9 ps, divided port
-registers at 440.6 to 454.9 ps) and misses the bands at the clock-tree stage, mostly late.
+The tree of release 1.1 (run 026, rebuilt in run 031) meets every item in both reports. The prediction at the
+clock-tree stage is 54.8 ps worst pair at SS against 55.5 ps extracted, 44.7 ps at FF against 42.5 ps, and 57.5 ps worst
+scan hop against 58.2 ps, with every port register within 2.3 ps of its extracted arrival (clock estimate on the
+layout of run 031). Against the bands, the predicted arrivals lie mostly late.
 
-.. table:: Registers outside their band at the clock-tree stage, release 1.1 (SS, func mode)
+.. table:: Registers outside their band at the clock-tree stage, release 1.1 (SS, func mode, information)
 
    ===== =========== ======= ======================
    band  registers   outside arrival less bias, ps
