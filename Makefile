@@ -205,7 +205,7 @@ signoff:
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
 	$(MAKE) eco eco-src || { echo "eco failed"; status=1; }; \
 	signoff run signoff/kelibia_det_eco.toml $(ECO_SIGNOFF_PATHS) --record --out $(SIGNOFF_OUT)/eco || status=1; \
-	for check in eco-checks eco-bench-frozen; do \
+	for check in eco-checks eco-bench-frozen eco-sweep; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
 	$(MAKE) views views-check VIEWS_FROM=$(ECO_RESULTS)/6_final || { echo "views failed"; status=1; }; \
 	exit $$status

@@ -20,7 +20,7 @@ FLOW_ECO = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.
 	OBJECTS_DIR=$(ECO_DESIGN_DIR)/objects NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)" \
 	SYNTH_NETLIST_FILES=$(NETLIST) $(LAYOUT_TOOL_ARGS)
 
-.PHONY: eco eco-src eco-synth eco-function eco-bench-frozen eco-checks eco-signoff
+.PHONY: eco eco-src eco-synth eco-function eco-bench-frozen eco-sweep eco-checks eco-signoff
 
 # the patched copy: every file of the repository but the build folder, the patch, and the bench cases written again by
 # the patched reference model
@@ -49,6 +49,13 @@ eco-bench-frozen: $(ECO_SRC)/.patched
 	! grep -q -x "BENCH PASS" $(ECO_DIR)/frozen_bench/reset_stats.log
 	grep -m 3 "^BENCH FAIL reset_stats: " $(ECO_DIR)/frozen_bench/reset_stats.log
 	@echo "the statistics reset run fails on the frozen RTL"
+
+# every start cycle of a reset against a clear of every row, which is too long for the sign-off bench; reset_stats
+# there samples 40 of the 148
+eco-sweep: $(ECO_SRC)/.patched
+	cd $(ECO_SRC) && $(simulate) +test=reset_stats_full +seed=1 +period_ns=0.679 > $(abspath $(ECO_DIR))/reset_stats_full.log 2>&1
+	test "$$(tail -1 $(ECO_DIR)/reset_stats_full.log)" = "BENCH PASS"
+	grep "^timed resets: " $(ECO_DIR)/reset_stats_full.log
 
 # synthesis of the patched RTL, which the ECO netlist is proved equal to
 eco-synth: $(ECO_NETLIST)

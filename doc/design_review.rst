@@ -207,12 +207,12 @@ under runs/ are named by their record.
      - a clear of every row cut by a ck_div4 reset: the specification did not say what u_stats does when the request falls before its acknowledge, and had it finished the clear, its acknowledge would have come during the next read, which would then send stale words
      - serious
      - the specification says that u_stats stops in the next ck_div2 cycle, writes no further row and raises no acknowledge, which the design already does
-     - bench reset_stats: the ck_div4 and all-three cases in 40 of the 148 start cycles of a clear of every row, each followed by reads of the first and last filled rows of each bank with their data checked
+     - bench reset_stats: the ck_div4 and all-three cases in 40 of the 148 start cycles of a clear of every row (all 148 in the run reset_stats_full of make signoff, run 035), each followed by reads of the first and last filled rows of each bank with their data checked
    * - 40
      - after an abort in mid-pass, "no statistics row changes" left open which updates of the aborted pass stay in the rows, and what a statistics command waiting when rst_ck_in_n or rst_ck_div2_n falls does
      - serious
      - the specification says that no row changes once the abort reaches u_stats, that the rows of the pass's offset keep an unknown part of its updates, and that firmware clears them before it reads them or repeats the pass; a waiting command waits until the abort has ended
-     - bench reset_in, reset_div2, reset_div4 and reset_all, whose cases clear the rows of an aborted pass before reading them (the reference model marks them unknown); the waiting command is reasoning only
+     - bench reset_in, reset_div2, reset_div4 and reset_all, whose cases clear the rows of an aborted pass before reading them (the reference model marks them unknown); for the waiting command, bench reset_in, reset_div2 and reset_all of the release 1.2 bench (run 035): a read, a one-row clear and a clear of every row wait behind a pass or behind a reset of another domain when the run's reset (all three in reset_all) falls at the minimum length, and each case is followed by a STATUS read in the first ck_div4 cycle after the reset and by reads with their data checked
    * - 41
      - STATUS.stats_cut is set by every ck_div4 reset, and the text told firmware to send again the command that the reset ended, so firmware could repeat a clear that had completed before an unrelated reset
      - minor
