@@ -41,4 +41,7 @@ before the clock tree. Records of the runs that decided something are beside thi
    030   6f813c5 to ab96cf1        ECO          +40.9 SS   0          +9.7 FF   none       0       15,721 cells  030
    031   ab96cf1                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,721 cells  031
    032   da8fa02 (run 031 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,721 cells  032
+   033   55baf97 (run 031 layout)  clock items  n/a        n/a        n/a       n/a        n/a     n/a           033
+   034   ab96cf1 (run 031 layout)  rtl check    n/a        n/a        n/a       n/a        n/a     n/a           034
+   035   4cec0b8 (patched bench)   bench        n/a        n/a        n/a       n/a        n/a     n/a           035
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========

@@ -1,7 +1,9 @@
 include = "signoff/kelibia_det.limits.toml"
 name = "kelibia_det-eco"
 design = "$eco/design.json"
-patience = 3
+# a prover call of the rtl check's first reading of the patched RTL takes about 13 minutes and is stopped at 9.5
+# minutes at patience 3, after which the check falls back on a reading that cannot pair the u_stats arrays
+patience = 10
 
 [vars]
 eco = "build/eco"
