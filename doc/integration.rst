@@ -10,8 +10,9 @@ phase with them through div_sync.
 Figures in these notes come from run 031, the ECO layout of release 1.2 that ``make signoff`` builds from commit
 ab96cf1 on the rebuilt layout of release 1.1, unless another run is named; the tables read from run 016 (tag v1.0)
 are marked so and were not read again later, since the outline constants and pin script are unchanged, and the ECO
-keeps the outline and every pin. Figures that rest on the SRAM
-macros' models are estimates, because those models are abstract and have a typical view only.
+keeps the outline and every pin. Run 036 (release 1.3) built the same layout byte for byte, with the same
+sign-off figures, and its views passed the same six loading sessions. Figures that rest on the SRAM macros' models
+are estimates, because those models are abstract and have a typical view only.
 
 Outline and pins
 ----------------
