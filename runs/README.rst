@@ -45,4 +45,5 @@ before the clock tree. Records of the runs that decided something are beside thi
    034   ab96cf1 (run 031 layout)  rtl check    n/a        n/a        n/a       n/a        n/a     n/a           034
    035   4cec0b8 (patched bench)   bench        n/a        n/a        n/a       n/a        n/a     n/a           035
    036   90ef0d7                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,721 cells  036
+   037   90ef0d7 (run 036 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,721 cells  037
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
