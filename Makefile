@@ -151,7 +151,7 @@ include tools/sim.mk
 BENCH_RUNS = $(shell sed -n 's/.*"+test=\([a-z0-9_]*\).*/\1/p' design.json)
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: model cases sim bench ci ci-function ci-layout signoff route-gate route-gate-selftest vt-report vt-report-selftest picture
+.PHONY: model cases sim bench ci ci-function ci-layout signoff stats-sweep route-gate route-gate-selftest vt-report vt-report-selftest picture
 
 model:
 	python3 model/test_model.py
@@ -169,9 +169,9 @@ sim:
 bench:
 	signoff run signoff/kelibia_det.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
 
-# continuous integration: bench, coverage and mutants of the frozen RTL and of the patched copy, beside the flow at
-# full size through detailed routing, the early sign-off on the placed design and the own checks; the two halves run
-# side by side, and the log of the first is printed after the second
+# continuous integration: bench, coverage and mutants beside the flow at full size through detailed routing, the early
+# sign-off on the placed design and the own checks; the two halves run side by side, and the log of the first is
+# printed after the second
 ci:
 	@mkdir -p $(BUILD)
 	@$(MAKE) ci-function > $(BUILD)/ci_function.log 2>&1 & function=$$!; \
@@ -182,7 +182,6 @@ ci:
 ci-function:
 	signoff run signoff/kelibia_det.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 	$(MAKE) sim
-	$(MAKE) eco-function
 
 ci-layout:
 	$(MAKE) place
@@ -192,23 +191,26 @@ ci-layout:
 	$(MAKE) route-gate route-gate-selftest vt-report vt-report-selftest
 	$(MAKE) equiv equiv-selftest
 
-# every stage of release 1.1 from an empty build folder, its whole sign-off and the own checks, then the ECO of
-# release 1.2 on that database with its own sign-off and checks, and the hand-off views of the ECO layout; every step
-# runs, and any failure fails the target at the end
+# every stage from an empty build folder, the whole sign-off, the own checks, every start cycle of the statistics
+# reset sweep and the hand-off views; every step runs, and any failure fails the target at the end
 signoff:
-	rm -rf $(DESIGN_DIR) $(SIGNOFF_OUT)/full $(ECO_DIR) $(SIGNOFF_OUT)/eco
+	rm -rf $(DESIGN_DIR) $(SIGNOFF_OUT)/full
 	$(MAKE) final
 	@status=0; \
 	signoff run signoff/kelibia_det.toml --record --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in check-floorplan region-report sim-4state sim-scan clock-report clock-report-selftest clock-estimate \
-		clock-estimate-selftest vt-report route-gate equiv; do \
+		clock-estimate-selftest vt-report route-gate equiv stats-sweep; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
-	$(MAKE) eco eco-src || { echo "eco failed"; status=1; }; \
-	signoff run signoff/kelibia_det_eco.toml $(ECO_SIGNOFF_PATHS) --record --out $(SIGNOFF_OUT)/eco || status=1; \
-	for check in eco-checks eco-bench-frozen eco-sweep; do \
-		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
-	$(MAKE) views views-check VIEWS_FROM=$(ECO_RESULTS)/6_final || { echo "views failed"; status=1; }; \
+	$(MAKE) views views-check || { echo "views failed"; status=1; }; \
 	exit $$status
+
+# every start cycle of a reset against a clear of every row, which is too long for the sign-off bench; its run
+# reset_stats samples 40 of the 148
+stats-sweep:
+	mkdir -p $(BUILD)/sim
+	$(simulate) +test=reset_stats_full +seed=1 +period_ns=0.679 > $(BUILD)/sim/reset_stats_full.log 2>&1
+	test "$$(tail -1 $(BUILD)/sim/reset_stats_full.log)" = "BENCH PASS"
+	grep "^timed resets: " $(BUILD)/sim/reset_stats_full.log
 
 # picture of the routed layout for the README: the macros by role, the floorplan regions and the clock nodes over the
 # standard-cell density, without routing, sized to be read 480 px wide
@@ -275,7 +277,6 @@ include tools/checks.mk
 
 include views.mk
 
-include eco.mk
 
 # any stage of the flow by its own name, for work on one stage
 flow-%:

@@ -70,8 +70,8 @@
       "+test=reset_div4",
       "+test=reset_all",
       "+test=div_sync",
-      "+test=div_sync_early",
-      "+test=metrics"
+      "+test=metrics",
+      "+test=reset_stats"
     ]
   },
   "spec": "doc/specification.rst",

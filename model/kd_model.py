@@ -74,11 +74,13 @@ STATUS_SYNC_FOUND = 1 << 4
 STATUS_SYNC_MISS = 1 << 5
 STATUS_SHORT = 1 << 6
 STATUS_PASS_DONE = 1 << 7
+STATUS_STATS_CUT = 1 << 19
 STICKY_MASK = 0xFC
 
 RESET_TAPS = (0, 0, 64, 0, 0, 0)
 RESET_SYNC_MARK = 0x4F1B
 RESET_DATA_LEN = 0x8000
+VERSION = 2
 
 RESET_KINDS = ("rst_in", "rst_div2", "rst_div4", "rst_all")
 SYNC_KINDS = ("sync0", "sync1", "sync2", "sync3")
@@ -90,6 +92,12 @@ EARLY_ABORT = 16
 
 class UnknownContent(Exception):
     pass
+
+
+@dataclass
+class Either:
+    # a row that a clear cut short by a ck_div4 reset left either cleared or as it was
+    fields: list
 
 
 def sat(value, width):
@@ -499,6 +507,7 @@ class Detector:
         self.parser = "header"
         self.packet = None
         self.armed = False
+        self.stats_cut = True
 
     def inject(self, kind, in_pass=False):
         if kind in RESET_KINDS:
@@ -523,11 +532,13 @@ class Detector:
         value = self.sticky | (self.lost << 8) | (self.offset << 16)
         if self.armed:
             value |= STATUS_ARMED
+        if self.stats_cut:
+            value |= STATUS_STATS_CUT
         return value
 
     def read_register(self, address):
         if address == REG_ID:
-            return (0x4B44 << 16) | (1 << 8) | self.states
+            return (0x4B44 << 16) | (VERSION << 8) | self.states
         if address == REG_STATUS:
             return self.status()
         if address == REG_SYNC_MARK:
@@ -613,12 +624,9 @@ class Detector:
         if opcode in (OP_STATS_READ, OP_STATS_CLEAR):
             # passes run whole in this model, so a pass that the arming started has drained by now
             self.armed = False
+            self.stats_cut = False
         if opcode == OP_STATS_READ:
-            bank = (operand >> 7) & 1
-            fields = self.stats[bank][self.row_index(operand & 0x7F)]
-            if fields is None:
-                raise UnknownContent("STATS_READ of bank %d row %d with unknown content" % (bank, operand & 0x7F))
-            return [header(opcode, operand)] + pack_words(pack_stats(fields), 17)
+            return self.read_response(operand)
         if opcode == OP_STATS_CLEAR:
             if operand & 0x100:
                 self.stats = [[[0] * 15 for _ in range(128)] for _ in range(2)]
@@ -627,8 +635,59 @@ class Detector:
             return []
         raise AssertionError(opcode)
 
+    def read_response(self, operand):
+        bank = (operand >> 7) & 1
+        fields = self.stats[bank][self.row_index(operand & 0x7F)]
+        if fields is None or isinstance(fields, Either):
+            raise UnknownContent("STATS_READ of bank %d row %d with unknown content" % (bank, operand & 0x7F))
+        return [header(OP_STATS_READ, operand)] + pack_words(pack_stats(fields), 17)
+
     def row_index(self, row):
         return row & 0x7F
+
+    def named_rows(self, operand):
+        if operand & 0x100:
+            return [(bank, row) for bank in range(2) for row in range(128)]
+        return [((operand >> 7) & 1, self.row_index(operand & 0x7F))]
+
+    def stats_command_reset(self, kind, word):
+        # a reset that starts while a statistics command waits or runs, from the word being taken to its last word
+        # or row. A ck_div4 reset ends the command, and the other resets let it complete.
+        cut = kind in ("rst_div4", "rst_all")
+        if cut:
+            responses = self.cut_command(word)
+        else:
+            responses = self.word(word)
+        self.inject(kind)
+        return responses, cut
+
+    def cut_command(self, word):
+        # a statistics command that a ck_div4 reset ended, applied once the reset has reached the registers. Any
+        # leading part of its response may have left, and each row that a clear names is either cleared or as it
+        # was.
+        opcode = (word >> 27) & 0xF
+        assert word >> 31 and opcode in (OP_STATS_READ, OP_STATS_CLEAR), hex(word)
+        operand = word & OPERAND_MASK[opcode]
+        if opcode == OP_STATS_READ:
+            return self.read_response(operand)
+        for bank, row in self.named_rows(operand):
+            fields = self.stats[bank][row]
+            if isinstance(fields, list) and any(fields):
+                self.stats[bank][row] = Either(fields)
+        return []
+
+    def read_either(self, word):
+        # the responses of a read of such a row, as it was and cleared
+        bank = (word >> 7) & 1
+        row = self.row_index(word & 0x7F)
+        content = self.stats[bank][row]
+        assert isinstance(content, Either)
+        self.stats[bank][row] = content.fields
+        kept = self.word(word)
+        self.stats[bank][row] = [0] * 15
+        cleared = self.word(word)
+        self.stats[bank][row] = content
+        return kept, cleared
 
     def step(self, offset):
         self.active = Config(registers_to_taps(self.align[0], self.align[1]),
@@ -682,8 +741,10 @@ class Detector:
         for (bank, p), terms in updates.items():
             row = self.row(result.offset, p)
             current = self.stats[bank][row]
-            if current is not None:
+            if isinstance(current, list):
                 self.stats[bank][row] = [x + y for x, y in zip(current, terms)]
+            else:
+                self.stats[bank][row] = None
         self.sticky |= STATUS_PASS_DONE
         if output.sync_found:
             self.sticky |= STATUS_SYNC_FOUND

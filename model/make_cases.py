@@ -10,15 +10,23 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import channel
 from kd_model import (OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR, OP_STATS_READ,
                       OP_STEP, PARAM_FIELDS, REG_ALIGN0_HI, REG_ALIGN0_LO, REG_ALIGN1_HI, REG_ALIGN1_LO, REG_DATA_LEN,
-                      REG_DELAY, REG_ID, REG_STATUS, REG_SYNC_MARK, REG_SYNC_POS, RESET_SYNC_MARK, RESET_TAPS,
-                      STATUS_ARMED, SYNC_KINDS, Detector, ParamRecord, first_joint, header, pack_words, pass_slots,
-                      run_datapath, sync_capture_slot, taps_to_registers)
+                      REG_DELAY, REG_ID, REG_STATUS, REG_SYNC_MARK, REG_SYNC_POS, RESET_KINDS, RESET_SYNC_MARK,
+                      RESET_TAPS, STATUS_ARMED, SYNC_KINDS, Detector, Either, ParamRecord, first_joint, header,
+                      pack_words, pass_slots, run_datapath, sync_capture_slot, taps_to_registers)
+
+DIV4_KINDS = ("rst_div4", "rst_all")
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
 DRAIN = 64
 LOAD_WAIT = 32
 RESET_LENGTH = 16
+
+# sweep windows of a reset against a statistics command, in ck_div2 cycles from the ck_div4 edge that takes its
+# word (the derivation is in the cases README), which the bench checks against the same command without a reset
+SWEEP_READ = 56
+SWEEP_ROW = 24
+SWEEP_EVERY = 148
 
 
 @dataclass
@@ -132,6 +140,38 @@ class Case:
                 if before[bank][row] != [0] * 15:
                     self.detector.stats[bank][row] = None
 
+    def stats_reset(self, word, kind, cycle):
+        # the command with a reset started in the given ck_div2 cycle, then an access in the first ck_div4 cycle
+        # after the reset pin rises
+        self.wait(0)
+        self.lines.append("H 1")
+        self.lines.append("C %08x" % word)
+        responses, cut = self.detector.stats_command_reset(kind, word)
+        for response in responses:
+            self.lines.append("%s %08x" % ("Q" if cut else "R", response))
+        self.lines.append("T %s %d %d" % (kind, RESET_LENGTH, cycle))
+        self.lines.append("H 0")
+        return cut
+
+    def stats_window(self, word, window):
+        # the same command without a reset, and the check that it ends inside the sweep
+        self.wait(0)
+        self.lines.append("H 1")
+        self.send(word)
+        self.reg_read(REG_STATUS)
+        self.lines.append("K %d" % window)
+        self.lines.append("H 0")
+
+    def read_row(self, bank, row):
+        word = header(OP_STATS_READ, (bank << 7) | row)
+        if not isinstance(self.detector.stats[bank][row], Either):
+            return self.send(word)
+        kept, cleared = self.detector.read_either(word)
+        self.lines.append("C %08x" % word)
+        for first, second in zip(kept, cleared):
+            self.lines.append("U %08x %08x" % (first, second))
+        return kept
+
     def reg_write(self, address, value, ignored=0):
         self.send(header(OP_REG_WRITE, address | (ignored << 8)))
         self.send(value & 0x7FFFFFFF)
@@ -211,7 +251,7 @@ class Case:
                               detector.sync_mark, detector.data_len)[4]
         return output.sync_pos == signal.expected_sync
 
-    def run(self, make, injection=None, drain=True, more=(), race=None, gap=None):
+    def run(self, make, injection=None, drain=True, more=(), race=None, gap=None, command=None):
         for attempt in range(20):
             signal = make(attempt)
             if self.check(signal, injection):
@@ -243,8 +283,11 @@ class Case:
             alternative = self.other.run_pass(signal.samples0, signal.samples1)
             assert alternative.groups == result.groups and alternative.updates == result.updates, self.name
         for slot, kind, _ in more:
-            assert slot == injection[0] and result.aborted, (self.name, "further injections join an abort")
-            self.detector.inject(kind, in_pass=True)
+            joins = result.aborted or not result.started
+            assert slot >= injection[0] and joins, (self.name, "further injections join an abort")
+            self.detector.inject(kind, in_pass=result.started)
+        if command is not None:
+            self.waiting_command(command, (injection,) + tuple(more))
         self.lines.append("P %d %d %d" % (len(signal.samples0), result.first_joint, result.sync_pos))
         for x0, x1 in zip(signal.samples0, signal.samples1):
             self.sample_lines.append("%03x %03x" % (x0 & 0x3FF, x1 & 0x3FF))
@@ -263,6 +306,20 @@ class Case:
         if drain:
             self.drain()
         return result
+
+    def waiting_command(self, command, injections):
+        # a statistics command taken during the P event, before the resets that fall while it waits; it runs once
+        # their abort has ended, after the pass and with the pass's rows as the abort left them, unless a ck_div4
+        # reset ends it
+        slot, word = command
+        later = [kind for start, kind, _ in injections if start > slot]
+        assert later, (self.name, "no reset falls while the command waits")
+        assert not any(kind in DIV4_KINDS for start, kind, _ in injections if start <= slot), self.name
+        cut = any(kind in DIV4_KINDS for kind in later)
+        responses = self.detector.cut_command(word) if cut else self.detector.word(word)
+        self.lines.append("W %d %08x" % (slot, word))
+        for response in responses:
+            self.lines.append("%s %08x" % ("Q" if cut else "R", response))
 
     def last_group_slot(self, result):
         count = len(result.output.groups)
@@ -297,11 +354,11 @@ def seeded(case, label):
 
 
 def signal_pass(case, setup, delay, lead, data_count, label, injection=None, drain=True, more=(), race=None,
-                gap=None, **options):
+                gap=None, command=None, **options):
     def make(attempt):
         rng = seeded(case, "%s/%d" % (label, attempt))
         return make_signal(rng, setup, delay, lead, data_count, **options)
-    return case.run(make, injection, drain, more, race, gap)
+    return case.run(make, injection, drain, more, race, gap, command)
 
 
 def standard_pass(case, setup, delay, lead, data_len, label, injection=None, drain=True, more=(), **options):
@@ -738,6 +795,8 @@ def build_reset_one(kind):
     if kind == "rst_div4":
         reset_in_statistics_clear(case)
         late_abort(case, setup, ("rst_div4",))
+    if kind in ("rst_in", "rst_div2"):
+        waiting_statistics(case, kind, 6, 1)
     return case
 
 
@@ -837,7 +896,78 @@ def build_reset_all():
     for p in (1, 14):
         for bank in range(2):
             case.stats_read(bank, (7 << 4) | p)
+
+    waiting_statistics(case, "rst_all", 7, 2)
     return case
+
+
+WAITING_BEHIND = ("pass", "abort")
+WAITING_COMMANDS = ("read", "row", "every")
+WAITING_GAPS = {"read": 12, "row": 64, "every": 256}
+
+
+def waiting_statistics(case, kind, offset, other, behinds=WAITING_BEHIND, commands=WAITING_COMMANDS):
+    # a statistics command that waits, behind a pass or behind the abort of a reset of another domain, when the
+    # reset falls; a pass at offset other fills rows first, and a pass at offset is the one that the reset aborts
+    setup = setup_for(offset)
+    case.write_offset(setup_for(other))
+    held = "rst_in" if kind == "rst_div2" else "rst_div2"
+    index = 0
+    for behind in behinds:
+        for command in commands:
+            case.stats_clear(every=True)
+            fill(case, other, 120, "waiting%d/fill" % index)
+            known = filled_rows(case, (other,))
+            bank, row = known[index % len(known)]
+            if command == "read":
+                word = header(OP_STATS_READ, (bank << 7) | row)
+                checked = [(bank, row)]
+            elif command == "row" and behind == "pass":
+                target = (offset << 4) | (3 * index) % 16
+                word = header(OP_STATS_CLEAR, (bank << 7) | target)
+                checked = [(bank, target), (bank, row)]
+            elif command == "row":
+                word = header(OP_STATS_CLEAR, (bank << 7) | row)
+                checked = [(bank, row), (1 - bank, row)]
+            else:
+                word = header(OP_STATS_CLEAR, 0x100)
+                checked = [(side, (offset << 4) | p) for side in range(2) for p in (0, 15)] + known[:2]
+
+            label = "waiting%d/%s" % (index, behind)
+            if behind == "pass":
+                # the word is taken in mid-pass, and the reset ends with the pass's last slot
+                delay = 8 * index + 3
+                length = signal_length(delay, 300, index % 4)
+                standard_pass(case, setup, delay, index & 1, 0, label,
+                              injection=(length - RESET_LENGTH, kind, RESET_LENGTH), drain=False, data_count=300,
+                              sync_slot=index % 4, command=(length - RESET_LENGTH - WAITING_GAPS[command], word))
+            else:
+                # the word is taken while another domain's reset is held, once the synchronizer and the retiming
+                # have passed it on to ck_div4, and the reset falls before that one is released
+                idle_pass(case, injection=(0, held, 2 * RESET_LENGTH),
+                          more=((24 + index % 4, kind, RESET_LENGTH),), command=(12, word))
+            index += 1
+
+            case.reg_read(REG_STATUS)
+            for bank, row in checked:
+                if case.detector.stats[bank][row] is not None:
+                    case.read_row(bank, row)
+            case.reg_read(REG_STATUS)
+            if kind in DIV4_KINDS:
+                case.stats_clear(every=True)
+            case.clear_status()
+
+
+def idle_pass(case, injection, more, command):
+    # a P event while the block is disarmed, whose samples are dropped, carrying the injections and a command word;
+    # it ends as the last reset is released
+    length = max(start + length for start, _, length in (injection,) + more)
+    assert not case.detector.armed, case.name
+
+    def make(attempt):
+        return Signal([0] * length, [0] * length, None, 0, 0, 0, None)
+
+    return case.run(make, injection, False, more, command=command)
 
 
 def build_div_sync():
@@ -868,18 +998,10 @@ def build_div_sync():
     for p in (6, 9):
         for bank in range(2):
             case.stats_read(bank, (2 << 4) | p)
-    return case
-
-
-def build_div_sync_early():
-    case = Case("div_sync_early")
-    case.prologue()
-    setup = setup_for(2)
-    case.write_offset(setup)
-    case.clear_status()
 
     # a rise captured in each of the first twenty slots of a pass; those at slots 2, 6, 10 and so on find the phases
     # agreeing, the others move the phase and abort the pass before joint sample 16, so no row may change
+    case.stats_clear(every=True)
     delays = (0, 3, 6, 1, 4, 0, 2, 5, 7, 1, 0, 3, 6, 2, 5, 0, 4, 1, 7, 3)
     for slot, delay in enumerate(delays):
         kind = next(kind for kind in SYNC_KINDS if sync_capture_slot(slot, kind) == slot)
@@ -895,6 +1017,96 @@ def build_div_sync_early():
     for p in (0, 5, 10, 15):
         for bank in range(2):
             case.stats_read(bank, (2 << 4) | p)
+    return case
+
+
+def sweep(window, whole):
+    if whole:
+        return list(range(window))
+    return sorted(set(range(12)) | set(range(12, window - 12, 8)) | set(range(window - 12, window)))
+
+
+def sweep_plan(whole):
+    # start cycles of each window; the read and one-row windows are short enough to sweep whole in every run
+    return {"read": sweep(SWEEP_READ, True), "row": sweep(SWEEP_ROW, True), "every": sweep(SWEEP_EVERY, whole)}
+
+
+def filled_rows(case, offsets):
+    rows = []
+    for offset in offsets:
+        for p in range(16):
+            for bank in range(2):
+                fields = case.detector.stats[bank][(offset << 4) | p]
+                if isinstance(fields, list) and fields[0]:
+                    rows.append((bank, (offset << 4) | p))
+    return rows
+
+
+def fill(case, offset, data_count, label):
+    setup = setup_for(offset)
+    standard_pass(case, setup, 4 * offset, offset & 1, data_count, label, sync_slot=offset % 4)
+
+
+def build_reset_stats(name="reset_stats", whole=False):
+    case = Case(name)
+    plan = sweep_plan(whole)
+    case.prologue()
+    for offset in range(8):
+        case.write_offset(setup_for(offset))
+
+    # reads of rows that hold data, each followed by the same read without a reset
+    for offset in (1, 2, 3, 4):
+        fill(case, offset, 300, "fill%d" % offset)
+    rows = filled_rows(case, (1, 2, 3, 4))
+    assert len(rows) >= 4 * SWEEP_ROW + 1, len(rows)
+    bank, row = rows[0]
+    case.stats_window(header(OP_STATS_READ, (bank << 7) | row), SWEEP_READ)
+    index = 0
+    for kind in RESET_KINDS:
+        for cycle in plan["read"]:
+            bank, row = rows[index % len(rows)]
+            index += 1
+            case.stats_reset(header(OP_STATS_READ, (bank << 7) | row), kind, cycle)
+            case.reg_read(REG_STATUS)
+            case.read_row(bank, row)
+            case.reg_read(REG_STATUS)
+
+    # one-row clears, each of its own row, then that row and the same row of the other bank
+    bank, row = rows.pop()
+    case.stats_window(header(OP_STATS_CLEAR, (bank << 7) | row), SWEEP_ROW)
+    index = 0
+    for kind in RESET_KINDS:
+        for cycle in plan["row"]:
+            bank, row = rows[index]
+            index += 1
+            case.stats_reset(header(OP_STATS_CLEAR, (bank << 7) | row), kind, cycle)
+            case.reg_read(REG_STATUS)
+            case.read_row(bank, row)
+            case.read_row(1 - bank, row)
+            case.reg_read(REG_STATUS)
+
+    # clears of every row, each after a short pass that fills rows of one offset, which are then read
+    case.stats_clear(every=True)
+    fill(case, 0, 40, "every")
+    case.stats_window(header(OP_STATS_CLEAR, 0x100), SWEEP_EVERY)
+    index = 0
+    for kind in RESET_KINDS:
+        for cycle in plan["every"]:
+            offset = index % 8
+            index += 1
+            fill(case, offset, 40, "every%d" % index)
+            rows = filled_rows(case, (offset,))
+            checked = []
+            for bank in range(2):
+                own = [row for row_bank, row in rows if row_bank == bank]
+                checked += [(bank, own[0]), (bank, own[-1])]
+            cut = case.stats_reset(header(OP_STATS_CLEAR, 0x100), kind, cycle)
+            case.reg_read(REG_STATUS)
+            for bank, row in checked:
+                case.read_row(bank, row)
+            case.reg_read(REG_STATUS)
+            if cut:
+                case.stats_clear(every=True)
     return case
 
 
@@ -981,8 +1193,9 @@ BUILDERS = {
     "reset_div4": lambda: build_reset_one("rst_div4"),
     "reset_all": build_reset_all,
     "div_sync": build_div_sync,
-    "div_sync_early": build_div_sync_early,
     "metrics": build_metrics,
+    "reset_stats": build_reset_stats,
+    "reset_stats_full": lambda: build_reset_stats("reset_stats_full", whole=True),
 }
 
 
@@ -992,13 +1205,17 @@ PURPOSES = {
     "sync_slots": "sync mark in each slot, partial last group, other mark, exact end, sync miss, short pass",
     "commands": "every command and register, masks, ignored header bits, W1C, framing errors, lost counter",
     "collisions": "requests that meet on one resource, statistics commands while armed and against a pass start",
-    "reset_in": "rst_ck_in_n alone in mid-pass and idle, a clean pass, steps right after idle resets",
-    "reset_div2": "rst_ck_div2_n in mid-pass and idle, steps right after it, also late in a pass",
+    "reset_in": "rst_ck_in_n alone in mid-pass and idle, a clean pass, steps right after idle resets, waiting "
+                "statistics commands",
+    "reset_div2": "rst_ck_div2_n in mid-pass and idle, steps right after it, also late in a pass, waiting statistics "
+                  "commands",
     "reset_div4": "rst_ck_div4_n in mid-pass and idle, in a parameter write and in statistics commands",
-    "reset_all": "the resets together and alone at minimum length, in each ck_in cycle of a group",
-    "div_sync": "div_sync rises at each counter value, idle and in mid-pass",
-    "div_sync_early": "a div_sync rise in each of the first 20 slots of a pass, each followed by a clean pass",
+    "reset_all": "the resets together and alone at minimum length, in each ck_in cycle of a group, waiting "
+                 "statistics commands",
+    "div_sync": "div_sync rises at each counter value, idle, in mid-pass and in each of the first 20 slots of a pass",
     "metrics": "random records and samples, so that decisions rest on the exact metrics, then the longest pass",
+    "reset_stats": "each reset alone and all three at minimum length in each ck_div2 cycle of statistics commands",
+    "reset_stats_full": "reset_stats with a clear of every row swept in every ck_div2 cycle of its window",
 }
 
 README = """Bench cases
@@ -1024,31 +1241,46 @@ stimulus.txt holds one event a line, executed in order.
 
 .. table:: Events
 
-   ===================== ==========================================================================================
-   line                  event
-   ===================== ==========================================================================================
-   ``C hhhhhhhh``        send the word on cmd_in, waiting for cmd_in_ready
-   ``R hhhhhhhh``        the next word on cmd_out must equal this word
-   ``Y n hhhhhhhh``      the same, but only if P event n of the run (from 0) started a pass
-   ``N n hhhhhhhh``      the same, but only if P event n started none
-   ``I n``               wait until every response listed so far has arrived, then n more ck_div4 cycles
-   ``D n``               wait n ck_div4 cycles without activity
-   ``P len j0 spos``     from the next group boundary, hold rdr_valid high for len slots with the next len lines of
-                         samples.txt, then low; j0 is the pass's J0 and spos the sync position i_s, or -1
-   ``S slot kind dur``   inject at sample slot ``slot`` of the next P, counted from its slot 0 (negative: before it)
-   ``A kind dur``        inject now, once the previous events have completed
-   ``E``                 end of the run
-   ===================== ==========================================================================================
+   ======================= ==========================================================================================
+   line                    event
+   ======================= ==========================================================================================
+   ``C hhhhhhhh``          send the word on cmd_in, waiting for cmd_in_ready
+   ``R hhhhhhhh``          the next word on cmd_out must equal this word
+   ``Y n hhhhhhhh``        the same, but only if P event n of the run (from 0) started a pass
+   ``N n hhhhhhhh``        the same, but only if P event n started none
+   ``Q hhhhhhhh``          a word of a response that the next T line may cut (see below)
+   ``U hhhhhhhh gggggggg`` the next word must equal h if its row is as it was, g if it was cleared (see below)
+   ``I n``                 wait until every response listed so far has arrived, then n more ck_div4 cycles
+   ``D n``                 wait n ck_div4 cycles without activity
+   ``P len j0 spos``       from the next group boundary, hold rdr_valid high for len slots with the next len lines of
+                           samples.txt, then low; j0 is the pass's J0 and spos the sync position i_s, or -1
+   ``S slot kind dur``     inject at sample slot ``slot`` of the next P, counted from its slot 0 (negative: before it)
+   ``W slot hhhhhhhh``     offer the word on cmd_in from sample slot ``slot`` of the next P; it must be taken before
+                           the injections of that P that start after ``slot``
+   ``A kind dur``          inject now, once the previous events have completed
+   ``T kind dur k``        inject from ck_div2 cycle k after the ck_div4 edge that took the last C word
+   ``K n``                 the last C word must have been taken less than n ck_div2 cycles after the one before it
+   ``H n``                 hold cmd_out_ready high (1), or return it to the run's backpressure (0)
+   ``E``                   end of the run
+   ======================= ==========================================================================================
 
 An injection of kind rst_in, rst_div2 or rst_div4 holds that reset pin low for dur ck_in cycles, and rst_all holds
-all three. Kind syncN is a div_sync pulse of dur ck_in cycles whose rise finds the divider counter at N in the
-cycle after the port register captures it, so sync0 finds the phases agreeing. Inside a pass the rise is captured
-at the first slot from ``slot`` at which the counter reads N then (slot s gives (s + 2) mod 4), and one that moves
-the phase is never captured before slot 0. A P line that follows a STEP is always preceded by a STATUS read that
+all three. Injections of one P may overlap on a pin, which then rises when the last of them ends. Kind syncN is a
+div_sync pulse of dur ck_in cycles whose rise finds the divider counter at N in the cycle after the port register
+captures it, so sync0 finds the phases agreeing. Inside a pass the rise is captured at the first slot from ``slot``
+at which the counter reads N then (slot s gives (s + 2) mod 4), and one that moves the phase is never captured
+before slot 0. A P line that follows a STEP is always preceded by a STATUS read that
 shows the block armed, and a STATUS or SYNC_POS read after a pass is always preceded by a drain of 64 ck_div4
 cycles, so no expected word depends on the exact cycle of a command. The exception is a command sent on purpose
 against a pass start, with the P event 0 to 3 ck_div4 cycles behind it. A P line right after a C line starts in
 the ck_div4 cycle in which that word is taken. The words that depend on the outcome are given as Y and N lines.
+
+Consecutive Q lines are the words of a response that a ck_div4 reset ends. The words that arrive before that
+reset's pin rises must match the leading Q lines in order, and no word of the response may come after it, so a
+received word that matches no further Q line is compared with the next R line. Consecutive U lines are the words of
+one statistics read of a row that a cut clear leaves either cleared or as it was, and every word of the row must
+take the same side. With the option +keep_going the bench counts every wrong response word instead of stopping at
+the first, and the run still fails.
 
 samples.txt holds one line per slot of every P event: rdr0_sample and rdr1_sample as three hex digits each
 (10-bit two's complement).
@@ -1061,6 +1293,69 @@ abort came before joint sample 16 of the pass, before any decision, which leaves
 a command meets at its start lists its groups followed by ``?``, and either gives exactly those groups or none.
 The bench takes it as started at its first group, and as started none when no group has come 48 ck_div4 cycles
 after its last slot. Y and N words wait until then.
+
+Resets against statistics commands
+----------------------------------
+
+The reset_stats run starts each reset alone and all three together, held for the minimum length of 16 ck_in
+cycles, in each ck_div2 cycle of a statistics command. The bench cannot see the request, so the cycles are counted
+from the ck_div4 edge that takes the command's header, which comes before the request rises. The specification
+puts no figure on the handshake, so each window is derived from the work that the command does after it:
+
+.. table:: Sweep windows
+
+   =================== ========= =====================================================================
+   command             window    derivation (ck_div2 cycles)
+   =================== ========= =====================================================================
+   STATS_READ          56        header and 17 payload words at one per ck_div4 cycle (36), and 20
+   one-row STATS_CLEAR 24        one row (2 or fewer), and 20
+   STATS_CLEAR of all  148       128 rows of each bank at one per ck_div2 cycle (128), and 20
+   =================== ========= =====================================================================
+
+The 20 ck_div2 cycles cover the request, the acknowledge and the registers at the region boundary. Each sweep is
+preceded by the same command without a reset, followed by a STATUS read, and a K line fails the run if the command
+ended (the STATUS read was taken) outside the window, so the sweep reaches past its last word or last row cleared.
+cmd_out_ready is held high from each swept command to the end of its reset, so the windows hold with
+backpressure too.
+
+A read and a one-row clear are swept in every cycle of their windows. In reset_stats, a clear of every row is swept
+in its first and last 12 cycles and in every 8th cycle between (40 of 148), because each case needs a pass to fill
+rows first and the whole window would take the run past its time budget. The run reset_stats_full is the same run
+with the clear of every row swept in all 148 cycles. It takes about three times as long, so it is not one of the
+sign-off bench's runs and is run on its own in the simulator.
+
+Every case is followed by a STATUS read offered in the first ck_div4 cycle after the reset pin rises, a statistics
+read that must complete with its data checked, and a second STATUS read that shows STATUS.stats_cut fallen. A read
+is read again from the same row. A one-row clear reads its row and the same row of the other bank, and each row is
+used by one case only, after passes at offsets 1 to 4 have filled it. A clear of every row comes after a short pass
+at one offset (offsets 0 to 7 in turn) and reads the first and the last filled row of that offset in each bank. A
+ck_div4 reset, alone or with the others, makes a read a Q group and leaves each row of a clear either way (U lines),
+and a clear of every row then follows to bring the rows back to known contents.
+
+Statistics commands that wait
+-----------------------------
+
+A statistics command that is taken while a pass runs, or while rst_ck_in_n or rst_ck_div2_n is low, waits until
+the pass has drained and the abort has ended. The runs reset_in, reset_div2 and reset_all each let their own reset
+(all three together in reset_all) fall, at the minimum length, while a read, a one-row clear or a clear of every row
+waits. Each command waits in two ways:
+
+* Behind a pass. The reset starts 16 slots before the end of the pass and aborts it, so its pin rises with the
+  pass's last slot. The word is offered 12 (read), 64 (one-row clear) or 256 (clear of every row) slots before the
+  reset. A one-row clear names a row of the aborted pass's offset, and a read names a row that an earlier pass at
+  another offset filled.
+* Behind another reset. With the block disarmed, the reset of another domain (rst_ck_in_n in reset_div2,
+  rst_ck_div2_n in the others) is held for 32 ck_in cycles, and the word is taken 16 cycles after it falls, once
+  the two synchronizer stages and the retiming into ck_div4 have passed it on. The run's reset falls 24 to 27 cycles
+  after the other one, so in reset_all rst_ck_div2_n stays low until all three are released.
+
+rst_ck_in_n and rst_ck_div2_n alone let the command complete once the abort has ended, so a read returns the row's
+content and a clear leaves zeros, also in a row of the aborted pass. With all three the command ends as under
+rst_ck_div4_n alone (Q lines for a read, U lines for the rows of a clear). Each case is followed by a STATUS read
+offered in the first ck_div4 cycle after the reset pin rises, by statistics reads with their data checked, and by a
+second STATUS read. A read is read again. A one-row clear is followed by reads of its row and of a row that it did
+not name, and a clear of every row by reads of four rows of the aborted pass's offset and two rows that held data.
+Rows of the aborted pass that no clear has reached are not read.
 
 Signals
 -------
@@ -1104,7 +1399,7 @@ def main():
         case.write()
         rate = case.errors / case.bits if case.bits else 0.0
         words_in = sum(line.startswith("C") for line in case.lines)
-        words_out = sum(line.startswith(("R", "Y")) for line in case.lines)
+        words_out = sum(line.startswith(("R", "Y", "Q", "U")) for line in case.lines)
         groups = sum(len(result.groups) for result in case.passes)
         rows.append((name, len(case.passes), "{:,}".format(case.slots()), "{:,}".format(groups),
                      "{:,}".format(words_in), "{:,}".format(words_out), PURPOSES[name]))

@@ -7,11 +7,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel
 import make_cases
-from kd_model import (MASK16, OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR,
-                      OP_STATS_READ, OP_STEP, REG_DATA_LEN, REG_ID, REG_STATUS, REG_SYNC_MARK, STATS_FIELDS, Config,
-                      Detector, ParamRecord, acs, align, best_state, detect, first_joint, header, joint_samples,
-                      modulo_less, output_groups, pack_stats, pack_words, pass_slots, pattern_metrics,
-                      run_datapath, sat, statistics, sync_capture_slot, taps_to_registers, unpack_stats, unpack_words)
+from kd_model import (MASK16, OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR, OP_STATS_READ,
+                      OP_STEP, REG_DATA_LEN, REG_ID, REG_STATUS, REG_SYNC_MARK, STATS_FIELDS, Config, Detector, Either,
+                      ParamRecord, UnknownContent, acs, align, best_state, detect, first_joint, header, joint_samples,
+                      modulo_less, output_groups, pack_stats, pack_words, pass_slots, pattern_metrics, run_datapath,
+                      sat, statistics, sync_capture_slot, taps_to_registers, unpack_stats, unpack_words)
 
 EXAMPLE = ParamRecord(ta0=100, ta1=-100, tb0=50, tb1=-50, tpa=20, tpb=-30, paa=32, pab=-16, pba=8, pbb=64,
                       laa=16, lba=-8, lbb=32, bias0=5, bias1=7)
@@ -272,7 +272,7 @@ class Commands(unittest.TestCase):
 
     def test_reset_values(self):
         detector = Detector()
-        expected = {REG_ID: 0x4B440110, REG_STATUS: 0x4, REG_SYNC_MARK: 0x4F1B, REG_DATA_LEN: 0x8000, 0x04: 0,
+        expected = {REG_ID: 0x4B440210, REG_STATUS: 0x80004, REG_SYNC_MARK: 0x4F1B, REG_DATA_LEN: 0x8000, 0x04: 0,
                     0x10: 0x400000, 0x11: 0, 0x12: 0x400000, 0x13: 0, 0x14: 0}
         for address, value in expected.items():
             self.assertEqual(detector.word(header(OP_REG_READ, address)), [header(OP_REG_READ, address), value])
@@ -284,11 +284,13 @@ class Commands(unittest.TestCase):
         self.run_words(detector, [header(OP_REG_WRITE, 0x14), 0x7FFFFFFF])
         self.assertEqual(detector.read_register(0x14), 0x7FF)
         self.run_words(detector, [header(OP_REG_WRITE, REG_ID), 0])
-        self.assertEqual(detector.read_register(REG_ID), 0x4B440110)
+        self.assertEqual(detector.read_register(REG_ID), 0x4B440210)
         self.run_words(detector, [header(OP_REG_WRITE, REG_STATUS), 0x3])
-        self.assertEqual(detector.status(), 0x4)
+        self.assertEqual(detector.status(), 0x80004)
         self.run_words(detector, [header(OP_REG_WRITE, REG_STATUS), 0x4])
-        self.assertEqual(detector.status(), 0x0)
+        self.assertEqual(detector.status(), 0x80000)
+        self.run_words(detector, [header(OP_REG_WRITE, REG_STATUS), 0x7FFFFFFF])
+        self.assertEqual(detector.status(), 0x80000)
 
     def test_framing_and_lost(self):
         detector = Detector()
@@ -332,7 +334,7 @@ class Commands(unittest.TestCase):
         detector.word(header(OP_REG_WRITE, 0x14))
         detector.word(5 | (1 << 10))
         detector.word(header(OP_STEP, 2 | 0x100))
-        self.assertEqual(detector.status(), 0x4 | 0x1 | (2 << 16))
+        self.assertEqual(detector.status(), 0x80000 | 0x4 | 0x1 | (2 << 16))
         self.assertEqual(detector.active.delay, 5)
         self.assertEqual(detector.active.lead, 1)
         detector.word(header(OP_STATS_CLEAR, 0x100))
@@ -340,6 +342,188 @@ class Commands(unittest.TestCase):
         self.assertEqual(len(responses), 18)
         self.assertEqual(responses[0], header(OP_STATS_READ, 0xA1))
         self.assertEqual(responses[1:], [0] * 17)
+
+    def test_stats_cut(self):
+        detector = Detector()
+        self.assertEqual(detector.status() & 0x80000, 0x80000)
+        detector.word(header(OP_REG_READ, REG_STATUS))
+        self.assertEqual(detector.status() & 0x80000, 0x80000)
+        detector.word(header(OP_STATS_CLEAR, 0x100))
+        self.assertEqual(detector.status() & 0x80000, 0)
+        for kind in ("rst_in", "rst_div2", "sync1"):
+            detector.inject(kind)
+            self.assertEqual(detector.status() & 0x80000, 0, kind)
+        for kind, command in (("rst_div4", header(OP_STATS_READ, 0x85)), ("rst_all", header(OP_STATS_CLEAR, 0x05))):
+            detector.inject(kind)
+            self.assertEqual(detector.status() & 0x80000, 0x80000, kind)
+            detector.word(header(OP_REG_WRITE, REG_STATUS))
+            detector.word(0x7FFFFFFF)
+            detector.word(header(OP_REG_READ, REG_ID))
+            self.assertEqual(detector.status() & 0x80000, 0x80000, kind)
+            detector.word(command)
+            self.assertEqual(detector.status() & 0x80000, 0, kind)
+
+    def test_reset_during_statistics(self):
+        detector = Detector()
+        detector.stats = [[[0] * 15 for _ in range(128)] for _ in range(2)]
+        row = list(range(1, 16))
+        detector.stats[1][0x21] = list(row)
+        detector.stats[0][0x05] = list(row)
+        read = header(OP_STATS_READ, 0x80 | 0x21)
+        full = detector.word(read)
+        for kind in ("rst_in", "rst_div2"):
+            responses, cut = detector.stats_command_reset(kind, read)
+            self.assertEqual((responses, cut), (full, False))
+            self.assertEqual(detector.status() & 0x80000, 0)
+        responses, cut = detector.stats_command_reset("rst_div4", read)
+        self.assertEqual((responses, cut), (full, True))
+        self.assertEqual(detector.status(), 0x80004)
+        self.assertEqual(detector.stats[1][0x21], row)
+
+        # a cut clear leaves each named row either way, and only those
+        responses, cut = detector.stats_command_reset("rst_all", header(OP_STATS_CLEAR, 0x80 | 0x21))
+        self.assertEqual((responses, cut), ([], True))
+        self.assertIsInstance(detector.stats[1][0x21], Either)
+        self.assertEqual(detector.stats[0][0x05], row)
+        kept, cleared = detector.read_either(read)
+        self.assertEqual(kept, full)
+        self.assertEqual(cleared, [read] + [0] * 17)
+        self.assertEqual(detector.status() & 0x80000, 0)
+        with self.assertRaises(UnknownContent):
+            detector.word(read)
+        detector.stats_command_reset("rst_div4", header(OP_STATS_CLEAR, 0x100))
+        self.assertIsInstance(detector.stats[0][0x05], Either)
+        self.assertEqual(detector.stats[0][0x06], [0] * 15)
+        detector.stats_command_reset("rst_div2", header(OP_STATS_CLEAR, 0x100))
+        self.assertEqual(detector.stats[0][0x05], [0] * 15)
+        self.assertEqual(detector.stats[1][0x21], [0] * 15)
+
+    def test_sweep_cycles(self):
+        self.assertEqual(make_cases.sweep(24, True), list(range(24)))
+        cycles = make_cases.sweep(148, False)
+        self.assertEqual(len(cycles), 40)
+        self.assertEqual(cycles[:14], list(range(13)) + [20])
+        self.assertEqual(cycles[-13:], [132] + list(range(136, 148)))
+
+    def test_sweep_plans(self):
+        sampled = make_cases.sweep_plan(False)
+        full = make_cases.sweep_plan(True)
+        self.assertEqual(full, {"read": list(range(56)), "row": list(range(24)), "every": list(range(148))})
+        self.assertEqual((sampled["read"], sampled["row"]), (full["read"], full["row"]))
+        self.assertEqual(sampled["every"], make_cases.sweep(148, False))
+
+    def test_cut_command(self):
+        detector = Detector()
+        detector.stats = [[[0] * 15 for _ in range(128)] for _ in range(2)]
+        row = list(range(1, 16))
+        detector.stats[0][0x31] = list(row)
+        detector.stats[1][0x31] = list(row)
+        detector.stats[1][0x32] = None
+        detector.word(header(OP_STATS_CLEAR, 0x7F))
+        read = header(OP_STATS_READ, 0x80 | 0x31)
+        full = detector.word(read)
+        detector.inject("rst_div4")
+        self.assertEqual(detector.cut_command(read), full)
+        self.assertEqual(detector.status(), 0x80004)
+        self.assertEqual(detector.cut_command(header(OP_STATS_CLEAR, 0x31)), [])
+        self.assertEqual(detector.stats[0][0x31], Either(row))
+        self.assertEqual(detector.stats[1][0x31], row)
+        detector.cut_command(header(OP_STATS_CLEAR, 0x100))
+        self.assertEqual(detector.stats[1][0x31], Either(row))
+        self.assertEqual(detector.stats[0][0x31], Either(row))
+        self.assertIsNone(detector.stats[1][0x32])
+        self.assertEqual(detector.stats[0][0x33], [0] * 15)
+        self.assertEqual(detector.status(), 0x80004)
+
+
+def waiting_case(kind, behind, command):
+    case = make_cases.Case("waiting")
+    case.prologue()
+    case.clear_status()
+    case.write_offset(make_cases.setup_for(6))
+    make_cases.waiting_statistics(case, kind, 6, 1, (behind,), (command,))
+    return case
+
+
+class Waiting(unittest.TestCase):
+    def command_lines(self, case):
+        index = next(i for i, line in enumerate(case.lines) if line.startswith("W"))
+        slot, word = case.lines[index].split()[1:]
+        injections = []
+        at = index - 1
+        while case.lines[at].startswith("S"):
+            _, start, kind, length = case.lines[at].split()
+            injections.insert(0, (int(start), kind, int(length)))
+            at -= 1
+        responses = []
+        at = index + 1
+        while case.lines[at][0] in "RQ":
+            responses.append(case.lines[at])
+            at += 1
+        self.assertTrue(case.lines[at].startswith("P"))
+        return int(slot), int(word, 16), injections, responses, case.lines[at + 1:]
+
+    def test_read_behind_pass(self):
+        for kind in ("rst_in", "rst_div2", "rst_all"):
+            case = waiting_case(kind, "pass", "read")
+            slot, word, injections, responses, after = self.command_lines(case)
+            self.assertEqual(word >> 27, 0x10 | OP_STATS_READ)
+            self.assertEqual(len(injections), 1)
+            start, injected, length = injections[0]
+            self.assertEqual((injected, length, start - slot), (kind, 16, 12))
+            self.assertEqual(len(responses), 18)
+            self.assertEqual({line[0] for line in responses}, {"Q"} if kind == "rst_all" else {"R"})
+            # the status read right after the reset shows the aborted pass, then the same read completes
+            self.assertEqual(after[0:2], ["C %08x" % header(OP_REG_READ, REG_STATUS),
+                                          "R %08x" % header(OP_REG_READ, REG_STATUS)])
+            status = int(after[2].split()[1], 16)
+            if kind == "rst_all":
+                self.assertEqual(status, 0x80004)
+            else:
+                self.assertEqual(status & 0xF0007, 0x60004)
+            self.assertEqual(after[3], "C %08x" % word)
+            self.assertEqual([line[2:] for line in after[4:22]], [line[2:] for line in responses])
+            # rows of the aborted pass stay unknown, until the clear that follows a ck_div4 reset
+            self.assertEqual(case.detector.stats[0][(6 << 4) | 5] is None, kind != "rst_all")
+
+    def test_clear_behind_pass(self):
+        case = waiting_case("rst_div2", "pass", "row")
+        slot, word, injections, responses, after = self.command_lines(case)
+        self.assertEqual(responses, [])
+        self.assertEqual(injections[0][0] - slot, 64)
+        target = word & 0xFF
+        self.assertEqual(target & 0x70, 6 << 4)
+        read = "C %08x" % header(OP_STATS_READ, target)
+        at = after.index(read)
+        self.assertEqual(after[at + 1:at + 19], ["R %08x" % header(OP_STATS_READ, target)] + ["R 00000000"] * 17)
+        self.assertIsNone(case.detector.stats[1 - (target >> 7)][target & 0x7F])
+
+        case = waiting_case("rst_all", "pass", "every")
+        slot, word, injections, responses, after = self.command_lines(case)
+        self.assertEqual(injections[0][0] - slot, 256)
+        self.assertTrue(any(line.startswith("U") for line in after))
+        self.assertFalse(any(line.startswith("C %08x" % header(OP_STATS_READ, 6 << 4)) for line in after))
+
+    def test_behind_abort(self):
+        for kind, held in (("rst_in", "rst_div2"), ("rst_div2", "rst_in"), ("rst_all", "rst_div2")):
+            case = waiting_case(kind, "abort", "row")
+            slot, word, injections, responses, after = self.command_lines(case)
+            self.assertEqual(injections, [(0, held, 32), (24, kind, 16)])
+            self.assertEqual(slot, 12)
+            pass_line = case.lines[case.lines.index("W %d %08x" % (slot, word)) + 1]
+            self.assertEqual(pass_line.split()[1], "40")
+            self.assertFalse(case.passes[-1].started)
+            read = header(OP_STATS_READ, word & 0xFF)
+            at = after.index("C %08x" % read)
+            status = int(after[2].split()[1], 16)
+            if kind == "rst_all":
+                # the cut clear leaves its row either way
+                self.assertTrue(all(line.startswith("U") for line in after[at + 1:at + 19]))
+                self.assertEqual(status, 0x80004)
+            else:
+                # no pass was in flight, so the resets set no flag, and the clear has run
+                self.assertEqual(after[at + 1:at + 19], ["R %08x" % read] + ["R 00000000"] * 17)
+                self.assertEqual(status & 0xF0007, 0x10000)
 
 
 class Passes(unittest.TestCase):
@@ -398,6 +582,7 @@ class Passes(unittest.TestCase):
             detector.params[(2 << 4) | p] = record.pack()
         detector.stats = [[[0] * 15 for _ in range(128)] for _ in range(2)]
         detector.write_register(REG_STATUS, 0xFC)
+        detector.stats_cut = False
         detector.data_len = 150
         detector.align = list(taps_to_registers(setup.taps[0]) + taps_to_registers(setup.taps[1]))
         detector.step(2)

@@ -60,7 +60,7 @@ module kd_command #(
   // is one short of the 48 cycles that the pipelines need
   localparam logic [5:0] DRAIN_CYCLES = 6'd47;
   localparam logic [14:0] ID_CODE = 15'h4B44;
-  localparam logic [7:0] ID_VERSION = 8'd1;
+  localparam logic [7:0] ID_VERSION = 8'd2;
 
   typedef enum logic [1:0] {
     PARSE_HEADER,
@@ -124,6 +124,7 @@ module kd_command #(
   logic         stats_start;
   logic         stats_stop;
   logic         stats_ack_seen;
+  logic         stats_cut;
   logic         rvalid_seen;
   logic         load_busy_seen;
   logic         load_done_seen;
@@ -267,6 +268,16 @@ module kd_command #(
       stats_ack_seen <= 1'b0;
     end else begin
       stats_ack_seen <= stats_ack;
+    end
+  end
+
+  // a ck_div4 reset ends any statistics command, read or clear, so the flag leaves reset set and stays set until
+  // the next statistics request
+  always_ff @(posedge clock) begin
+    if (reset_logic) begin
+      stats_cut <= 1'b1;
+    end else if (stats_request) begin
+      stats_cut <= 1'b0;
     end
   end
 
@@ -532,7 +543,7 @@ module kd_command #(
   assign cfg_lead = delay[10];
 
   // register read
-  assign status_value = {12'd0, active_offset, lost, flags, in_pass_seen, armed};
+  assign status_value = {11'd0, stats_cut, active_offset, lost, flags, in_pass_seen, armed};
 
   always_comb begin
     case (operand[7:0])

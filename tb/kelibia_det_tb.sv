@@ -62,11 +62,14 @@ module kelibia_det_tb;
   int unsigned seed = 0;
   bit          backpressure = 1'b0;
   bit          failed = 1'b0;
+  bit          keep_going = 1'b0;
+  int          mismatches = 0;
 
   // stimulus events, one entry per line
   byte         event_kind [$];
   int          event_line [$];
   logic [31:0] event_word [$];
+  logic [31:0] event_other [$];
   int          event_count [$];
   int          event_j0 [$];
   int          event_spos [$];
@@ -107,7 +110,29 @@ module kelibia_det_tb;
   int          expected_line [$];
   int          expected_pass [$];
   bit          expected_started [$];
+  byte         expected_kind [$];
+  logic [31:0] expected_other [$];
+  int          expected_group [$];
+  bit          expected_taken [$];
   int          expected_next = 0;
+
+  // responses that a reset may cut, and rows that a cut clear leaves either way
+  bit          cut_closed [$];
+  bit          cut_ended [$];
+  int          cut_words [$];
+  int          either_choice [$];
+  int          cut_fewest = 1000;
+  int          cut_most = -1;
+  int          rows_cleared = 0;
+  int          rows_kept = 0;
+  int          rows_same = 0;
+
+  // timed resets against statistics commands
+  int          word_taken_edge [$];
+  logic [31:0] word_taken [$];
+  string       reset_case = "";
+  int          reset_cases [string];
+  bit          hold_ready = 1'b0;
   logic [31:0] received_word [$];
   int          received_cycle [$];
   int          responses_checked = 0;
@@ -125,6 +150,9 @@ module kelibia_det_tb;
   bit          div4_reset_held = 1'b0;
   int          div4_reset_since = 0;
   int          div4_reset_released = -100;
+  int          in_holds = 1;
+  int          div2_holds = 1;
+  int          div4_holds = 1;
   int unsigned backpressure_state;
   int unsigned filler_state = 32'h2545_f491;
 
@@ -138,10 +166,23 @@ module kelibia_det_tb;
   task automatic fail(string reason);
     if (!failed) begin
       failed = 1'b1;
-      $display("BENCH FAIL %s: %s (at %0.3f ns, ck_in cycle %0d, ck_div4 cycle %0d)",
-               test_name, reason, $realtime, cycle, div4_count);
+      $display("BENCH FAIL %s: %s (at %0.3f ns, ck_in cycle %0d, ck_div4 cycle %0d)%s",
+               test_name, reason, $realtime, cycle, div4_count,
+               reset_case == "" ? "" : {", last reset case: ", reset_case});
       $finish;
     end
+  endtask
+
+  // with +keep_going a wrong response word is counted and the run goes on, so that one run shows every check
+  // that a design misses. The run still fails.
+  task automatic mismatch(string reason);
+    if (!keep_going) begin
+      fail(reason);
+      return;
+    end
+    mismatches++;
+    $display("BENCH FAIL %s: %s (at ck_in cycle %0d)%s", test_name, reason, cycle,
+             reset_case == "" ? "" : {", last reset case: ", reset_case});
   endtask
 
   // main clock
@@ -212,6 +253,7 @@ module kelibia_det_tb;
     string word;
     string injection;
     logic [31:0] value;
+    logic [31:0] other;
 
     open_file("stimulus.txt", handle);
     while ($fgets(line, handle) > 0) begin
@@ -224,13 +266,18 @@ module kelibia_det_tb;
         fail($sformatf("stimulus line %0d: event after E", line_number));
       end
       value = '0;
+      other = '0;
       count = 0;
       j0 = 0;
       spos = 0;
       slot = 0;
       injection = "";
       case (word)
-        "C", "R": fields = $sscanf(line, "%s %h", word, value) - 2;
+        "C", "R", "Q": fields = $sscanf(line, "%s %h", word, value) - 2;
+        "U": fields = $sscanf(line, "%s %h %h", word, value, other) - 3;
+        "K", "H": fields = $sscanf(line, "%s %d", word, count) - 2;
+        "T": fields = $sscanf(line, "%s %s %d %d", word, injection, count, slot) - 4;
+        "W": fields = $sscanf(line, "%s %d %h", word, slot, value) - 3;
         "Y", "N": fields = $sscanf(line, "%s %d %h", word, count, value) - 3;
         "I", "D": fields = $sscanf(line, "%s %d", word, count) - 2;
         "P": fields = $sscanf(line, "%s %d %d %d", word, count, j0, spos) - 4;
@@ -245,11 +292,17 @@ module kelibia_det_tb;
       if (fields != 0) begin
         fail($sformatf("stimulus line %0d: cannot read '%s'", line_number, line.substr(0, line.len() - 2)));
       end
-      if (word == "S" || word == "A") begin
+      if (word == "S" || word == "A" || word == "T") begin
         if (!(injection inside {"rst_in", "rst_div2", "rst_div4", "rst_all",
                                 "sync0", "sync1", "sync2", "sync3"}) || count < 1) begin
           fail($sformatf("stimulus line %0d: unknown injection '%s %0d'", line_number, injection, count));
         end
+      end
+      if (word == "W" && slot < 0) begin
+        fail($sformatf("stimulus line %0d: bad command slot '%s'", line_number, line.substr(0, line.len() - 2)));
+      end
+      if (word == "T" && (is_sync(injection) || slot < 0)) begin
+        fail($sformatf("stimulus line %0d: bad timed reset '%s'", line_number, line.substr(0, line.len() - 2)));
       end
       if (word == "P" && (count < 1 || j0 < 0 || spos < -1)) begin
         fail($sformatf("stimulus line %0d: bad pass '%s'", line_number, line.substr(0, line.len() - 2)));
@@ -257,6 +310,7 @@ module kelibia_det_tb;
       event_kind.push_back(word[0]);
       event_line.push_back(line_number);
       event_word.push_back(value);
+      event_other.push_back(other);
       event_count.push_back(count);
       event_j0.push_back(j0);
       event_spos.push_back(spos);
@@ -372,7 +426,7 @@ module kelibia_det_tb;
     end
   endtask
 
-  // watchdog, sized from the case
+  // watchdog, sized from the case, with two ck_div4 cycles for each word on the command link
   task automatic watchdog();
     int budget;
     budget = 400000 + 4 * sample_word.size();
@@ -380,29 +434,42 @@ module kelibia_det_tb;
       if (event_kind[e] == "I" || event_kind[e] == "D") begin
         budget += 8 * event_count[e];
       end
+      if (event_kind[e] inside {"C", "R", "Y", "N", "Q", "U"}) begin
+        budget += 8;
+      end
     end
     #(real'(budget) * period_ns);
     $display("BENCH FAIL %s: watchdog after %0d ck_in cycles", test_name, budget);
     $fatal(1, "watchdog");
   endtask
 
-  // resets and injections
+  // resets and injections; injections may overlap on a pin, which then rises when the last of them ends
   task automatic drive_reset(string kind, logic level);
+    int step;
+    step = level ? -1 : 1;
     if (kind == "rst_in" || kind == "rst_all") begin
-      rst_ck_in_n = level;
+      in_holds += step;
+      rst_ck_in_n = in_holds == 0;
     end
     if (kind == "rst_div2" || kind == "rst_all") begin
-      rst_ck_div2_n = level;
+      div2_holds += step;
+      rst_ck_div2_n = div2_holds == 0;
     end
     if (kind == "rst_div4" || kind == "rst_all") begin
-      rst_ck_div4_n = level;
-      div4_reset_held = !level;
-      if (!level) begin
+      div4_holds += step;
+      rst_ck_div4_n = div4_holds == 0;
+      if (!level && div4_holds == 1) begin
+        div4_reset_held = 1'b1;
         div4_reset_since = div4_count;
-      end else begin
+      end
+      if (level && div4_holds == 0) begin
+        div4_reset_held = 1'b0;
         div4_reset_released = div4_count;
         cmd_in_valid = 1'b0;
         cmd_in_data = '0;
+        foreach (cut_closed[g]) begin
+          cut_closed[g] = 1'b1;
+        end
       end
     end
   endtask
@@ -455,6 +522,8 @@ module kelibia_det_tb;
                        line, WAIT_LIMIT, word));
       end
     end
+    word_taken_edge.push_back(next_edge);
+    word_taken.push_back(word);
   endtask
 
   // 1 if the listed word is due, 0 if its pass went the other way, -1 while that pass is undecided
@@ -468,9 +537,17 @@ module kelibia_det_tb;
     return pass_outcome[expected_pass[k]] == int'(expected_started[k]);
   endfunction
 
+  // only the words from expected_next on are still open. A cut response counts the words that it gave, and is
+  // undecided until its reset ends.
   function automatic int words_due();
-    int count = 0;
-    foreach (expected_word[k]) begin
+    int count = responses_checked;
+    for (int k = expected_next; k < expected_word.size(); k++) begin
+      if (expected_kind[k] == "Q") begin
+        if (!cut_closed[expected_group[k]] && !cut_ended[expected_group[k]]) begin
+          return -1;
+        end
+        continue;
+      end
       if (word_due(k) < 0) begin
         return -1;
       end
@@ -479,19 +556,66 @@ module kelibia_det_tb;
     return count;
   endfunction
 
+  function automatic bit entry_skipped(int k);
+    if (expected_kind[k] == "Q") begin
+      return cut_ended[expected_group[k]];
+    end
+    return word_due(k) == 0;
+  endfunction
+
   // a word that rests on a pass's outcome is compared once the outcome is known
   task automatic check_responses();
+    logic [31:0] word;
+    int          group;
     while (responses_checked < received_word.size()) begin
-      while (expected_next < expected_word.size() && word_due(expected_next) == 0) begin
+      while (expected_next < expected_word.size() && entry_skipped(expected_next)) begin
         expected_next++;
       end
-      if (expected_next >= expected_word.size() || word_due(expected_next) < 0) begin
+      if (expected_next >= expected_word.size() || (expected_kind[expected_next] != "Q" && word_due(expected_next) < 0)) begin
         break;
       end
-      if (received_word[responses_checked] !== expected_word[expected_next]) begin
-        fail($sformatf("cmd_out word %0d: expected %08h (stimulus line %0d), got %08h at ck_in cycle %0d",
+      word = received_word[responses_checked];
+      group = expected_group[expected_next];
+
+      // leading words of a cut response, and none after its reset
+      if (expected_kind[expected_next] == "Q") begin
+        if (word === expected_word[expected_next]) begin
+          if (cut_closed[group]) begin
+            mismatch($sformatf("cmd_out word %0d: %08h, word %0d of the response cut by the reset, came after that reset ended (stimulus line %0d)",
+                           responses_checked, word, cut_words[group], expected_line[expected_next]));
+          end
+          cut_words[group]++;
+          responses_checked++;
+          expected_next++;
+        end else begin
+          cut_ended[group] = 1'b1;
+        end
+        continue;
+      end
+
+      // a row that a cut clear leaves cleared or unchanged, each word of the row the same way
+      if (expected_kind[expected_next] == "U") begin
+        if (either_choice[group] < 0 && word === expected_word[expected_next] && word !== expected_other[expected_next]) begin
+          either_choice[group] = 0;
+        end else if (either_choice[group] < 0 && word === expected_other[expected_next] && word !== expected_word[expected_next]) begin
+          either_choice[group] = 1;
+        end
+        if (!(either_choice[group] <= 0 && word === expected_word[expected_next]) &&
+            !(either_choice[group] != 0 && word === expected_other[expected_next])) begin
+          mismatch($sformatf("cmd_out word %0d: expected %08h (row unchanged) or %08h (row cleared)%s (stimulus line %0d), got %08h at ck_in cycle %0d",
+                         responses_checked, expected_word[expected_next], expected_other[expected_next],
+                         either_choice[group] < 0 ? "" : (either_choice[group] == 0 ? ", as its earlier words unchanged" : ", as its earlier words cleared"),
+                         expected_line[expected_next], word, received_cycle[responses_checked]));
+        end
+        responses_checked++;
+        expected_next++;
+        continue;
+      end
+
+      if (word !== expected_word[expected_next]) begin
+        mismatch($sformatf("cmd_out word %0d: expected %08h (stimulus line %0d), got %08h at ck_in cycle %0d",
                        responses_checked, expected_word[expected_next], expected_line[expected_next],
-                       received_word[responses_checked], received_cycle[responses_checked]));
+                       word, received_cycle[responses_checked]));
       end
       responses_checked++;
       expected_next++;
@@ -549,12 +673,19 @@ module kelibia_det_tb;
 
   // one pass of the reader port
   task automatic run_pass(int pass, int length, int j0, int spos, int line,
-                          ref int injection_slot [$], ref string injection_kind [$], ref int injection_length [$]);
+                          ref int injection_slot [$], ref string injection_kind [$], ref int injection_length [$],
+                          ref int command_slot [$], ref logic [31:0] command_word [$], ref int command_line [$]);
     int start [$];
     int finish [$];
     int first_slot = 0;
     int last_slot;
     int relative;
+    int command_state = 0;
+    int command_taken = 0;
+
+    if (command_slot.size() > 1) begin
+      fail($sformatf("stimulus line %0d: more than one command word for pass %0d", command_line[1], pass));
+    end
 
     // the reset pin or div_sync pulse window of each injection, in slots of the pass
     foreach (injection_kind[i]) begin
@@ -592,6 +723,15 @@ module kelibia_det_tb;
         passes_started = pass + 1;
       end
       foreach (start[i]) begin
+        if (relative == start[i] && command_slot.size() != 0 && start[i] > command_slot[0]) begin
+          if (command_state < 2 || cycle < command_taken) begin
+            fail($sformatf("stimulus line %0d: command word %08h not taken before the %s at slot %0d",
+                           command_line[0], command_word[0], injection_kind[i], start[i]));
+          end
+          reset_case = $sformatf("%s with %s waiting (stimulus line %0d)", injection_kind[i],
+                                 operation_name(command_word[0]), command_line[0]);
+          reset_cases[{injection_kind[i], " with a waiting ", operation_kind(command_word[0])}]++;
+        end
         if (relative == start[i]) begin
           if (pass_injection[pass] < 0) begin
             pass_injection[pass] = div4_count;
@@ -608,6 +748,24 @@ module kelibia_det_tb;
           end else begin
             drive_reset(injection_kind[i], 1'b1);
           end
+        end
+      end
+
+      // a command word offered from its slot, which must be taken before the resets that follow it
+      if (command_slot.size() != 0) begin
+        if (command_state == 0 && relative >= command_slot[0] && cycle == last_edge) begin
+          cmd_in_data = command_word[0];
+          cmd_in_valid = 1'b1;
+          command_state = 1;
+        end else if (command_state == 1 && cycle == next_edge - 1 && cmd_in_ready) begin
+          command_taken = next_edge;
+          word_taken_edge.push_back(next_edge);
+          word_taken.push_back(command_word[0]);
+          command_state = 2;
+        end else if (command_state == 2 && cycle == last_edge) begin
+          cmd_in_valid = 1'b0;
+          cmd_in_data = '0;
+          command_state = 3;
         end
       end
 
@@ -632,6 +790,10 @@ module kelibia_det_tb;
     if (passes_started <= pass) begin
       fail($sformatf("stimulus line %0d: pass %0d never reached slot 0", line, pass));
     end
+    if (command_slot.size() != 0 && command_state < 2) begin
+      fail($sformatf("stimulus line %0d: command word %08h not taken during pass %0d", command_line[0],
+                     command_word[0], pass));
+    end
   endtask
 
   // an injection while idle, from the next drive point
@@ -654,6 +816,74 @@ module kelibia_det_tb;
         offer_during_reset();
       end
       drive_reset(kind, 1'b1);
+    end
+  endtask
+
+  // a reset that starts a given number of ck_div2 cycles after the ck_div4 edge that took the last command word
+  function automatic string operation_name(logic [31:0] word);
+    if (word[31] && word[30:27] == 4'd6) begin
+      return $sformatf("STATS_READ %02h", word[7:0]);
+    end
+    if (word[31] && word[30:27] == 4'd7) begin
+      return word[8] ? "STATS_CLEAR of every row" : $sformatf("STATS_CLEAR %02h", word[7:0]);
+    end
+    return $sformatf("command %08h", word);
+  endfunction
+
+  function automatic string operation_kind(logic [31:0] word);
+    return word[30:27] == 4'd6 ? "STATS_READ" : word[8] ? "STATS_CLEAR of every row" : "STATS_CLEAR of one row";
+  endfunction
+
+  task automatic run_timed_reset(string kind, int length, int offset, int line);
+    int start;
+    string operation;
+
+    if (word_taken.size() == 0) begin
+      fail($sformatf("stimulus line %0d: timed reset before any command word", line));
+    end
+    operation = operation_name(word_taken[$]);
+    reset_case = $sformatf("%s in %s from ck_div2 cycle %0d (stimulus line %0d)", kind, operation, offset, line);
+    reset_cases[{kind, " in ", operation_kind(word_taken[$])}]++;
+    start = word_taken_edge[$] + 2 * offset;
+    idle_link();
+    if (cycle > start) begin
+      fail($sformatf("stimulus line %0d: timed reset due at ck_in cycle %0d, already past", line, start));
+    end
+    while (cycle < start) begin
+      @(negedge ck_in);
+    end
+
+    drive_reset(kind, 1'b0);
+    repeat (length) begin
+      @(negedge ck_in);
+      offer_during_reset();
+
+      // cmd_in_ready stays low while a read that no ck_div4 reset ends is still sending
+      if (!is_div4_reset(kind) && cmd_in_ready && cycle == next_edge - 1 && words_due() >= 0 &&
+          received_word.size() + 1 < words_due()) begin
+        fail("cmd_in_ready high while a statistics read is still sending its response");
+      end
+    end
+    drive_reset(kind, 1'b1);
+  endtask
+
+  function automatic bit is_div4_reset(string kind);
+    return kind == "rst_div4" || kind == "rst_all";
+  endfunction
+
+  // the command before the last one must end, which the next word being taken shows, inside the window that the
+  // sweep covers
+  task automatic check_window(int window, int line);
+    int span;
+    if (word_taken_edge.size() < 2) begin
+      fail($sformatf("stimulus line %0d: a window check needs two command words", line));
+    end
+    span = (word_taken_edge[$] - word_taken_edge[word_taken_edge.size() - 2]) / 2;
+    $display("window: %s ended %0d ck_div2 cycles after its word was taken, the sweep covers %0d",
+             operation_name(word_taken[word_taken.size() - 2]), span, window);
+    if (span >= window) begin
+      fail($sformatf("stimulus line %0d: %s took %0d ck_div2 cycles, beyond the sweep of %0d",
+                     line, operation_name(word_taken[word_taken.size() - 2]), span, window));
     end
   endtask
 
@@ -814,7 +1044,7 @@ module kelibia_det_tb;
     wait (checking);
     forever begin
       to_drive_point();
-      if (!backpressure) begin
+      if (!backpressure || hold_ready) begin
         cmd_out_ready = 1'b1;
       end else if (stall_left > 0) begin
         stall_left--;
@@ -849,12 +1079,16 @@ module kelibia_det_tb;
     int injection_slot [$];
     string injection_kind [$];
     int injection_length [$];
+    int command_slot [$];
+    logic [31:0] command_word [$];
+    int command_line [$];
     static int pass = 0;
 
     if (!$value$plusargs("test=%s", test_name)) begin
       fail("no +test=NAME");
     end
     void'($value$plusargs("case_root=%s", case_root));
+    keep_going = $test$plusargs("keep_going");
     if ($value$plusargs("seed=%d", seed)) begin
       backpressure = 1'b1;
       backpressure_state = seed * 32'h9e37_79b9 + 32'h6a09_e667;
@@ -880,13 +1114,28 @@ module kelibia_det_tb;
     foreach (event_kind[e]) begin
       case (event_kind[e])
         "C": send_word(event_word[e], event_line[e]);
-        "R", "Y", "N": begin
+        "R", "Y", "N", "Q", "U": begin
+          if (event_kind[e] == "Q" && (e == 0 || event_kind[e - 1] != "Q")) begin
+            cut_closed.push_back(1'b0);
+            cut_ended.push_back(1'b0);
+            cut_words.push_back(0);
+          end
+          if (event_kind[e] == "U" && (e == 0 || event_kind[e - 1] != "U")) begin
+            either_choice.push_back(-1);
+          end
           expected_word.push_back(event_word[e]);
+          expected_other.push_back(event_other[e]);
+          expected_kind.push_back(event_kind[e]);
+          expected_group.push_back(event_kind[e] == "Q" ? cut_closed.size() - 1 :
+                                   event_kind[e] == "U" ? either_choice.size() - 1 : -1);
           expected_line.push_back(event_line[e]);
-          expected_pass.push_back(event_kind[e] == "R" ? -1 : event_count[e]);
+          expected_pass.push_back(event_kind[e] inside {"Y", "N"} ? event_count[e] : -1);
           expected_started.push_back(event_kind[e] == "Y");
           check_responses();
         end
+        "T": run_timed_reset(event_injection[e], event_count[e], event_slot[e], event_line[e]);
+        "K": check_window(event_count[e], event_line[e]);
+        "H": hold_ready = event_count[e] != 0;
         "I": begin
           idle_link();
           wait_responses(event_line[e]);
@@ -901,19 +1150,27 @@ module kelibia_det_tb;
           injection_kind.push_back(event_injection[e]);
           injection_length.push_back(event_count[e]);
         end
+        "W": begin
+          command_slot.push_back(event_slot[e]);
+          command_word.push_back(event_word[e]);
+          command_line.push_back(event_line[e]);
+        end
         "A": run_idle_injection(event_injection[e], event_count[e], event_line[e]);
         "P": begin
           run_pass(pass, event_count[e], event_j0[e], event_spos[e], event_line[e],
-                   injection_slot, injection_kind, injection_length);
+                   injection_slot, injection_kind, injection_length, command_slot, command_word, command_line);
           injection_slot.delete();
           injection_kind.delete();
           injection_length.delete();
+          command_slot.delete();
+          command_word.delete();
+          command_line.delete();
           pass++;
         end
         "E": begin
           idle_link();
-          if (injection_kind.size() != 0) begin
-            fail($sformatf("stimulus line %0d: injections scheduled with no pass to follow", event_line[e]));
+          if (injection_kind.size() != 0 || command_slot.size() != 0) begin
+            fail($sformatf("stimulus line %0d: injections or a command word with no pass to follow", event_line[e]));
           end
           wait_responses(event_line[e]);
           wait_outputs(event_line[e]);
@@ -941,6 +1198,31 @@ module kelibia_det_tb;
     end
     $display("%s: %0d passes, %0d groups, %0d response words checked", test_name, pass_total,
              group_word.size(), responses_checked);
+    foreach (reset_cases[name]) begin
+      $display("timed resets: %0d of %s", reset_cases[name], name);
+    end
+    if (cut_words.size() != 0 || either_choice.size() != 0) begin
+      if (cut_words.size() == 0) begin
+        cut_fewest = 0;
+        cut_most = 0;
+      end
+      foreach (cut_words[g]) begin
+        cut_fewest = cut_words[g] < cut_fewest ? cut_words[g] : cut_fewest;
+        cut_most = cut_words[g] > cut_most ? cut_words[g] : cut_most;
+      end
+      foreach (either_choice[g]) begin
+        case (either_choice[g])
+          0: rows_kept++;
+          1: rows_cleared++;
+          default: rows_same++;
+        endcase
+      end
+      $display("cut responses: %0d, giving %0d to %0d of their words; rows read after a cut clear: %0d cleared, %0d unchanged, %0d alike either way",
+               cut_words.size(), cut_fewest, cut_most, rows_cleared, rows_kept, rows_same);
+    end
+    if (mismatches != 0) begin
+      fail($sformatf("%0d response words differed from the expected ones", mismatches));
+    end
     if (!failed) begin
       $display("BENCH PASS");
     end
