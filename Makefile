@@ -151,7 +151,7 @@ include tools/sim.mk
 BENCH_RUNS = $(shell sed -n 's/.*"+test=\([a-z0-9_]*\).*/\1/p' design.json)
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: model cases sim bench ci ci-function ci-layout signoff stats-sweep route-gate route-gate-selftest vt-report vt-report-selftest picture
+.PHONY: model cases sim bench ci ci-function ci-layout signoff stats-sweep power-breakdown route-gate route-gate-selftest vt-report vt-report-selftest picture
 
 model:
 	python3 model/test_model.py
@@ -199,7 +199,7 @@ signoff:
 	@status=0; \
 	signoff run signoff/kelibia_det.toml --record --out $(SIGNOFF_OUT)/full || status=1; \
 	for check in check-floorplan region-report sim-4state sim-scan clock-report clock-report-selftest clock-estimate \
-		clock-estimate-selftest vt-report route-gate equiv stats-sweep; do \
+		clock-estimate-selftest vt-report route-gate equiv stats-sweep power-breakdown; do \
 		$(MAKE) $$check || { echo "$$check failed"; status=1; }; done; \
 	$(MAKE) views views-check || { echo "views failed"; status=1; }; \
 	exit $$status
@@ -211,6 +211,18 @@ stats-sweep:
 	$(simulate) +test=reset_stats_full +seed=1 +period_ns=0.679 > $(BUILD)/sim/reset_stats_full.log 2>&1
 	test "$$(tail -1 $(BUILD)/sim/reset_stats_full.log)" = "BENCH PASS"
 	grep "^timed resets: " $(BUILD)/sim/reset_stats_full.log
+
+# standard-cell power of a sign-off run by group, unit, clock domain and threshold voltage, with the macros apart;
+# a report only, which fails when its inputs do not add up to the run's figures
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/full
+POWER_NETLIST ?= $(RESULTS)/6_final.v
+
+power-breakdown:
+	@mkdir -p $(CHECKS_DIR)/power
+	python3 scripts/power_breakdown.py $(POWER_SIGNOFF)/power/instances.tsv $(POWER_SIGNOFF)/report.json \
+		$(POWER_NETLIST) --activity $(POWER_SIGNOFF)/activity/activity.tcl --liberty $(CHECK_PLATFORM)/lib/NLDM \
+		--output $(CHECKS_DIR)/power/breakdown.rpt
+	@sed -n '/^By group/,/^By unit/p' $(CHECKS_DIR)/power/breakdown.rpt | grep -E '^(clock|sequential|combinational|total) '
 
 # picture of the routed layout for the README: the macros by role, the floorplan regions and the clock nodes over the
 # standard-cell density, without routing, sized to be read 480 px wide
