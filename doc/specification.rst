@@ -105,6 +105,25 @@ target for the previous sample, P = (paa, pab; pba, pbb) the noise predictor (va
 transposed Cholesky factor of the inverse noise covariance (value/16). The predicted noise term is shared by both
 hypotheses, so each unit has four predictor products and five products per hypothesis.
 
+The valid and first pipeline of a unit (valid_stage, first_stage, metric_valid, metric_first) runs on the ck_in
+branch of its pair and is cleared by the ck_in reset. The datapath registers, from error_pa and error_pb to metric0
+and metric1, run on the unit's data gate (u_gate_data), whose enable is
+
+.. code-block:: text
+
+   data_enable = vector_valid | (|valid_stage) | metric_valid | settle
+   settle     <= metric_valid
+
+The gate therefore passes every edge at which a valid sample is at the unit's input or in one of its stages, and the
+two edges after the last valid metric. A stopped gate holds the datapath registers and the metric outputs. The
+metrics are read while metric_valid is high, and also by the nine trellis steps that follow the last valid one,
+which take the metrics of joint indices NJ to NJ+17 with branch_valid low. The two extra edges bring the metrics of
+index NJ, whose previous sample is the last valid one, and of index NJ+1 into the metric registers. From index NJ+1
+on the joint vector is zero, and the shadow does not change before the pass has drained, so the held metrics equal
+those that the datapath would compute if it ran on. A ck_in reset clears the valid pipeline and closes the gate at
+once. The metrics that it leaves reach only trellis steps whose decisions the abort keeps from dec_bits and from the
+statistics.
+
 Radix-4 trellis
 ---------------
 
@@ -294,6 +313,26 @@ branch. Below each gate come the leaf levels of its region.
    u_node_params                 u_params                                          in, div4
    u_node_control                u_command, u_output                               in, div2, div4
    ============================= ================================================= ==============
+
+Below the branches, functional clock gates (kd_clock_gate) stop registers in the cycles in which they would load
+data that nobody uses. Each is clocked from its region's branch and opened by test_mode in shift mode. Its latch
+takes the enable while the clock is low, so an enable that is high in a cycle opens the gate for the edge that ends
+that cycle.
+
+.. table:: Functional clock gates
+
+   ======================================= ======= ===================================== ==========================
+   gate                                    clock   enable                                registers
+   ======================================= ======= ===================================== ==========================
+   u_delay.u_gate_read                     ck_in   macro path in use, one ck_in edge     delay-line read words
+                                                   after each ck_div4 edge
+   u_bank.u_pattern[p].u_unit.u_gate       ck_div4 shadow load of unit p                 shadow
+   u_bank.u_pattern[p].u_unit.u_gate_data  ck_in   a valid sample in the unit, and the   datapath registers,
+                                                   two edges after its last valid metric metric0 and metric1
+   u_params.u_gate_record                  ck_div4 parameter memory read in flight       parameter record
+   u_stats.pattern[p].u_gate               ck_div4 shadow load of pattern p              target copy
+   u_stats.bank[b].u_gate                  ck_div2 row write of bank b                   last sums, for forwarding
+   ======================================= ======= ===================================== ==========================
 
 OCV on a pair is about 8% of its two clock paths below their common point, of which 5% is the derates and 3% the
 pin capacitance ranges of the kit's libraries (the timer loads a net with the low end of each range for early

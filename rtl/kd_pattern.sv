@@ -70,6 +70,43 @@ module kd_pattern (
   assign bias[0] = shadow[121:116];
   assign bias[1] = shadow[127:122];
 
+  // valid and first
+  logic [STAGES-2:0] valid_stage;
+  logic [STAGES-2:0] first_stage;
+  logic              settle;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      valid_stage <= '0;
+      first_stage <= '0;
+      metric_valid <= 1'b0;
+      metric_first <= 1'b0;
+      settle <= 1'b0;
+    end else begin
+      valid_stage <= {valid_stage[STAGES-3:0], vector_valid};
+      first_stage <= {first_stage[STAGES-3:0], vector_first};
+      metric_valid <= valid_stage[STAGES-2];
+      metric_first <= first_stage[STAGES-2];
+      settle <= metric_valid;
+    end
+  end
+
+  // datapath clock
+  // the gate also passes the two edges after the last valid metric, which bring in the metrics of the first index after
+  // the pass, whose previous sample is still the last valid one, and of the first index of zero samples only, so that a
+  // stopped datapath holds the zero-sample metrics that the trellis takes after a pass
+  logic data_enable;
+  logic data_clock;
+
+  assign data_enable = vector_valid | (|valid_stage) | metric_valid | settle;
+
+  kd_clock_gate u_gate_data (
+    .clock(clock),
+    .enable(data_enable),
+    .test_enable(test_enable),
+    .gated_clock(data_clock)
+  );
+
   // consecutive joint samples arrive one per cycle, so each serves first as the previous sample
   // and a cycle later as the current one
   logic signed [9:0] previous_a;
@@ -82,7 +119,7 @@ module kd_pattern (
   logic signed [10:0] error_pa;
   logic signed [10:0] error_pb;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     error_pa <= previous_a - target_pa;
     error_pb <= previous_b - target_pb;
   end
@@ -95,7 +132,7 @@ module kd_pattern (
   logic signed [9:0]  sample_a;
   logic signed [9:0]  sample_b;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     product_aa <= predictor_aa * error_pa;
     product_ab <= predictor_ab * error_pb;
     product_ba <= predictor_ba * error_pa;
@@ -114,7 +151,7 @@ module kd_pattern (
   assign sum_a = 20'($signed({sample_a, 6'd31})) - 20'(product_aa) - 20'(product_ab);
   assign sum_b = 20'($signed({sample_b, 6'd31})) - 20'(product_ba) - 20'(product_bb);
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     residual_a <= 14'(sum_a >>> 6);
     residual_b <= 14'(sum_b >>> 6);
   end
@@ -123,7 +160,7 @@ module kd_pattern (
   logic signed [8:0] noise_a [2];
   logic signed [8:0] noise_b [2];
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     for (int u = 0; u < 2; u++) begin
       noise_a[u] <= saturate(residual_a - 14'(target_a[u]));
       noise_b[u] <= saturate(residual_b - 14'(target_b[u]));
@@ -143,7 +180,7 @@ module kd_pattern (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     for (int u = 0; u < 2; u++) begin
       product_waa[u] <= factor_aa * noise_a[u];
       product_wba[u] <= factor_ba * noise_b[u];
@@ -164,7 +201,7 @@ module kd_pattern (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     for (int u = 0; u < 2; u++) begin
       white_a[u] <= saturate(sum_wa[u][17:4]);
       white_b[u] <= saturate(14'($signed(sum_wb[u][13:1])));
@@ -185,7 +222,7 @@ module kd_pattern (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     for (int u = 0; u < 2; u++) begin
       square_a[u] <= {full_a[u][16:2], full_a[u][0]};
       square_b[u] <= {full_b[u][16:2], full_b[u][0]};
@@ -202,27 +239,9 @@ module kd_pattern (
     end
   end
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge data_clock) begin
     metric0 <= sum_metric[0][17:6];
     metric1 <= sum_metric[1][17:6];
-  end
-
-  // valid and first
-  logic [STAGES-2:0] valid_stage;
-  logic [STAGES-2:0] first_stage;
-
-  always_ff @(posedge clock) begin
-    if (reset) begin
-      valid_stage <= '0;
-      first_stage <= '0;
-      metric_valid <= 1'b0;
-      metric_first <= 1'b0;
-    end else begin
-      valid_stage <= {valid_stage[STAGES-3:0], vector_valid};
-      first_stage <= {first_stage[STAGES-3:0], vector_first};
-      metric_valid <= valid_stage[STAGES-2];
-      metric_first <= first_stage[STAGES-2];
-    end
   end
 
 endmodule

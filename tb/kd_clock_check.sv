@@ -123,6 +123,48 @@ module kd_clock_check #(
     div2_rose = '0;
   end
 
+  // data gates of the pattern units
+  // a sample at a unit's input reaches the metric registers in eight edges, counting the one that takes it in, and the
+  // next two bring in the samples whose metrics the trellis takes after a pass, so the gate must pass all ten
+  localparam int DATA_EDGES = 10;
+
+  logic [STATES-1:0] data_rose = '0;
+  logic [STATES-1:0] data_due = '0;
+  int                data_age [STATES];
+
+  for (genvar p = 0; p < STATES; p++) begin : unit
+    initial begin
+      data_age[p] = DATA_EDGES;
+    end
+
+    always @(posedge u_bank.u_pattern[p].u_unit.data_clock) begin
+      data_rose[p] = 1'b1;
+    end
+
+    // edges since a valid sample was last at the input, read before the edge moves it, with the count ended by a ck_in
+    // reset, which empties the valid pipeline and may close the gate at once
+    always @(posedge u_bank.u_pattern[p].u_unit.clock) begin
+      if (u_bank.u_pattern[p].u_unit.reset !== 1'b0) begin
+        data_age[p] = DATA_EDGES;
+      end else if (u_bank.u_pattern[p].u_unit.vector_valid === 1'b1) begin
+        data_age[p] = 0;
+      end else if (data_age[p] < DATA_EDGES) begin
+        data_age[p] = data_age[p] + 1;
+      end
+      data_due[p] = data_age[p] < DATA_EDGES;
+    end
+
+    always @(negedge ck_in) begin
+      if (data_due[p] && !data_rose[p]) begin
+        kelibia_det_tb.fail($sformatf("data gate of u_bank.u_pattern[%0d] held ck_in edge %0d, edge %0d of the %0d %s",
+                                      p, kelibia_det_tb.cycle, data_age[p] + 1, DATA_EDGES,
+                                      "that a valid sample at the unit's input needs"));
+      end
+      data_rose[p] = 1'b0;
+      data_due[p] = 1'b0;
+    end
+  end
+
 endmodule
 
 bind kelibia_det kd_clock_check #(
