@@ -223,7 +223,36 @@ under runs/ are named by their record.
      - minor
      - the specification gives the edges, and the one cycle by which u_command's command logic follows its port registers
      - bench reset_stats checks cmd_in_ready and cmd_out_valid from the third ck_div4 edge after the pin falls; bench reset_div4
+   * - 43
+     - the synthesis netlist of the RTL with STATUS.stats_cut met the rtl check's prover time-out at a patience of 3 (run 034), and only the ECO configuration ran at 10, so a sign-off of the folded RTL at 3 fails rtl
+     - serious
+     - the configuration of the block runs at a patience of 10, with run 034's reason beside it
+     - the rtl check of the baseline make signoff (run 038)
+   * - 44
+     - the whole statistics reset sweep ran only under the ECO's sweep target, and none of the twelve sign-off runs takes it; copying the locked bench in before the patch makes the patch reject its bench hunks, and writing the cases over the old folder leaves div_sync_early behind
+     - serious
+     - the fold applies the patch, removes tests/cases, writes the cases, then copies the locked bench and cases in and runs the lock check; make signoff runs reset_stats_full (stats-sweep)
+     - the lock check on the fold and the stats-sweep target of make signoff (run 038)
+   * - 45
+     - a bounded power goal in the sign-off configuration that the revision misses turns make signoff into SIGNOFF OPEN and fails the release run, although every target of the requirements holds
+     - serious
+     - the configuration records the standard-cell energy as a goal without a bound, and the revision's target is judged against it in the run records and the README
+     - the goals check of every sign-off from run 038 on
+   * - 46
+     - the power figure is an average over the workload, whose length the design sets through its handshake and drain, so a slower handshake or a shorter window lowers it with no energy saved
+     - serious
+     - the target is the standard-cell energy over the whole workload, (power less macro power) times the workload's length, at most 90% of release 1.3's figure by the same command, with the power settings of release 1.3
+     - the power check on the release 1.3 layout (run 037) and on every candidate (run 039)
+   * - 47
+     - the clock-tree stage predicts the extracted arrivals within 3.5 ps (run 033) while the worst scan hop has 1.8 ps left, and a changed tree moves the biases that the prediction rests on
+     - serious
+     - every change below the clock nodes is judged on a routed, extracted layout with the clock report, and the clock estimate's bias check runs again on it
+     - the clock report and clock estimate of run 039 and of the closing build
 
 Rows 39 to 42 come from the review of the release 1.2 change. The reviewer had only the specification and the change
 (the RTL difference and the ECO script), worked each reset through every phase of a statistics read and clear, and
 checked the ECO's gates against the changed next-state functions over every opcode, operand byte and response index.
+
+Rows 43 to 47 come from the review of the plan for release 1.4, which folds the release 1.2 change into the RTL, lays
+the block out again and recovers standard-cell power. The review had the requirements, the specification, the plan
+and the sign-off's rules, and worked the fold's order, the sign-off configuration and the power measure through.
