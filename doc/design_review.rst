@@ -248,6 +248,16 @@ under runs/ are named by their record.
      - serious
      - every change below the clock nodes is judged on a routed, extracted layout with the clock report, and the clock estimate's bias check runs again on it
      - the clock report and clock estimate of run 039 and of the closing build
+   * - 48
+     - synthesis of the release 1.4 power change (a data clock gate in each pattern unit) by the project's script gives 96,548 cells with 15,538 registers, against 94,397 with 15,402 for its parent, because the valid pipelines of units 1 to 15, unread before, now drive their gates and the bank's arithmetic is mapped anew. The cell area at floorplan grows from 14,500 to 14,794 um2, so the utilization at floorplan with scan is 67.49% (66.55% before) against 66% within one point, and check-floorplan fails in make ci and make signoff. The frozen die cannot grow.
+     - serious
+     - every data gate takes the enable of unit 0, whose valid pipeline already stands for the bank, so the other units keep no valid pipeline. A trial synthesis of that form gave 93,317 cells and 66.29% at floorplan, and it passed all twelve bench runs in the simulator. The gates' own cells are only about 60 um2 of the growth, and the rest came from mapping, so a later RTL change can move the figure again and is checked at floorplan before it is taken.
+     - check-floorplan on the floorplan of the synthesized netlist: 67.49% on the change, 66.55% on its parent and 66.29% with the fix, which the RTL now has; all twelve bench runs pass on it
+   * - 49
+     - test_mode is 1 in capture as well as in shift and opens every functional clock gate, so no scan pattern depends on a gate's enable. A stuck-at-0 on the enable of u_bank.u_pattern[5].u_unit.u_gate_data passes every scan pattern, while in function that unit's datapath never loads and bench workload ends in unknown decisions. The power change adds sixteen such enables, four cells of logic in each unit, to those of the other functional gates.
+     - minor
+     - none in release 1.4. Every functional gate has taken test_mode since release 1.0, and the fix that the review proposed (scan_en as the test enable of the functional gates, test_mode on the gates of the clock nodes only) changes the scan scheme of the whole block, which this power revision leaves as it is. The case is listed among the known weaknesses.
+     - no test in the project, which generates no scan patterns. The defect was simulated (bench workload with that enable forced low, which fails), and the gate model passes every edge while its test enable is 1.
 
 Rows 39 to 42 come from the review of the release 1.2 change. The reviewer had only the specification and the change
 (the RTL difference and the ECO script), worked each reset through every phase of a statistics read and clear, and
@@ -256,3 +266,17 @@ checked the ECO's gates against the changed next-state functions over every opco
 Rows 43 to 47 come from the review of the plan for release 1.4, which folds the release 1.2 change into the RTL, lays
 the block out again and recovers standard-cell power. The review had the requirements, the specification, the plan
 and the sign-off's rules, and worked the fold's order, the sign-off configuration and the power measure through.
+
+Rows 48 and 49 come from the review of the release 1.4 power change, which gives each pattern unit a data clock gate.
+The review was given the requirements, the plan, the specification, the interface specification and the change (the
+RTL difference of the pattern unit, the specification's new text and the gate check in tb/kd_clock_check.sv). It
+worked the first and last samples of a pass and the nine trellis steps after it through the gate cycle by cycle. It
+ran the changed RTL beside its parent in the simulator on every bench run, reset_stats_full included, and on a sweep
+of its own with a reset of each domain alone, all three together or a div_sync pulse in every ck_in cycle from 20
+before to 52 after the fall of rdr_valid, at delays on both delay-line paths (0, 9, 10, 600 and 1023). The ports
+agreed in every cycle. The metrics that the trellis reads differed only after a ck_in reset, whose abort reaches
+dec_bits and the statistics first, and a shadow load comes only after the drain, long after the last trellis step that
+reads a held metric. The review also synthesized the change and its parent and checked both floorplans, which found
+row 48. On the routed layout of the parent, vector_valid reaches the first valid register of a pattern unit with 454
+ps of setup slack at SS, which leaves about 250 ps for the gate's enable once its earlier clock and the enable logic
+are allowed for.

@@ -107,11 +107,12 @@ hypotheses, so each unit has four predictor products and five products per hypot
 
 The valid and first pipeline of a unit (valid_stage, first_stage, metric_valid, metric_first) runs on the ck_in
 branch of its pair and is cleared by the ck_in reset. The datapath registers, from error_pa and error_pb to metric0
-and metric1, run on the unit's data gate (u_gate_data), whose enable is
+and metric1, run on the unit's data gate (u_gate_data). Every unit has the same latency, so the data gates of all
+units take the enable of unit 0, and units 1 to 15 keep no valid pipeline of their own:
 
 .. code-block:: text
 
-   data_enable = vector_valid | (|valid_stage) | metric_valid | settle
+   data_enable = vector_valid | (|valid_stage) | metric_valid | settle    (unit 0)
    settle     <= metric_valid
 
 The gate therefore passes every edge at which a valid sample is at the unit's input or in one of its stages, and the

@@ -16,11 +16,12 @@ module kd_bank #(
   output logic                 metric_first
 );
 
-  // every unit has the same latency, so the valid and first of unit 0 stand for the bank and
-  // those of the other units are left unread
+  // every unit has the same latency, so the valid, first and data gate enable of unit 0 stand for
+  // the bank and those of the other units are left unread
   /* verilator lint_off UNUSEDSIGNAL */
   logic [STATES-1:0] unit_valid;
   logic [STATES-1:0] unit_first;
+  logic [STATES-1:0] unit_enable;
   /* verilator lint_on UNUSEDSIGNAL */
 
   // pattern units, a clock node for each pair
@@ -58,6 +59,8 @@ module kd_bank #(
       .vector_first(vector_first),
       .load_data(load_data),
       .load_enable(load_enable),
+      .shared_enable(unit_enable[0]),
+      .own_enable(unit_enable[p]),
       .metric0(metrics[24*p +: 12]),
       .metric1(metrics[24*p+12 +: 12]),
       .metric_valid(unit_valid[p]),

@@ -8,6 +8,8 @@ module kd_pattern (
   input  logic         vector_first,
   input  logic [127:0] load_data,
   input  logic         load_enable,
+  input  logic         shared_enable,
+  output logic         own_enable,
   output logic [11:0]  metric0,
   output logic [11:0]  metric1,
   output logic         metric_valid,
@@ -95,14 +97,15 @@ module kd_pattern (
   // the gate also passes the two edges after the last valid metric, which bring in the metrics of the first index after
   // the pass, whose previous sample is still the last valid one, and of the first index of zero samples only, so that a
   // stopped datapath holds the zero-sample metrics that the trellis takes after a pass
-  logic data_enable;
+  // every unit of the bank takes the enable of unit 0, whose valid pipeline stands for all of them, so that the other
+  // units keep no valid pipeline of their own
   logic data_clock;
 
-  assign data_enable = vector_valid | (|valid_stage) | metric_valid | settle;
+  assign own_enable = vector_valid | (|valid_stage) | metric_valid | settle;
 
   kd_clock_gate u_gate_data (
     .clock(clock),
-    .enable(data_enable),
+    .enable(shared_enable),
     .test_enable(test_enable),
     .gated_clock(data_clock)
   );
