@@ -3,16 +3,14 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist links 107,339 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
+on M9. Its netlist links 107,660 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
-Figures in these notes come from run 031, the ECO layout of release 1.2 that ``make signoff`` builds from commit
-ab96cf1 on the rebuilt layout of release 1.1, unless another run is named; the tables read from run 016 (tag v1.0)
-are marked so and were not read again later, since the outline constants and pin script are unchanged, and the ECO
-keeps the outline and every pin. Run 036 (release 1.3) built the same layout byte for byte, with the same
-sign-off figures, and its views passed the same six loading sessions. Figures that rest on the SRAM macros' models
-are estimates, because those models are abstract and have a typical view only.
+Figures in these notes come from run 041, the layout of release 1.4 that ``make signoff`` builds from commit 29fc4dc,
+unless another run is named; the tables read from run 016 (tag v1.0) are marked so and were not read again later,
+since the outline constants and pin script are unchanged. Figures that rest on the SRAM macros' models are estimates,
+because those models are abstract and have a typical view only.
 
 Outline and pins
 ----------------
@@ -90,32 +88,36 @@ are abstract macros with a typical view only (0.7 V, 25 C).
    all                                                                22                    20.0 mW
    ============================================== =================== ======= ============= ==========
 
-The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 157.6 mW at TT
-(sign-off power report of run 031, the same to 0.01 mW as in runs 024 and 026) is 96.4 mW:
+The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 149.0 mW at TT
+(sign-off power report of run 041) is 96.35 mW:
 
-.. table:: Power at TT by part, bench workload (run 031)
+.. table:: Power at TT by part, bench workload (run 041)
 
    ================================= ============================ ============= ============ ==========
    part                              source                       from views    added        total
    ================================= ============================ ============= ============ ==========
-   standard cells                    the kit's Liberty, activity  61.2 mW                    61.2 mW
+   standard cells                    the kit's Liberty, activity  52.65 mW                   52.65 mW
                                      of the workload
-   fakeregfile_128x64, 18 instances  the macro's view (internal   69.9 mW       18.0 mW      87.9 mW
-                                     67.3, switching 0.3,
-                                     leakage 2.3 mW) and the
+   fakeregfile_128x64, 18 instances  the macro's view (internal   69.88 mW      18.0 mW      87.88 mW
+                                     67.27, switching 0.29,
+                                     leakage 2.32 mW) and the
                                      table above
-   fakeregfile_64x64, 2 instances    as above                     4.2 mW        1.0 mW       5.2 mW
-   fakeram7_128x64, 2 instances      as above                     2.2 mW        1.0 mW       3.2 mW
-   all                                                            137.6 mW      20.0 mW      157.6 mW
+   fakeregfile_64x64, 2 instances    as above                     4.24 mW       1.0 mW       5.24 mW
+   fakeram7_128x64, 2 instances      as above                     2.24 mW       1.0 mW       3.24 mW
+   all                                                            129.0 mW      20.0 mW      149.0 mW
    ================================= ============================ ============= ============ ==========
+
+The standard cells took 61.22 mW in release 1.3 (run 037), and the data gates of the pattern units, which stop their
+datapath between passes, take most of the difference. The macros' power does not depend on the design's own
+changes, since their clocks and accesses are those of release 1.3.
 
 .. table:: Power and static IR drop, estimates
 
    ============================== ============ ============================= =====================
    figure                         limit        result                        run
    ============================== ============ ============================= =====================
-   power at TT, bench workload    none         157.6 mW                      031
-   static IR drop, worst rail     3%           2.74%                         031
+   power at TT, bench workload    none         149.0 mW                      041
+   static IR drop, worst rail     3%           2.74%                         041
    ============================== ============ ============================= =====================
 
 The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
@@ -143,19 +145,20 @@ divided-clock registers at 450 ps. The block's tree aims its port registers at t
 that a controller register and the block's port register that face each other are clocked together. The port budgets
 below hold only while the controller's tree keeps these figures.
 
-.. table:: Clock arrival at the port registers, SS, run 031
+.. table:: Clock arrival at the port registers, SS, run 041
 
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
-   ck_in port registers, divider counter    380 +- 10 ps 381.2 to 383.9 ps     24
-   ck_div4 port registers                   450 +- 10 ps 440.6 to 455.2 ps     197
+   ck_in port registers, divider counter    380 +- 10 ps 382.9 to 387.8 ps     24
+   ck_div4 port registers                   450 +- 10 ps 434.2 to 454.0 ps     197
    ======================================== ============ ===================== =============
 
-The figures come from the clock report on the ECO layout and parasitics of run 031, whose crossing table ``make
-views`` delivers. Every port register lies within its window. The block's mean ck_in arrival is 409.3 ps at SS in the
-clock report (410.4 ps in the sign-off's), so the ck_in port registers are at most 29.1 ps ahead of it, within the
-sign-off's 5% of the period. At FF the same registers arrive at 221.4 to 228.7 ps and 259.2 to 266.1 ps.
+The figures come from the clock report on the layout and parasitics of run 041, whose crossing table ``make views``
+delivers. Eight of the 190 command port registers arrive before 440 ps, at 434.2 ps at the earliest, and this miss is
+open in the pending list. The block's mean ck_in arrival is 410.7 ps at SS in the clock report, so the ck_in port
+registers are at most 27.8 ps ahead of it, within the sign-off's 5% of the period, whose own clocks check passes. At
+FF the same registers arrive at 216.2 to 228.4 ps and 249.5 to 259.2 ps.
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -272,19 +275,19 @@ scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is l
 shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
 chain must be taken from the delivered netlist.
 
-.. table:: Scan chains, run 031
+.. table:: Scan chains, run 041
 
    ========= ========= ============= =======================
    chains    domain    flops each    shift at 100 MHz
    ========= ========= ============= =======================
    0 to 3    ck_div4   998           9.98 us
    4 to 10   ck_in     1035          10.35 us
-   11        ck_in     1031          10.31 us
+   11        ck_in     1032          10.32 us
    12 to 14  ck_div2   784           7.84 us
    15        ck_div2   782           7.82 us
    ========= ========= ============= =======================
 
-A full load takes 1035 shift cycles (10.35 us), set by the longest chains. The chains hold 15,402 scan flops in all, the ECO's stats_cut register among them (chain 3).
+A full load takes 1035 shift cycles (10.35 us), set by the longest chains. The chains hold 15,403 scan flops in all.
 
 Views
 -----
@@ -353,7 +356,7 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
   clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
   folded into their delays and the multicycle paths above.
 
-.. table:: Views check on the views of run 031
+.. table:: Views check on the views of run 041
 
    ============ ========================================================================================
    session      result
@@ -361,17 +364,17 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 107,339 instances linked, every driver with a load annotated, worst setup
-                +35.3 ps, worst hold +36.6 ps
-   netlist_ff   loaded: as at SS, worst setup +175.3 ps, worst hold +9.3 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +846.4 ps
-                and hold +1499.1 ps, dec_valid setup +1349.4 ps and hold +126.8 ps
+   netlist_ss   loaded: 107,660 instances linked, every driver with a load annotated, worst setup
+                +40.5 ps, worst hold +31.5 ps
+   netlist_ff   loaded: as at SS, worst setup +197.3 ps, worst hold +11.4 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +882.0 ps
+                and hold +1495.3 ps, dec_valid setup +1348.3 ps and hold +126.8 ps
    ============ ========================================================================================
 
-The SPEF leaves 591 drivers unannotated, every one of them an output that meets no load (unused adder carries and
+The SPEF leaves 596 drivers unannotated, every one of them an output that meets no load (unused adder carries and
 SRAM read bits), so they are not counted against it. Through the SS view, the two ports of the wrapper top are timed
 against the controller's 450 ps rather than against the block's mean arrival, so their slacks differ from the
-netlist's (cmd_in_valid setup +781.7 ps and hold +1403.7 ps, dec_valid setup +1143.1 ps and hold +168.7 ps).
+netlist's (cmd_in_valid setup +815.9 ps and hold +1402.0 ps, dec_valid setup +1146.3 ps and hold +165.2 ps).
 
 The same check on a copy of the views of an earlier layout (tree 7 of run 015) with the LEF cut to its first half, the SS SPEF cut after 1,000 of its
 116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It reported the LEF's read error in
@@ -388,37 +391,39 @@ launch-to-capture clock skew over the register-to-register paths between them, i
 parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
 pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 031
+.. table:: Crossings in func mode, run 041
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    35.31    36.56    55.5     311.13   11.72    42.5
-   ck_in    ck_div2  65.48    43.28    47.1     319.96   16.77    26.4
-   ck_in    ck_div4  167.58   90.40    44.9     372.99   21.73    28.9
-   ck_div2  ck_in    336.55   179.47   -32.8    507.76   85.78    -17.2
-   ck_div2  ck_div2  72.32    46.24    -51.0    513.34   12.92    -28.4
-   ck_div2  ck_div4  282.22   66.14    52.0     783.68   16.67    34.1
-   ck_div4  ck_in    35.93    69.72    -43.5    305.06   24.90    32.5
-   ck_div4  ck_div2  367.13   92.49    46.4     859.44   31.75    30.3
-   ck_div4  ck_div4  1248.15  38.85    52.9     1965.67  9.27     34.2
+   ck_in    ck_in    46.85    38.91    -62.0    317.15   11.38    46.7
+   ck_in    ck_div2  66.52    41.82    55.4     315.46   13.82    35.7
+   ck_in    ck_div4  165.83   95.96    46.3     356.10   25.34    30.7
+   ck_div2  ck_in    406.87   144.52   -33.2    539.99   63.49    -17.1
+   ck_div2  ck_div2  94.07    46.56    54.7     522.34   13.43    -32.0
+   ck_div2  ck_div4  351.24   76.04    -56.4    797.18   21.67    -38.4
+   ck_div4  ck_in    40.48    70.67    54.9     307.17   25.91    38.5
+   ck_div4  ck_div2  453.81   78.92    56.7     873.64   27.07    31.6
+   ck_div4  ck_div4  1352.09  31.54    -61.9    2006.31  12.46    34.5
    ======== ======== ======== ======== ======== ======== ======== ========
 
 Every path among ck_in, ck_div2 and ck_div4 is timed as synchronous: the block's constraints hold no false path,
 clock group or multicycle path among the three clocks. The only multicycle paths are the ones the top adds when it
-times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners, and every pair
-is within the 60 ps skew limit: 55.5 ps at SS (ck_in to ck_in, u_bank.u_pattern[0].u_unit.metric1[1] to
-u_pairing.even[13]) and 42.5 ps at FF. In shift mode, where every register runs on ck_shift, the worst
-register-to-register setup slack is +8,314 ps at SS, the worst hold slack +36.6 ps at SS and +9.3 ps at FF, and the
-largest skew 58.2 ps at SS (a scan hop) and 42.5 ps at FF.
+times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. Two pairs miss
+the 60 ps skew limit at SS: 62.0 ps from ck_in to ck_in (u_clocks.sync_prev to the ck_div4 enable register of
+u_bank.u_pair[5]) and 61.9 ps from ck_div4 to ck_div4 (u_command.opcode[3] to u_command.step), and these misses are
+open in the pending list. At FF every pair is within 46.7 ps. In shift mode, where every register runs on ck_shift,
+the worst register-to-register setup slack is +8,418 ps at SS, the worst hold slack +31.5 ps at SS and +11.4 ps at
+FF, and the largest skew 85.7 ps at SS (a scan hop into the enable register of u_bank.u_pair[3], open in the pending
+list) and 49.8 ps at FF.
 
-.. table:: Block timing, run 031
+.. table:: Block timing, run 041
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +35.3 ps     +29.3 ps     +176.0 ps    +9.3 ps
-   views check, delivered constraints     +35.3 ps     +36.6 ps     +175.3 ps    +9.3 ps
+   final report of the layout flow        +40.5 ps     +25.8 ps     +197.5 ps    +11.0 ps
+   views check, delivered constraints     +40.5 ps     +31.5 ps     +197.3 ps    +11.4 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its hold
@@ -429,8 +434,8 @@ figures differ from the views check's.
    ============================== ============================= =====================
    figure                         result                        run
    ============================== ============================= =====================
-   worst setup slack, SS          +40.9 ps                      031
-   worst hold slack, all corners  +9.7 ps                       031
+   worst setup slack, SS          +45.0 ps                      041
+   worst hold slack, all corners  +9.4 ps                       041
    ============================== ============================= =====================
 
 Not measured
