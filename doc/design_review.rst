@@ -242,12 +242,12 @@ under runs/ are named by their record.
      - the power figure is an average over the workload, whose length the design sets through its handshake and drain, so a slower handshake or a shorter window lowers it with no energy saved
      - serious
      - the target is the standard-cell energy over the whole workload, (power less macro power) times the workload's length, at most 90% of release 1.3's figure by the same command, with the power settings of release 1.3
-     - the power check on the release 1.3 layout (run 037) and on every candidate (run 039)
+     - the power check on the release 1.3 layout (run 037), on the baseline (run 038), on the data gate trial (run 039) and on the closing build (run 041), compared by the power breakdown report
    * - 47
      - the clock-tree stage predicts the extracted arrivals within 3.5 ps (run 033) while the worst scan hop has 1.8 ps left, and a changed tree moves the biases that the prediction rests on
      - serious
      - every change below the clock nodes is judged on a routed, extracted layout with the clock report, and the clock estimate's bias check runs again on it
-     - the clock report and clock estimate of run 039 and of the closing build
+     - the clock report and clock estimate of the data gate trial (run 039) and of the closing build (run 041), and the clock estimate of the enable register trial (run 040); the biases moved by 5 ps on the trial and stayed within 1 ps of the plan on run 041
    * - 48
      - synthesis of the release 1.4 power change (a data clock gate in each pattern unit) by the project's script gives 96,548 cells with 15,538 registers, against 94,397 with 15,402 for its parent, because the valid pipelines of units 1 to 15, unread before, now drive their gates and the bank's arithmetic is mapped anew. The cell area at floorplan grows from 14,500 to 14,794 um2, so the utilization at floorplan with scan is 67.49% (66.55% before) against 66% within one point, and check-floorplan fails in make ci and make signoff. The frozen die cannot grow.
      - serious
