@@ -46,4 +46,9 @@ before the clock tree. Records of the runs that decided something are beside thi
    035   4cec0b8 (patched bench)   bench        n/a        n/a        n/a       n/a        n/a     n/a           035
    036   90ef0d7                   sign-off     +40.9 SS   0          +9.7 FF   none       0       15,721 cells  036
    037   90ef0d7 (run 036 layout)  release      +40.9 SS   0          +9.7 FF   none       0       15,721 cells  037
+   038   0ebb40c                   sign-off     +37.6 SS   0          +11.1 FF  none       0       15,588 cells  038
+   039   03f88f2 (trial)           routing      +42.4 SS   0          +9.2 FF   none       0       n/a           039
+   040   trial tree on 29fc4dc     clock tree   n/a        n/a        n/a       n/a        n/a     n/a           040
+   041   29fc4dc                   sign-off     +45.0 SS   0          +9.4 FF   none       0       15,849 cells  041
+   042   29fc4dc (run 041 layout)  release      +45.0 SS   0          +9.4 FF   none       0       15,849 cells  042
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
