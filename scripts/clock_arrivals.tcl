@@ -326,6 +326,14 @@ proc worst_of {figures setup hold from_setup from_hold to} {
     return $figures
 }
 set empty [dict create links 0 setup 1e9 setup_from - setup_to - hold -1e9 hold_from - hold_to -]
+
+# pairs beyond the watch line, by launch and capture register, so that the report can name every pair past the
+# limit (at each capture pin a leaf net gives only its latest and earliest launch register)
+# the fast corner's arrivals, and with them its skews, are about three fifths of the slow corner's, so its line is
+# set lower to keep pairs of every kind in view
+set watch [dict get {slow 45.0 fast 30.0} $corner]
+set watched {}
+set watched_links {}
 foreach entry $data_pins {
     lassign $entry iterm key scan
     set capture [dict get $registers $key]
@@ -344,6 +352,18 @@ foreach entry $data_pins {
         if {![dict exists $region_skews $region_pair]} { dict set region_skews $region_pair $empty }
         dict set region_skews $region_pair [worst_of [dict get $region_skews $region_pair] $setup $hold $late_name $early_name $key]
         if {$scan eq "scan"} { set hops [worst_of $hops $setup $hold $late_name $early_name $key] }
+
+        if {abs($setup) <= $watch && abs($hold) <= $watch} continue
+        foreach name [lsort -unique [list $late_name $early_name]] {
+            set launch_register [dict get $registers [dict get $launching $name]]
+            set pair_setup [expr {[dict get $capture early] + $credit - [dict get $launch_register late]}]
+            set pair_hold [expr {[dict get $capture late] - $credit - [dict get $launch_register early]}]
+            if {abs($pair_setup) <= $watch && abs($pair_hold) <= $watch} continue
+            set pair_key [list $name $key]
+            dict set watched $pair_key [list $pair_setup $pair_hold [dict get $launch_register domain] \
+                [dict get $launch_register region]]
+            dict set watched_links $pair_key [expr {$scan eq "scan" ? "scan" : "func"}] 1
+        }
     }
 }
 proc skew_line {kind pair figures} {
@@ -369,6 +389,16 @@ foreach from $domains {
                 [format %.2f $hold] {*}[lrange $names 2 3]] \t]
         }
     }
+}
+
+puts $out [join [list watch $mode $corner [format %.2f $watch] [dict size $watched]] \t]
+dict for {pair_key figures} $watched {
+    lassign $figures pair_setup pair_hold launch_domain launch_region
+    lassign [lmap name $pair_key { string map {\\ ""} $name }] launch capture
+    set capture_register [dict get $registers [lindex $pair_key 1]]
+    puts $out [join [list pair $mode $corner $launch $capture $launch_domain [dict get $capture_register domain] \
+        [string map {\\ ""} $launch_region] [string map {\\ ""} [dict get $capture_register region]] \
+        [format %.2f $pair_setup] [format %.2f $pair_hold] [join [lsort [dict keys [dict get $watched_links $pair_key]]] ,]] \t]
 }
 
 # registers on a path between domains, from the domains that each net reaches or is reached from

@@ -11,6 +11,7 @@ DOMAINS = ["ck_in", "ck_div2", "ck_div4"]
 SESSIONS = [("func", "slow"), ("func", "fast"), ("shift", "slow"), ("shift", "fast")]
 CORNER_NAMES = {"slow": "SS", "fast": "FF"}
 SKEW_LIMIT = 60.0
+LINKS = {"func": "functional link", "scan": "scan hop"}
 
 PORT_GROUPS = {"input": "ck_in", "sync": "ck_in", "counter": "ck_in", "command": "divided", "output": "divided"}
 PORT_TARGETS = {"ck_in": 380, "divided": 450}
@@ -86,13 +87,37 @@ def facing_lines(table):
     return lines, broken
 
 
+def read_pair(fields):
+    if len(fields) != 12:
+        raise ValueError(f"{len(fields)} fields")
+    launch, capture, launch_domain, capture_domain, launch_region, capture_region, setup, hold, links = fields[3:12]
+    links = links.split(",")
+    if not all(link in LINKS for link in links):
+        raise ValueError(f"unknown link kind in {','.join(links)}")
+    return {"pins": (launch, capture), "domains": (launch_domain, capture_domain),
+            "regions": (launch_region, capture_region), "setup": float(setup), "hold": float(hold), "links": links}
+
+
 def read(path):
-    data = {"registers": [], "skews": {}, "region_skews": {}, "scan": None, "slacks": {}, "notes": []}
+    data = {"registers": [], "skews": {}, "region_skews": {}, "scan": None, "slacks": {}, "notes": [],
+            "watch": None, "pairs": {}}
     with open(path) as file:
-        for line in file:
+        for number, line in enumerate(file, 1):
             fields = line.rstrip("\n").split("\t")
             kind = fields[0]
-            if kind == "note":
+            if kind == "pair":
+                try:
+                    pair = read_pair(fields)
+                except ValueError as error:
+                    raise ValueError(f"{path}, line {number}: unreadable pair line ({error})")
+                if pair["pins"] in data["pairs"]:
+                    raise ValueError(f"{path}, line {number}: a second line for {pair['pins'][0]} -> {pair['pins'][1]}")
+                data["pairs"][pair["pins"]] = pair
+            elif kind == "watch":
+                if data["watch"] is not None or len(fields) != 5:
+                    raise ValueError(f"{path}, line {number}: a second or unreadable watch line")
+                data["watch"] = {"line": float(fields[3]), "count": int(fields[4])}
+            elif kind == "note":
                 data["notes"].append(fields[3])
             elif kind == "register":
                 name, domain, cell, group, crossing, early, late, region = fields[3:11]
@@ -115,6 +140,15 @@ def read(path):
                 data["slacks"][(source, target)] = (setup, hold)
             else:
                 raise ValueError(f"{path}: unknown line {line.strip()}")
+
+    # the pair lines are what the report lists, so a file without them, or with fewer than written, fails
+    watch = data["watch"]
+    if watch is None:
+        raise ValueError(f"{path}: no watch line, so the launch-capture pairs are not listed")
+    if not 0 < watch["line"] < SKEW_LIMIT:
+        raise ValueError(f"{path}: watch line {watch['line']:.1f} ps is not below the limit")
+    if len(data["pairs"]) != watch["count"]:
+        raise ValueError(f"{path}: {len(data['pairs'])} pair lines where the watch line gives {watch['count']}")
     return data
 
 
@@ -137,10 +171,10 @@ def port_insertion(sessions, say, misses):
                 f"{statistics.mean(arrivals):7.1f} {max(arrivals):7.1f}  "
                 f"{target} +/- {PORT_TOLERANCE}" + ("" if corner == "slow" else " (SS only)"))
             if corner == "slow":
-                outside = [a for a in arrivals if abs(a - target) > PORT_TOLERANCE]
-                if outside:
-                    misses.append(f"{len(outside)} of {len(arrivals)} {group} port registers outside "
-                                  f"{target} +/- {PORT_TOLERANCE} ps at SS ({min(arrivals):.1f} to {max(arrivals):.1f})")
+                for register in sorted(registers, key=lambda r: (r["arrival"], r["name"])):
+                    if register["group"] == group and abs(register["arrival"] - target) > PORT_TOLERANCE:
+                        misses.append(f"port register {register['name']} ({group}) at {register['arrival']:.1f} ps "
+                                      f"at SS, outside {target} +/- {PORT_TOLERANCE} ps")
     say("")
 
 
@@ -161,9 +195,6 @@ def pair_skews(sessions, say, misses):
                 pins = skew["setup_pins"] if worst == skew["setup"] else skew["hold_pins"]
                 say(f"{mode:6} {CORNER_NAMES[corner]:6} {source:8} {target:8} {skew['links']:6} {skew['setup']:7.1f} "
                     f"{skew['hold']:7.1f}  {pins[0]} -> {pins[1]}")
-                if abs(worst) > SKEW_LIMIT:
-                    misses.append(f"skew {worst:.1f} ps from {source} to {target} in {mode} at "
-                                  f"{CORNER_NAMES[corner]} ({pins[0]} -> {pins[1]})")
     say("")
 
     # by region pair, every pair at SS in func mode and the worst elsewhere
@@ -179,12 +210,6 @@ def pair_skews(sessions, say, misses):
         for (source, target), skew in shown:
             say(f"{mode:6} {CORNER_NAMES[corner]:6} {source:26} {target:26} {skew['links']:6} {skew['setup']:7.1f} "
                 f"{skew['hold']:7.1f}")
-        for (source, target), skew in ranked:
-            worst = worst_skew(skew)
-            if abs(worst) > SKEW_LIMIT:
-                pins = skew["setup_pins"] if worst == skew["setup"] else skew["hold_pins"]
-                misses.append(f"skew {worst:.1f} ps from region {source} to {target} in {mode} at "
-                              f"{CORNER_NAMES[corner]} ({pins[0]} -> {pins[1]})")
     say("")
 
     # scan hops
@@ -197,10 +222,57 @@ def pair_skews(sessions, say, misses):
         say(f"{CORNER_NAMES[corner]:6} {hops['links']:6} hops, setup side {hops['setup']:7.1f} "
             f"({hops['setup_pins'][0]} -> {hops['setup_pins'][1]}), hold side {hops['hold']:7.1f} "
             f"({hops['hold_pins'][0]} -> {hops['hold_pins'][1]})")
-        worst = worst_skew(hops)
-        if abs(worst) > SKEW_LIMIT:
-            pins = hops["setup_pins"] if worst == hops["setup"] else hops["hold_pins"]
-            misses.append(f"scan hop {worst:.1f} ps in shift at {CORNER_NAMES[corner]} ({pins[0]} -> {pins[1]})")
+    say("")
+
+    listed_pairs(sessions, say, misses)
+
+
+# a worst pair of the tables beyond the watch line must have its own pair line with the same figure and kind
+def unlisted(session, mode, corner):
+    summaries = [(f"skew from {source} to {target}", skew, "domains", (source, target))
+                 for (source, target), skew in session["skews"].items()]
+    summaries += [(f"skew from region {source} to {target}", skew, "regions", (source, target))
+                  for (source, target), skew in session["region_skews"].items()]
+    if session["scan"]:
+        summaries.append(("scan hop", session["scan"], "links", None))
+    found = []
+    for label, skew, field, expected in summaries:
+        for side in ("setup", "hold"):
+            value = skew[side]
+            if abs(value) <= session["watch"]["line"]:
+                continue
+            pair = session["pairs"].get(skew[f"{side}_pins"])
+            matches = pair is not None and abs(pair[side] - value) < 0.006 and (
+                "scan" in pair["links"] if expected is None else pair[field] == expected)
+            if not matches:
+                pins = skew[f"{side}_pins"]
+                found.append(f"{label} {value:.1f} ps ({side} side) in {mode} at {CORNER_NAMES[corner]} "
+                             f"({pins[0]} -> {pins[1]}) has no matching pair line")
+    return found
+
+
+# every pair past the limit, once in each session with all its kinds
+def listed_pairs(sessions, say, misses):
+    say(f"Launch-capture pairs beyond the watch line, ps (limit {SKEW_LIMIT:.0f})")
+    say(f"{'mode':6} {'corner':6} {'watch':>6} {'listed':>7} {'past limit':>10} {'scan hops':>10}")
+    for mode, corner in SESSIONS:
+        session = sessions[(mode, corner)]
+        past = [pair for pair in session["pairs"].values() if abs(worst_skew(pair)) > SKEW_LIMIT]
+        hops = sum(1 for pair in past if "scan" in pair["links"])
+        say(f"{mode:6} {CORNER_NAMES[corner]:6} {session['watch']['line']:6.1f} {len(session['pairs']):7} "
+            f"{len(past):10} {hops:10}")
+        misses.extend(unlisted(session, mode, corner))
+        for pair in sorted(past, key=lambda pair: (-abs(worst_skew(pair)), pair["pins"])):
+            worst = worst_skew(pair)
+            if abs(pair["setup"]) > SKEW_LIMIT and abs(pair["hold"]) > SKEW_LIMIT:
+                side = f"setup side {pair['setup']:.1f} ps and hold side {pair['hold']:.1f} ps"
+            else:
+                side = "setup side" if worst == pair["setup"] else "hold side"
+            links = " and ".join(LINKS[link] for link in pair["links"])
+            misses.append(f"pair skew {worst:.1f} ps in {mode} at {CORNER_NAMES[corner]} "
+                          f"({pair['pins'][0]} -> {pair['pins'][1]}), {side}, {links}, "
+                          f"domains {pair['domains'][0]} to {pair['domains'][1]}, "
+                          f"regions {pair['regions'][0]} to {pair['regions'][1]}")
     say("")
 
 
@@ -266,27 +338,33 @@ def main():
     parser.add_argument("--groups", help="the clock plan's sink groups, for the band listing")
     options = parser.parse_args()
 
-    sessions = {}
-    for mode, corner in SESSIONS:
-        path = f"{options.folder}/{mode}_{corner}.tsv"
-        try:
-            sessions[(mode, corner)] = read(path)
-        except OSError as error:
-            sys.exit(f"FAIL: {error}")
-        if not sessions[(mode, corner)]["registers"]:
-            sys.exit(f"FAIL: no register arrivals in {path}")
-
     lines = []
     misses = []
     say = lines.append
 
     say("Clock report")
     say("")
+    sessions = {}
+    try:
+        for mode, corner in SESSIONS:
+            path = f"{options.folder}/{mode}_{corner}.tsv"
+            sessions[(mode, corner)] = read(path)
+            if not sessions[(mode, corner)]["registers"]:
+                raise ValueError(f"no register arrivals in {path}")
+    except (OSError, ValueError) as error:
+        say(f"FAIL  {error}")
+        say("FAIL: the sessions cannot be read")
+        write_report(lines, options.report)
+        sys.exit(1)
+
     for note in sessions[("func", "slow")]["notes"]:
         say(note)
     say("Arrivals are the midpoint of the early and late arrival with the SDC's derates; skews take the late launch")
     say("against the early capture (setup side) and the reverse (hold side), less the common-path pessimism.")
-    say("Links count each capture pin once for every leaf net of the tree that launches into it.")
+    say("Links count each capture pin once for every leaf net of the tree that launches into it. Pairs beyond the")
+    say("watch line are kept by launch and capture register, and a leaf net that launches into a capture pin gives its")
+    say("latest launch register for the setup side and its earliest for the hold side. Every pair past the limit is")
+    say("listed once in each session, with the kinds of link that join it.")
     say("")
 
     port_insertion(sessions, say, misses)
@@ -334,12 +412,15 @@ def main():
     for miss in misses:
         say(f"FAIL  {miss}")
     say(f"{'FAIL' if misses else 'PASS'}: {len(misses)} misses")
+    write_report(lines, options.report)
+    sys.exit(1 if misses else 0)
 
+
+def write_report(lines, path):
     text = "\n".join(lines) + "\n"
-    with open(options.report, "w") as file:
+    with open(path, "w") as file:
         file.write(text)
     print(text, end="")
-    sys.exit(1 if misses else 0)
 
 
 if __name__ == "__main__":
