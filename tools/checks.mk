@@ -113,35 +113,50 @@ clock-report:
 	@$(call clock_sessions,$(CLOCK_DB),$(CHECKS_DIR)/clock)
 	python3 scripts/clock_report.py $(CHECKS_DIR)/clock $(CHECKS_DIR)/clock/clock.rpt $(band_options)
 
-# a copy of the session outputs of clock-report with one pair or register moved by an awk program, on which the
-# report must fail with the line given
+# a copy of the session outputs of clock-report with one pair or register moved by an awk program that records the
+# moved item's names, on which the report must fail with a line that holds those names and matches the line given
 # arguments: case, session, awk program, expected line
 clock_report_case = rm -rf $(CHECKS_DIR)/clock_selftest/$(1) && mkdir -p $(CHECKS_DIR)/clock_selftest/$(1) && \
 	cp $(CHECKS_DIR)/clock/*.tsv $(CHECKS_DIR)/clock_selftest/$(1)/ && \
-	awk -F'\t' -v OFS='\t' '$(3)' $(CHECKS_DIR)/clock/$(2).tsv > $(CHECKS_DIR)/clock_selftest/$(1)/$(2).tsv && \
+	awk -F'\t' -v OFS='\t' -v record=$(CHECKS_DIR)/clock_selftest/$(1)/moved.txt '$(3)' $(CHECKS_DIR)/clock/$(2).tsv \
+		> $(CHECKS_DIR)/clock_selftest/$(1)/$(2).tsv && \
+	test -s $(CHECKS_DIR)/clock_selftest/$(1)/moved.txt && \
 	! python3 scripts/clock_report.py $(CHECKS_DIR)/clock_selftest/$(1) $(CHECKS_DIR)/clock_selftest/$(1)/clock.rpt \
 		> /dev/null && \
-	grep -E '$(4)' $(CHECKS_DIR)/clock_selftest/$(1)/clock.rpt
+	grep -F -- "$$(cat $(CHECKS_DIR)/clock_selftest/$(1)/moved.txt)" $(CHECKS_DIR)/clock_selftest/$(1)/clock.rpt | \
+		grep -E '$(4)'
+
+# the first pair line inside the limit that no table of the session names as the worst of its kind, so that the moved
+# pair is found behind any worse pair of the layout
+pair_pick = function size(x) { return x < 0 ? -x : x } \
+	$$1 ~ /skew$$/ { named[$$8, $$9]; named[$$11, $$12] } \
+	$$1 == "pair" && !moved && size($$10) < 60 && size($$11) < 60 && !(($$4, $$5) in named)
+pair_record = print "(" $$4 " -> " $$5 ")" > record; moved = 1
 
 # pair within a domain, func SS
-moved_within = $$1 == "skew" && $$4 == "ck_in" && $$5 == "ck_in" { $$10 = "61.00" } 1
-failed_within = ^FAIL  skew 61\.0 ps from ck_in to ck_in in func at SS \(.+ -> .+\)$$
+moved_within = $(pair_pick) && $$6 == $$7 { $$11 = "61.00"; $(pair_record) } 1
+failed_within = ^FAIL  pair skew 61\.0 ps in func at SS \(.+ -> .+\), hold side, functional link, domains ([a-z_0-9]+) to \1, regions .+ to .+$$
 # pair across domains, func FF
-moved_across = $$1 == "skew" && $$4 == "ck_div2" && $$5 == "ck_div4" { $$7 = "-60.50" } 1
-failed_across = ^FAIL  skew -60\.5 ps from ck_div2 to ck_div4 in func at FF \(.+ -> .+\)$$
-# region pair, shift FF
-moved_region = $$1 == "region_skew" && $$4 == "u_node_stats" && $$5 == "u_node_stats" { $$10 = "60.50" } 1
-failed_region = ^FAIL  skew 60\.5 ps from region u_node_stats to u_node_stats in shift at FF \(.+ -> .+\)$$
+moved_across = $(pair_pick) && $$6 != $$7 { $$10 = "-60.50"; $(pair_record) } 1
+failed_across = ^FAIL  pair skew -60\.5 ps in func at FF \(.+ -> .+\), setup side, functional link, domains [a-z_0-9]+ to [a-z_0-9]+, regions .+ to .+$$
+# pair between two regions, shift FF
+moved_region = $(pair_pick) && $$8 != $$9 { $$11 = "60.50"; $(pair_record) } 1
+failed_region = ^FAIL  pair skew 60\.5 ps in shift at FF \(.+ -> .+\), hold side, .+, domains [a-z_0-9]+ to [a-z_0-9]+, regions [^ ]+ to [^ ]+$$
 # scan hop, shift SS
-moved_hop = $$1 == "scan_skew" { $$10 = "60.20" } 1
-failed_hop = ^FAIL  scan hop 60\.2 ps in shift at SS \(.+ -> .+\)$$
-# one reader port register late, one counter register early and one command port register early, func SS
-moved_port_in = $$1 == "register" && $$7 == "input" && !moved { $$9 = "360.50"; $$10 = "420.50"; moved = 1 } 1
-failed_port_in = ^FAIL  1 of [0-9]+ input port registers outside 380 \+/- 10 ps at SS \([0-9.]+ to 390\.5\)$$
-moved_counter = $$1 == "register" && $$7 == "counter" && !moved { $$9 = "340.50"; $$10 = "398.50"; moved = 1 } 1
-failed_counter = ^FAIL  1 of [0-9]+ counter port registers outside 380 \+/- 10 ps at SS \(369\.5 to [0-9.]+\)$$
-moved_port_divided = $$1 == "register" && $$7 == "command" && !moved { $$9 = "409.50"; $$10 = "469.50"; moved = 1 } 1
-failed_port_divided = ^FAIL  1 of [0-9]+ command port registers outside 450 \+/- 10 ps at SS \(439\.5 to [0-9.]+\)$$
+moved_hop = $(pair_pick) && $$12 ~ /scan/ { $$11 = "60.20"; $(pair_record) } 1
+failed_hop = ^FAIL  pair skew 60\.2 ps in shift at SS \(.+ -> .+\), hold side, (functional link and )?scan hop, domains .+$$
+# one reader port register late, one counter register early and one command port register early, each taken from
+# inside its window, func SS
+register_record = print $$4 > record; moved = 1
+moved_port_in = $$1 == "register" && $$7 == "input" && !moved && ($$9 + $$10) / 2 > 370 && ($$9 + $$10) / 2 < 390 \
+	{ $$9 = "360.50"; $$10 = "420.50"; $(register_record) } 1
+failed_port_in = ^FAIL  port register [^ ]+ \(input\) at 390\.5 ps at SS, outside 380 \+/- 10 ps$$
+moved_counter = $$1 == "register" && $$7 == "counter" && !moved && ($$9 + $$10) / 2 > 370 && ($$9 + $$10) / 2 < 390 \
+	{ $$9 = "340.50"; $$10 = "398.50"; $(register_record) } 1
+failed_counter = ^FAIL  port register [^ ]+ \(counter\) at 369\.5 ps at SS, outside 380 \+/- 10 ps$$
+moved_port_divided = $$1 == "register" && $$7 == "command" && !moved && ($$9 + $$10) / 2 > 440 && \
+	($$9 + $$10) / 2 < 460 { $$9 = "409.50"; $$10 = "469.50"; $(register_record) } 1
+failed_port_divided = ^FAIL  port register [^ ]+ \(command\) at 439\.5 ps at SS, outside 450 \+/- 10 ps$$
 
 # the report on a copy of the tree with one capture register clocked late through delay cells, then on copies of the
 # session outputs of clock-report with one item of the requirements moved past its limit
@@ -153,7 +168,7 @@ clock-report-selftest:
 		scripts/delay_clock_pin.tcl > $(CHECKS_DIR)/clock_selftest/late.log 2>&1
 	@$(call clock_sessions,$(CHECKS_DIR)/clock_selftest/late.odb,$(CHECKS_DIR)/clock_selftest)
 	! python3 scripts/clock_report.py $(CHECKS_DIR)/clock_selftest $(CHECKS_DIR)/clock_selftest/clock.rpt > /dev/null
-	grep -E "^FAIL  skew .*u_pairing.branch" $(CHECKS_DIR)/clock_selftest/clock.rpt
+	grep -cE "^FAIL  pair skew .*u_pairing\.branch" $(CHECKS_DIR)/clock_selftest/clock.rpt
 	@$(call clock_report_case,within,func_slow,$(moved_within),$(failed_within))
 	@$(call clock_report_case,across,func_fast,$(moved_across),$(failed_across))
 	@$(call clock_report_case,region,shift_fast,$(moved_region),$(failed_region))
@@ -183,13 +198,16 @@ clock-estimate:
 	$(call estimate_report,$(CHECKS_DIR)/clock_estimate)
 
 # a copy of the estimate's sessions with one item moved by an awk program, or of the extracted sessions with the
-# other registers made 6 ps later, on which the report must fail with the line given
+# other registers made 6 ps later, on which the report must fail with the line given, holding the moved item's names
 # arguments: case, folder copied, session, awk program, expected line
 estimate_case = rm -rf $(CHECKS_DIR)/estimate_selftest/$(1) && mkdir -p $(CHECKS_DIR)/estimate_selftest/$(1) && \
 	cp $(CHECKS_DIR)/clock_estimate/*.tsv $(CHECKS_DIR)/estimate_selftest/$(1)/ && \
-	awk -F'\t' -v OFS='\t' '$(4)' $(2)/$(3).tsv > $(CHECKS_DIR)/estimate_selftest/$(1)/$(3).tsv && \
+	awk -F'\t' -v OFS='\t' -v record=$(CHECKS_DIR)/estimate_selftest/$(1)/moved.txt '$(4)' $(2)/$(3).tsv \
+		> $(CHECKS_DIR)/estimate_selftest/$(1)/$(3).tsv && \
+	test -s $(CHECKS_DIR)/estimate_selftest/$(1)/moved.txt && \
 	! $(call estimate_report,$(CHECKS_DIR)/estimate_selftest/$(1)) > /dev/null && \
-	grep -E '$(5)' $(CHECKS_DIR)/estimate_selftest/$(1)/estimate.rpt
+	grep -F -- "$$(cat $(CHECKS_DIR)/estimate_selftest/$(1)/moved.txt)" $(CHECKS_DIR)/estimate_selftest/$(1)/estimate.rpt | \
+		grep -E '$(5)'
 
 moved_bias = $$1 == "register" && $$7 == "-" && $$6 == "flop" { $$9 += 6; $$10 += 6 } 1
 failed_bias = ^FAIL  other registers: the plan.s register_bias of 19\.0 ps is -[0-9.]+ ps off the measured
