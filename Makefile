@@ -38,9 +38,10 @@ STAGE_SETTINGS = flow/config.mk tools/flow.mk
 STAGE_INPUTS_synth = $(RTL_FILES) rtl/files.f $(SDC_FUNC) tools/synth.tcl
 STAGE_INPUTS_floorplan = $(NETLIST) $(SDC_FUNC) flow/floorplan.tcl flow/pins.tcl flow/plan.tcl \
 	flow/macros.tcl flow/pdn.tcl
-STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/global_place.tcl flow/vt_bound.tcl flow/place_report.tcl
-STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/clock_plan.tcl flow/clock_bands.tsv \
-	flow/cts.tcl flow/vt_bound.tcl
+STAGE_INPUTS_place = $(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/clock_groups.tcl flow/global_place.tcl flow/vt_bound.tcl \
+	flow/place_report.tcl
+STAGE_INPUTS_cts = $(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_prepare.tcl flow/clock_groups.tcl flow/clock_plan.tcl \
+	flow/clock_bands.tsv flow/clock_biases.tsv flow/cts.tcl flow/vt_bound.tcl
 STAGE_INPUTS_grt = $(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/global_route.tcl flow/vt_bound.tcl
 STAGE_INPUTS_route = $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc
 STAGE_INPUTS_final = $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc flow/final_rc.tcl flow/final_timing.tcl
@@ -151,7 +152,7 @@ include tools/sim.mk
 BENCH_RUNS = $(shell sed -n 's/.*"+test=\([a-z0-9_]*\).*/\1/p' design.json)
 SIGNOFF_OUT = $(BUILD)/signoff
 
-.PHONY: model cases sim bench ci ci-function ci-layout signoff stats-sweep power-breakdown route-gate route-gate-selftest vt-report vt-report-selftest picture
+.PHONY: model cases sim bench ci ci-function ci-layout signoff stats-sweep power-breakdown route-gate route-gate-selftest vt-report vt-report-selftest picture clock-biases
 
 model:
 	python3 model/test_model.py
@@ -183,13 +184,15 @@ ci-function:
 	signoff run signoff/kelibia_det.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci
 	$(MAKE) sim
 
+# the early sign-off reads only the placed design, so it runs beside the rest of the flow; the floorplan and scan
+# checks read the routed database, which holds the chains that are shipped
 ci-layout:
 	$(MAKE) place
-	signoff run signoff/kelibia_det.toml --early $(RESULTS)/3_5_place_dp.def
-	$(MAKE) check-floorplan check-floorplan-selftest sim-4state sim-4state-selftest sim-scan sim-scan-selftest
-	$(MAKE) final
-	$(MAKE) route-gate route-gate-selftest vt-report vt-report-selftest
-	$(MAKE) equiv equiv-selftest
+	@signoff run signoff/kelibia_det.toml --early $(RESULTS)/3_5_place_dp.def > $(BUILD)/ci_early.log 2>&1 & early=$$!; \
+	$(MAKE) sim-4state sim-4state-selftest final check-floorplan check-floorplan-selftest sim-scan sim-scan-selftest \
+		route-gate route-gate-selftest vt-report vt-report-selftest equiv equiv-selftest; layout=$$?; \
+	wait $$early; early=$$?; cat $(BUILD)/ci_early.log; \
+	echo "early sign-off: exit $$early, flow and checks: exit $$layout"; test $$early -eq 0 -a $$layout -eq 0
 
 # every stage from an empty build folder, the whole sign-off, the own checks, every start cycle of the statistics
 # reset sweep and the hand-off views; every step runs, and any failure fails the target at the end
@@ -229,6 +232,16 @@ power-breakdown:
 picture:
 	DEF=$(RESULTS)/6_final.def LEFS="$(call flow_setting,SC_LEF) $(call flow_setting,ADDITIONAL_LEFS)" PIXELS=1200 \
 		PNG=runs/layout.png $(PYTHON_EXE) scripts/layout_picture.py
+
+# the clock plan's bias table, measured by the clock estimate and the clock report on this build's routed layout and
+# on the check folders of earlier layouts (BIAS_LAYOUTS, oldest first); written into the flow's settings, so that the
+# next clock-tree stage aims with it
+BIAS_SOURCE ?= the last routed layout
+BIAS_LAYOUTS ?=
+
+clock-biases:
+	python3 scripts/clock_biases.py $(foreach folder,$(BIAS_LAYOUTS),--layout $(folder)/clock_estimate $(folder)/clock) \
+		--layout $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/clock --source "$(BIAS_SOURCE)" $(CLOCK_BIASES)
 
 # router faults and final slack against the pending list
 ROUTE_GATE = python3 scripts/route_gate.py

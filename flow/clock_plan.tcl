@@ -1,6 +1,7 @@
 # the flow sources this file inside a procedure, so the names that the procedures below share are made global
-global block db dbu delay_cell sink_cell tune_cells tuned target_in_other target_div2 target_crossing target_clocks_divided \
-    target_clocks_in target_divided_port target_divided_port_crossing target_port_near leaves_clocks leaves_in leaves_divided
+global block db dbu delay_cell sink_cell tune_cells tuned node_biases register_bias leaf_offsets port_cell_delay \
+    target_in_other target_in_port target_input_port target_div2 target_crossing target_clocks_divided target_clocks_in \
+    target_divided_port target_divided_port_crossing target_port_near leaves_clocks leaves_in leaves_divided
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -25,22 +26,49 @@ close $band_file
 # macros aim 10 ps after the crossing registers of their domain
 set macro_lead [expr {[dict get $band_targets M] - [dict get $band_targets C]}]
 
-# the estimate of placed clock wires that the plan works with reads later than the extracted routed tree, by 15 ps
-# at the port registers, 21 ps at the reader port registers and at the macros, whose branches are long, and 19 ps at
-# the other registers (runs 021 and 023, and the clock estimate report of every build), so each target is moved by
-# its difference
-set port_bias 15
-set input_port_bias 21
-set macro_bias 21
-set register_bias 19
-foreach name {target_in_port target_divided_port target_divided_port_crossing} { incr $name $port_bias }
-incr target_input_port $input_port_bias
-foreach name {target_in_other target_crossing target_div2 target_port_near target_clocks_divided target_clocks_in} {
-    incr $name $register_bias
+# the estimate of placed clock wires that the plan works with reads later than the extracted routed tree, by about
+# 15 to 20 ps, and by as much as 9 ps more or less in one clock node than in another, so each target is moved by the
+# bias of its class of register, and the targets of the other registers by the bias of their node; the table is
+# measured on a routed layout of this structure
+set node_biases {}
+set bias_file [open [file join [file dirname [info script]] clock_biases.tsv]]
+foreach line [split [read $bias_file] \n] {
+    lassign [split $line \t] record class node ps
+    if {$record ne "bias"} continue
+    if {![string is double -strict $ps]} { error "clock plan: bias of $class $node is not a number" }
+    if {$node eq "-"} {
+        set ${class}_bias $ps
+    } else {
+        dict set node_biases $node $ps
+    }
 }
+close $bias_file
+foreach name {port_bias input_port_bias macro_bias register_bias} {
+    if {![info exists $name]} { error "clock plan: no $name in the bias table" }
+}
+foreach name {target_in_port target_divided_port target_divided_port_crossing} {
+    set $name [expr {[set $name] + $port_bias}]
+}
+set target_input_port [expr {$target_input_port + $input_port_bias}]
+foreach name {target_in_other target_enable target_crossing target_div2 target_port_near target_clocks_divided \
+        target_clocks_in} {
+    set $name [expr {[set $name] + $register_bias}]
+}
+
+# a node's own bias against that of every register, added to the targets of the registers that it clocks
+proc node_offset {node} {
+    if {![dict exists $::node_biases $node]} { return 0.0 }
+    expr {[dict get $::node_biases $node] - $::register_bias}
+}
+proc gate_offset {gate_name} {
+    node_offset [node_of [plain_name [$::block findInst $gate_name]]]
+}
+
 # clock pin slew at the slow corner, so that the typical corner stays under the kit's 60 ps
 set ::clock_slew_limit 75
 set delay_cell BUFx4_ASAP7_75t_L
+# the room that a port register's own cell needs below its feed, as own_cell takes it, in ps
+set port_cell_delay 25
 set sink_cell BUFx6f_ASAP7_75t_L
 set macro_cell BUFx12f_ASAP7_75t_L
 set tuned {}
@@ -196,29 +224,47 @@ proc delay_behind {net_name target probes} {
     puts "clock plan: $added delay cells behind $net_name, probes at [format %.1f $arrival] ps"
 }
 
-# one delay cell between each leaf and the sinks of a group on it
+# one delay cell between each leaf and the sinks of a group on it, aimed at the target less the bias of the leaf's node
 proc delay_group {leaves wanted target} {
-    global block delay_cell
+    global block delay_cell leaf_offsets
     set added {}
     foreach leaf $leaves {
         set pins [lmap iterm [clock_sinks $leaf] { expr {[group_of $iterm] eq $wanted ? $iterm : [continue]} }]
         if {![llength $pins]} continue
+        # port registers keep the bias of their class, which holds in every node
+        set goal $target
+        if {$wanted ni {port_divided port_divided_crossing} && [dict exists $leaf_offsets $leaf]} {
+            set goal [expr {$target + [dict get $leaf_offsets $leaf]}]
+        }
         set arrival [clock_arrival [pin_name [lindex $pins 0]]]
-        if {$arrival eq "" || $target - $arrival < 5} continue
+        if {$arrival eq "" || $goal - $arrival < 5} continue
         set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [lmap iterm $pins { pin_name $iterm }]] \
             -location [centre_of $pins] -buffer_name clock_group -net_name clock_group]
-        lappend added [list [get_full_name $buffer] [pin_name [lindex $pins 0]]]
+        lappend added [list [get_full_name $buffer] [pin_name [lindex $pins 0]] $goal $arrival]
     }
     if {![llength $added]} return
     detailed_placement
     estimate_parasitics -placement
     set arrivals {}
+    set removed 0
     foreach entry $added {
-        lassign $entry buffer probe
-        lappend arrivals [tune_cell [$block findInst $buffer] $probe $target]
+        lassign $entry buffer probe goal before
+        set arrival [tune_cell [$block findInst $buffer] $probe $goal]
+        # a cell whose shortest delay overshoots by more than the leaf fell short goes again, as behind a net
+        if {$arrival - $goal > $goal - $before} {
+            dict unset ::tuned [[$block findInst $buffer] getName]
+            set cells [get_cells $buffer]
+            if {[llength $cells] != 1} { error "clock plan: lost the group cell $buffer" }
+            remove_buffers $cells
+            incr removed
+            continue
+        }
+        lappend arrivals $arrival
     }
-    puts "clock plan: [llength $added] delay cells for $wanted registers,\
-        [format %.1f [tcl::mathfunc::min {*}$arrivals]] to [format %.1f [tcl::mathfunc::max {*}$arrivals]] ps"
+    if {$removed} { estimate_parasitics -placement }
+    set spread [expr {[llength $arrivals] ? [format ", %.1f to %.1f ps" [tcl::mathfunc::min {*}$arrivals] \
+        [tcl::mathfunc::max {*}$arrivals]] : ""}]
+    puts "clock plan: [llength $arrivals] delay cells for $wanted registers$spread, $removed taken out again"
 }
 
 # a cell of its own for some sinks, fed from the first net up the tree from their leaf that is early enough
@@ -389,24 +435,38 @@ proc probes {leaves wanted} {
 # of the trunk's first branch, and each node's own share behind its cell
 proc gate_target {gate} {
     set net [gate_net $gate]
+    set offset [gate_offset $gate]
     if {[string match *u_gate_in.u_icg [plain_name [$::block findInst $gate]]]} {
-        return [list $::target_in_other [probes [leaf_nets $net 1] other]]
+        return [list [expr {$::target_in_other + $offset}] [probes [leaf_nets $net 1] other]]
     }
     set found [probes [leaf_nets $net 1] crossing]
     if {[llength $found]} {
         set target [expr {[string match *u_gate_div2.u_icg [plain_name [$::block findInst $gate]]] ? $::target_div2 : $::target_crossing}]
         if {[string match u_clocks.* [plain_name [$::block findInst $gate]]]} { set target $::target_clocks_divided }
-        return [list $target $found]
+        return [list [expr {$target + $offset}] $found]
     }
-    return [list $::target_div2 [probes [leaf_nets $net 1] other]]
+    return [list [expr {$::target_div2 + $offset}] [probes [leaf_nets $net 1] other]]
 }
-proc node_need {node} {
+proc node_need {node {ports 1}} {
     set need ""
     foreach gate $::node_gates_by_name($node) {
         lassign [gate_target $gate] target found
         if {![llength $found]} continue
         set slack [expr {$target - [mean_arrival $found]}]
         if {$need eq "" || $slack < [lindex $need 0]} { set need [list $slack $found $target] }
+
+        # the ck_in port registers take a cell of their own from the gate's output net, so the delay of their branch
+        # and node may bring that net no later than their target less the shortest such cell; the trunk's delay is
+        # left to the other registers, since its common path is worth more than the few cells that it saves
+        if {!$ports || ![string match *u_gate_in.u_icg [plain_name [$::block findInst $gate]]]} continue
+        set port_pins [probes [leaf_nets [gate_net $gate] 1] port_in]
+        if {![llength $port_pins]} continue
+        set port_target [expr {[string match u_input.* [plain_name [[lindex $port_pins 0] getInst]]] ?
+            $::target_input_port : $::target_in_port}]
+        set output [lindex [lmap iterm [[gate_net $gate] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+        set target [expr {$port_target - $::port_cell_delay}]
+        set slack [expr {$target - [clock_arrival [pin_name $output]]}]
+        if {$slack < [lindex $need 0]} { set need [list $slack [list $output] $target] }
     }
     return $need
 }
@@ -415,7 +475,7 @@ dict for {node gates} $::node_gates {
 }
 set common ""
 dict for {node net} $node_nets {
-    set need [node_need $node]
+    set need [node_need $node 0]
     if {$need ne "" && ($common eq "" || [lindex $need 0] < [lindex $common 0])} { set common $need }
 }
 lassign $common slack found target
@@ -445,12 +505,19 @@ foreach gate [concat $in_gates $divided_gates] {
 # leaves by clock
 # taken after the delays by region, since a delay cell that overshoots is taken out again and its net with it
 set leaves_in {}
+set leaf_offsets {}
 foreach gate $in_gates {
-    lappend leaves_in {*}[leaf_nets [gate_net $gate] 1]
+    foreach leaf [leaf_nets [gate_net $gate] 1] {
+        lappend leaves_in $leaf
+        dict set leaf_offsets $leaf [gate_offset $gate]
+    }
 }
 set leaves_divided {}
 foreach gate $divided_gates {
-    lappend leaves_divided {*}[leaf_nets [gate_net $gate] 1]
+    foreach leaf [leaf_nets [gate_net $gate] 1] {
+        lappend leaves_divided $leaf
+        dict set leaf_offsets $leaf [gate_offset $gate]
+    }
 }
 
 # macro clock pins back on the register tree
@@ -461,7 +528,8 @@ foreach gate $divided_gates {
 set macro_branches {}
 dict for {gate pins} $::macro_clock_pins {
     set gate_net [[output_of [$block findInst $gate]] getNet]
-    set target [expr {[mean_arrival [probes [leaf_nets $gate_net 1] crossing]] + $macro_lead + $macro_bias - $register_bias}]
+    set target [expr {[mean_arrival [probes [leaf_nets $gate_net 1] crossing]] + $macro_lead + $macro_bias - $register_bias -
+        [gate_offset $gate]}]
     set leaves [leaf_nets [[output_of [$block findInst $gate]] getNet]]
     set by_macro {}
     foreach pin $pins {
@@ -626,6 +694,35 @@ estimate_parasitics -placement
 # cells are placed once more for the registers still on their leaves
 group_delays
 
+# enable registers left early
+# the datapath of a pattern unit lies behind its data gate, one gate below the ck_in branch of its pair, so the gate
+# delays above bring the datapath to its band and leave the enable register, which hangs on the free-running branch
+# itself, up to 60 ps ahead of it and of the counter decode; such an enable register gets delay cells ahead of it up
+# to its own band, 15 ps after the counter decode and still on the free-running branch
+set enable_arrivals {}
+foreach inst [$block getInsts] {
+    if {![regexp {^(.*)\.div[24]\.enable\$} [plain_name $inst] -> node]} continue
+    set probe [pin_name [$inst findITerm CLK]]
+    set target [expr {$target_enable + [node_offset $node]}]
+    set added 0
+    set last ""
+    while {$target - [clock_arrival $probe] > 5 && $added < 6} {
+        set last [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $probe] -location [location_of $inst] \
+            -buffer_name clock_enable_delay -net_name clock_enable_delay]
+        estimate_parasitics -placement
+        incr added
+    }
+    if {$last ne ""} {
+        lappend enable_arrivals [tune_cell [$block findInst [get_full_name $last]] $probe $target]
+    }
+}
+if {[llength $enable_arrivals]} {
+    detailed_placement
+    estimate_parasitics -placement
+    puts "clock plan: [llength $enable_arrivals] enable registers brought to their band,\
+        [format %.1f [tcl::mathfunc::min {*}$enable_arrivals]] to [format %.1f [tcl::mathfunc::max {*}$enable_arrivals]] ps"
+}
+
 # divided port registers still short of their window, such as those on a leaf whose delay cell was tuned for other
 # sinks, get a cell of their own
 set short {}
@@ -644,10 +741,23 @@ dict for {key pins} $short {
     set buffer [own_cell clock_port_fix_[llength $port_fixes] $pins [$block findNet $leaf_name] $target]
     lappend port_fixes [list $buffer [pin_name [lindex $pins 0]] $target]
 }
+# a feed too early for any one cell gets delay cells ahead of the cell, as for the ck_in port registers
 if {[llength $port_fixes]} {
     detailed_placement
     estimate_parasitics -placement
-    foreach entry $port_fixes { tune_cell {*}$entry }
+    foreach entry $port_fixes {
+        lassign $entry buffer probe target
+        set arrival [tune_cell $buffer $probe $target]
+        set added 0
+        while {$target - $arrival > 4 && $added < 3} {
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$buffer getName]/A] -location [location_of $buffer] \
+                -buffer_name clock_port_delay -net_name clock_port_delay
+            estimate_parasitics -placement
+            set arrival [tune_cell $buffer $probe $target]
+            incr added
+        }
+        puts "clock plan: divided port cell [$buffer getName] at [format %.1f $arrival] ps for $target"
+    }
 }
 puts "clock plan: [llength $port_fixes] cells for divided port registers short of their window"
 

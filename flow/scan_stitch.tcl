@@ -94,10 +94,23 @@ proc region_rank {region} {
     set rank [lsearch -exact $::region_order $region]
     expr {$rank < 0 ? [llength $::region_order] : $rank}
 }
+# the enable registers of the nodes hang on the free-running ck_in branch of their node, beside its gates and ahead
+# of the datapath behind its data gates, so they form one segment of their own between u_node_control and u_clocks,
+# whose counter decode they take; no hop then joins an enable register to a gated datapath register
+# the sink groups of the clock plan order each region's stretch by band: band B, then the crossing registers of band
+# C, then the registers beside the divided port registers in band E, and the reverse in every other region along the
+# data flow, so that a hop between two regions joins registers of one band
+source flow/clock_groups.tcl
+proc band_rank {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    set group [expr {[dict exists $::clock_groups $name] ? [dict get $::clock_groups $name] : "other"}]
+    expr {$group eq "crossing" ? 1 : $group eq "port_near" ? 2 : 0}
+}
+
 set chains {}
 dict for {domain flops} $domains {
     # the region that holds a domain's port registers comes last: u_clocks for ck_in, u_node_control for the others
-    set ::region_order [concat $data_flow [expr {$domain eq "ck_in" ? {u_node_control u_clocks.u_node} : {u_clocks.u_node u_node_control}}]]
+    set ::region_order [concat $data_flow [expr {$domain eq "ck_in" ? {u_node_control enables u_clocks.u_node} : {u_clocks.u_node u_node_control}}]]
     set keyed {}
     foreach inst $flops {
         lassign [$inst getLocation] x y
@@ -106,13 +119,23 @@ dict for {domain flops} $domains {
         # ports first in the front region, last everywhere else
         set region [clock_region $inst]
         set edge [expr {$region eq "u_node_front" ? !$port : $port}]
-        lappend keyed [list [region_rank $region] $edge $column [expr {$column % 2 ? -$y : $y}] $inst]
+        # the segment starts with the enable registers of u_node_control and ends with those of u_clocks, so that each
+        # end hops within one region
+        if {[regexp {\.div[24]\.enable\$} [string map {\\ {}} [$inst getName]]]} {
+            set edge [expr {$region eq "u_node_control" ? 0 : $region eq "u_clocks.u_node" ? 2 : 1}]
+            set region enables
+        }
+        set rank [region_rank $region]
+        set band [band_rank $inst]
+        if {$rank % 2} { set band [expr {2 - $band}] }
+        lappend keyed [list $rank $edge $band $column [expr {$column % 2 ? -$y : $y}] $inst]
     }
+    set keyed [lsort -integer -index 4 $keyed]
     set keyed [lsort -integer -index 3 $keyed]
     set keyed [lsort -integer -index 2 $keyed]
     set keyed [lsort -integer -index 1 $keyed]
     set keyed [lsort -integer -index 0 $keyed]
-    set flops [lmap entry $keyed { lindex $entry 4 }]
+    set flops [lmap entry $keyed { lindex $entry 5 }]
     set count [dict get $shares $domain]
     set size [expr {int(ceil([llength $flops] / double($count)))}]
     for {set i 0} {$i < $count} {incr i} {

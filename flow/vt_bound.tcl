@@ -6,18 +6,25 @@ proc bound_slvt {bound margin} {
     set db [ord::get_db]
     set cells 0
     set fast {}
+    set held 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {![string match CORE* [$master getType]] || [$master getType] eq "CORE_WELLTAP"} continue
         incr cells
         if {![string match *_ASAP7_75t_SL [$master getName]]} continue
-        # the clock tree keeps its cells, since its arrivals are set by them
-        if {[$inst isDoNotTouch]} continue
+        # the clock tree keeps its cells, since its arrivals are set by them, but they count against the bound
+        if {[$inst isDoNotTouch]} {
+            incr held
+            continue
+        }
         set output [lindex [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] 0]
-        if {$output ne "" && [get_property $output is_clock]} continue
+        if {$output ne "" && [get_property $output is_clock]} {
+            incr held
+            continue
+        }
         lappend fast $inst
     }
-    set excess [expr {[llength $fast] - int($bound * $cells)}]
+    set excess [expr {$held + [llength $fast] - int($bound * $cells)}]
     set swapped 0
     while {$excess > 0} {
         set ranked {}
@@ -38,7 +45,9 @@ proc bound_slvt {bound margin} {
         incr excess -[llength $batch]
         set fast [lmap inst $fast { expr {[string match *_SL [[$inst getMaster] getName]] ? $inst : [continue]} }]
     }
-    puts "SLVT bound: $swapped cells back to LVT, [llength $fast] of $cells cells SLVT ([format %.1f [expr {100.0 * [llength $fast] / $cells}]]%)"
+    set total [expr {$held + [llength $fast]}]
+    puts "SLVT bound: $swapped cells back to LVT, $total of $cells cells SLVT ([format %.1f [expr {100.0 * $total / $cells}]]%),\
+        $held of them held in the clock tree or by dont_touch"
 }
 
 bound_slvt 0.24 40

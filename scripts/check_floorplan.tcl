@@ -74,7 +74,7 @@ if {$::env(STAGE) eq "floorplan"} {
     puts "[expr {$failures ? "FAIL" : "PASS"}]: $failures misses in the outline"
     exit [expr {$failures > 0}]
 }
-puts "utilization after placement $figure"
+puts "utilization of the $::env(STAGE) design $figure"
 
 # macros
 set macros {}
@@ -372,6 +372,23 @@ foreach inst $scan_flops {
 judge [expr {![llength $loose_enable]}] "scan enable" \
     "[llength $loose_enable] scan flops with SE not on scan_en [lrange $loose_enable 0 4]"
 
+# a register behind a functional clock gate, below its node's gates
+proc behind_functional_gate {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL"} { return 0 }
+        set gate [$driver getInst]
+        set name [string map {\\ {}} [$gate getName]]
+        if {[regexp {\.u_gate_(in|div2|div4)\.u_icg$} $name]} { return 0 }
+        if {[string match ICG* [[$gate getMaster] getName]]} { return 1 }
+        if {![is_repeater $gate]} { return 0 }
+        set net [input_net $gate]
+    }
+    return 0
+}
+proc plain {inst} { string map {\\ {}} [$inst getName] }
+
 # chains
 set chain_count 16
 set ports 0
@@ -415,6 +432,24 @@ dict for {index chain} $chains {
             set pending_latch $stage
         }
     }
+    # a synchronizer's first stage goes straight to its second, and a node's enable register, on the free-running
+    # branch of its node, never hops to or from a register behind a functional clock gate
+    for {set position 0} {$position < [llength $flops]} {incr position} {
+        set inst [lindex $flops $position]
+        set next [lindex $flops $position+1]
+        if {[regexp {^(.*\.u_sync[^.]*)\.stage} [plain $inst] -> prefix]} {
+            if {$next eq "" || ![string match $prefix.data_out* [plain $next]]} {
+                lappend faults "synchronizer stage [plain $inst] not followed by its second stage"
+            }
+        }
+        if {$next eq ""} continue
+        foreach {enable other} [list $inst $next $next $inst] {
+            if {[regexp {\.div[24]\.enable\$} [plain $enable]] && [behind_functional_gate $other]} {
+                lappend faults "enable register [plain $enable] next to gated register [plain $other]"
+            }
+        }
+    }
+
     lappend lengths [llength $flops]
     judge [expr {![llength $faults] && [llength $flops]}] "scan chain $index" \
         [format "%d flops, %d lockup latches, %d inversions, %s %s" [llength $flops] [llength [dict get $chain latches]] \

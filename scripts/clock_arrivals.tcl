@@ -226,11 +226,25 @@ dict for {key register} $registers {
     if {[string match u_clocks.count* $key]} { dict set port_of $key counter }
 }
 
-# predicted routed arrivals: the clock plan's bias for each class of register is taken off the estimate, and at the
-# fast corner it is scaled by the register's own arrival against that of the slow session of the same mode
-set biases [expr {[info exists ::env(BIASES)] ? $::env(BIASES) : {}}]
+# predicted routed arrivals: the clock plan's bias for each class of register, and for the other registers that of
+# their clock node, is taken off the estimate, and at the fast corner it is scaled by the register's own arrival
+# against that of the slow session of the same mode
+set biases {}
+set node_biases {}
+if {[info exists ::env(BIAS_FILE)] && $::env(BIAS_FILE) ne ""} {
+    set file [open $::env(BIAS_FILE)]
+    foreach line [split [read $file] \n] {
+        lassign [split $line \t] record class node ps
+        if {$record ne "bias"} continue
+        if {$node eq "-"} { dict set biases $class $ps } else { dict set node_biases $node $ps }
+    }
+    close $file
+    foreach class {input_port port macro register} {
+        if {![dict exists $biases $class]} { error "no $class bias in $::env(BIAS_FILE)" }
+    }
+}
 set reference {}
-if {[llength $biases] && $corner eq "fast"} {
+if {[dict size $biases] && $corner eq "fast"} {
     set file [open $::env(REFERENCE)]
     foreach line [split [read $file] \n] {
         set fields [split $line \t]
@@ -243,11 +257,13 @@ if {[llength $biases] && $corner eq "fast"} {
 }
 dict for {key register} $registers {
     set applied 0.0
-    if {[llength $biases]} {
+    if {[dict size $biases]} {
         set group [expr {[dict exists $port_of $key] ? [dict get $port_of $key] : "-"}]
-        set class [expr {$group eq "input" ? "input_port_bias" : $group ne "-" ? "port_bias" :
-                         [dict get $register kind] eq "macro" ? "macro_bias" : "register_bias"}]
+        set class [expr {$group eq "input" ? "input_port" : $group ne "-" ? "port" :
+                         [dict get $register kind] eq "macro" ? "macro" : "register"}]
         set applied [dict get $biases $class]
+        set region [string map {\\ ""} [dict get $register region]]
+        if {$class eq "register" && [dict exists $node_biases $region]} { set applied [dict get $node_biases $region] }
         if {$corner eq "fast"} {
             set name [string map {\\ ""} $key]
             if {![dict exists $reference $name]} { error "$name has no arrival in $::env(REFERENCE)" }
@@ -259,7 +275,9 @@ dict for {key register} $registers {
     dict set registers $key early [expr {[dict get $register early] - $applied}]
     dict set registers $key late [expr {[dict get $register late] - $applied}]
 }
-if {[llength $biases]} { puts $out "note\t$mode\t$corner\tarrivals less the clock plan's biases $biases" }
+if {[dict size $biases]} {
+    puts $out "note\t$mode\t$corner\tarrivals less the clock plan's biases from $::env(BIAS_FILE): $biases, by node $node_biases"
+}
 
 puts "[dict size $registers] register clock pins on [dict size $leaf_domain] leaf nets, domains $domains"
 

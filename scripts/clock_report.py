@@ -156,7 +156,7 @@ def worst_skew(skew):
     return skew["setup"] if abs(skew["setup"]) > abs(skew["hold"]) else skew["hold"]
 
 
-def port_insertion(sessions, say, misses):
+def port_insertion(sessions, say, misses, tolerance=PORT_TOLERANCE):
     say("Insertion at the port registers (func), ps")
     say(f"{'group':10} {'clock':8} {'corner':6} {'count':>5} {'min':>7} {'mean':>7} {'max':>7}  target")
     for corner in ("slow", "fast"):
@@ -169,18 +169,18 @@ def port_insertion(sessions, say, misses):
             target = PORT_TARGETS[clock]
             say(f"{group:10} {clock:8} {CORNER_NAMES[corner]:6} {len(arrivals):5} {min(arrivals):7.1f} "
                 f"{statistics.mean(arrivals):7.1f} {max(arrivals):7.1f}  "
-                f"{target} +/- {PORT_TOLERANCE}" + ("" if corner == "slow" else " (SS only)"))
+                f"{target} +/- {tolerance:g}" + ("" if corner == "slow" else " (SS only)"))
             if corner == "slow":
                 for register in sorted(registers, key=lambda r: (r["arrival"], r["name"])):
-                    if register["group"] == group and abs(register["arrival"] - target) > PORT_TOLERANCE:
+                    if register["group"] == group and abs(register["arrival"] - target) > tolerance:
                         misses.append(f"port register {register['name']} ({group}) at {register['arrival']:.1f} ps "
-                                      f"at SS, outside {target} +/- {PORT_TOLERANCE} ps")
+                                      f"at SS, outside {target} +/- {tolerance:g} ps")
     say("")
 
 
 # launch-capture skew by domain pair and region pair, and the scan hops
-def pair_skews(sessions, say, misses):
-    say(f"Launch-capture skew by ordered domain pair, ps (limit {SKEW_LIMIT:.0f})")
+def pair_skews(sessions, say, misses, limit=SKEW_LIMIT):
+    say(f"Launch-capture skew by ordered domain pair, ps (limit {limit:.0f})")
     say(f"{'mode':6} {'corner':6} {'launch':8} {'capture':8} {'links':>6} {'setup':>7} {'hold':>7}  worst pair")
     for mode, corner in SESSIONS:
         skews = sessions[(mode, corner)]["skews"]
@@ -198,7 +198,7 @@ def pair_skews(sessions, say, misses):
     say("")
 
     # by region pair, every pair at SS in func mode and the worst elsewhere
-    say(f"Launch-capture skew by ordered region pair, ps (limit {SKEW_LIMIT:.0f}); a region is named by its clock node")
+    say(f"Launch-capture skew by ordered region pair, ps (limit {limit:.0f}); a region is named by its clock node")
     say(f"{'mode':6} {'corner':6} {'launch region':26} {'capture region':26} {'links':>6} {'setup':>7} {'hold':>7}")
     for mode, corner in SESSIONS:
         pairs = sessions[(mode, corner)]["region_skews"]
@@ -224,7 +224,7 @@ def pair_skews(sessions, say, misses):
             f"({hops['hold_pins'][0]} -> {hops['hold_pins'][1]})")
     say("")
 
-    listed_pairs(sessions, say, misses)
+    listed_pairs(sessions, say, misses, limit)
 
 
 # a worst pair of the tables beyond the watch line must have its own pair line with the same figure and kind
@@ -252,19 +252,19 @@ def unlisted(session, mode, corner):
 
 
 # every pair past the limit, once in each session with all its kinds
-def listed_pairs(sessions, say, misses):
-    say(f"Launch-capture pairs beyond the watch line, ps (limit {SKEW_LIMIT:.0f})")
+def listed_pairs(sessions, say, misses, limit=SKEW_LIMIT):
+    say(f"Launch-capture pairs beyond the watch line, ps (limit {limit:.0f})")
     say(f"{'mode':6} {'corner':6} {'watch':>6} {'listed':>7} {'past limit':>10} {'scan hops':>10}")
     for mode, corner in SESSIONS:
         session = sessions[(mode, corner)]
-        past = [pair for pair in session["pairs"].values() if abs(worst_skew(pair)) > SKEW_LIMIT]
+        past = [pair for pair in session["pairs"].values() if abs(worst_skew(pair)) > limit]
         hops = sum(1 for pair in past if "scan" in pair["links"])
         say(f"{mode:6} {CORNER_NAMES[corner]:6} {session['watch']['line']:6.1f} {len(session['pairs']):7} "
             f"{len(past):10} {hops:10}")
         misses.extend(unlisted(session, mode, corner))
         for pair in sorted(past, key=lambda pair: (-abs(worst_skew(pair)), pair["pins"])):
             worst = worst_skew(pair)
-            if abs(pair["setup"]) > SKEW_LIMIT and abs(pair["hold"]) > SKEW_LIMIT:
+            if abs(pair["setup"]) > limit and abs(pair["hold"]) > limit:
                 side = f"setup side {pair['setup']:.1f} ps and hold side {pair['hold']:.1f} ps"
             else:
                 side = "setup side" if worst == pair["setup"] else "hold side"
