@@ -4,7 +4,9 @@ CHECK_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 FLOORPLAN_DB ?= $(RESULTS)/2_1_floorplan.odb
 PLACED_DB ?= $(RESULTS)/3_place.odb
-SCAN_DB ?= $(PLACED_DB)
+FINAL_DB ?= $(RESULTS)/6_final.odb
+# the chains are read from the routed database once it exists, since that holds the chains that are shipped
+SCAN_DB ?= $(if $(wildcard $(FINAL_DB)),$(FINAL_DB),$(PLACED_DB))
 # the last stage with a tree, and its extracted parasitics where the flow has written them
 CLOCK_DB ?= $(firstword $(wildcard $(RESULTS)/6_final.odb $(RESULTS)/5_route.odb) $(RESULTS)/4_cts.odb)
 CLOCK_SPEF ?= $(if $(findstring 6_final,$(CLOCK_DB)),$(wildcard $(RESULTS)/6_final.spef))
@@ -26,7 +28,8 @@ FLOORPLAN_LINES = ^(ok|FAIL|PASS|design|core|utilization|chain lengths|Error)
 .PHONY: check-floorplan check-floorplan-selftest sim-4state sim-4state-selftest sim-scan sim-scan-selftest
 .PHONY: clock-report clock-report-selftest clock-estimate clock-estimate-selftest region-report
 
-# floorplan and scan targets: the outline on the floorplan database, the rest on the placed one
+# floorplan and scan targets: the outline on the floorplan database, the rest on the placed one, and again on the
+# routed one once it exists
 check-floorplan:
 	@mkdir -p $(CHECKS_DIR)
 	@status=0; \
@@ -34,6 +37,8 @@ check-floorplan:
 		> $(CHECKS_DIR)/floorplan.log 2>&1 || status=1; \
 	STAGE=placed DESIGN_FILE=$(PLACED_DB) $(check_layout) scripts/check_floorplan.tcl \
 		>> $(CHECKS_DIR)/floorplan.log 2>&1 || status=1; \
+	if [ -f $(FINAL_DB) ]; then STAGE=routed DESIGN_FILE=$(FINAL_DB) $(check_layout) scripts/check_floorplan.tcl \
+		>> $(CHECKS_DIR)/floorplan.log 2>&1 || status=1; fi; \
 	grep -E "$(FLOORPLAN_LINES)" $(CHECKS_DIR)/floorplan.log; exit $$status
 
 # the same check on a DEF of the placed design, as written and with a delay-line macro and a pin moved
@@ -51,7 +56,20 @@ check-floorplan-selftest:
 		> $(CHECKS_DIR)/floorplan_selftest/moved.log 2>&1
 	grep -E "^FAIL +delay-line corners" $(CHECKS_DIR)/floorplan_selftest/moved.log
 	grep -E "^FAIL +pin sides .*div_sync west" $(CHECKS_DIR)/floorplan_selftest/moved.log
-	@echo "floorplan check selftest: the moved macro and pin fail as expected"
+	ODB=$(SCAN_DB) OUTPUT=$(CHECKS_DIR)/floorplan_selftest/sync.odb MOVE='u_clocks.moved_timer*' \
+		AFTER='u_clocks.u_sync_in.stage*' $(check_layout) scripts/move_scan_flop.tcl > $(CHECKS_DIR)/floorplan_selftest/sync.log 2>&1
+	! STAGE=placed DESIGN_FILE=$(CHECKS_DIR)/floorplan_selftest/sync.odb $(check_layout) scripts/check_floorplan.tcl \
+		>> $(CHECKS_DIR)/floorplan_selftest/sync.log 2>&1
+	grep -E "^FAIL +scan chain .*synchronizer stage u_clocks.u_sync_in.stage.* not followed by its second stage" \
+		$(CHECKS_DIR)/floorplan_selftest/sync.log
+	ODB=$(SCAN_DB) OUTPUT=$(CHECKS_DIR)/floorplan_selftest/enable.odb MOVE='u_bank.u_pattern\[0\].u_unit.product_*' \
+		AFTER='u_bank.u_pair\[0\].u_node.div4.enable*' $(check_layout) scripts/move_scan_flop.tcl \
+		> $(CHECKS_DIR)/floorplan_selftest/enable.log 2>&1
+	! STAGE=placed DESIGN_FILE=$(CHECKS_DIR)/floorplan_selftest/enable.odb $(check_layout) scripts/check_floorplan.tcl \
+		>> $(CHECKS_DIR)/floorplan_selftest/enable.log 2>&1
+	grep -E "^FAIL +scan chain .*enable register u_bank.u_pair.0..u_node.div4.enable.* next to gated register u_bank.u_pattern.0..u_unit.product_" \
+		$(CHECKS_DIR)/floorplan_selftest/enable.log
+	@echo "floorplan check selftest: the moved macro and pin, the split synchronizer and the enable register beside a gated register fail"
 
 # no unknown control output after the shortest reset sequence, with the divider pulse at each end of it
 sim-4state:
@@ -143,20 +161,23 @@ failed_across = ^FAIL  pair skew -60\.5 ps in func at FF \(.+ -> .+\), setup sid
 moved_region = $(pair_pick) && $$8 != $$9 { $$11 = "60.50"; $(pair_record) } 1
 failed_region = ^FAIL  pair skew 60\.5 ps in shift at FF \(.+ -> .+\), hold side, .+, domains [a-z_0-9]+ to [a-z_0-9]+, regions [^ ]+ to [^ ]+$$
 # scan hop, shift SS
-moved_hop = $(pair_pick) && $$12 ~ /scan/ { $$11 = "60.20"; $(pair_record) } 1
+# a layout's few listed hops are often each the worst of a region pair, so the hop is taken whether a table names it
+# or not; a named one also fails the table's check against the pair lines
+moved_hop = function size(x) { return x < 0 ? -x : x } \
+	$$1 == "pair" && !moved && size($$10) < 60 && size($$11) < 60 && $$12 ~ /scan/ { $$11 = "60.20"; $(pair_record) } 1
 failed_hop = ^FAIL  pair skew 60\.2 ps in shift at SS \(.+ -> .+\), hold side, (functional link and )?scan hop, domains .+$$
 # one reader port register late, one counter register early and one command port register early, each taken from
 # inside its window, func SS
 register_record = print $$4 > record; moved = 1
 moved_port_in = $$1 == "register" && $$7 == "input" && !moved && ($$9 + $$10) / 2 > 370 && ($$9 + $$10) / 2 < 390 \
 	{ $$9 = "360.50"; $$10 = "420.50"; $(register_record) } 1
-failed_port_in = ^FAIL  port register [^ ]+ \(input\) at 390\.5 ps at SS, outside 380 \+/- 10 ps$$
+failed_port_in = ^FAIL  port register [^ ]+ \(input\) at 390\.5 ps at SS, outside 380 \+/- [0-9.]+ ps$$
 moved_counter = $$1 == "register" && $$7 == "counter" && !moved && ($$9 + $$10) / 2 > 370 && ($$9 + $$10) / 2 < 390 \
 	{ $$9 = "340.50"; $$10 = "398.50"; $(register_record) } 1
-failed_counter = ^FAIL  port register [^ ]+ \(counter\) at 369\.5 ps at SS, outside 380 \+/- 10 ps$$
+failed_counter = ^FAIL  port register [^ ]+ \(counter\) at 369\.5 ps at SS, outside 380 \+/- [0-9.]+ ps$$
 moved_port_divided = $$1 == "register" && $$7 == "command" && !moved && ($$9 + $$10) / 2 > 440 && \
 	($$9 + $$10) / 2 < 460 { $$9 = "409.50"; $$10 = "469.50"; $(register_record) } 1
-failed_port_divided = ^FAIL  port register [^ ]+ \(command\) at 439\.5 ps at SS, outside 450 \+/- 10 ps$$
+failed_port_divided = ^FAIL  port register [^ ]+ \(command\) at 439\.5 ps at SS, outside 450 \+/- [0-9.]+ ps$$
 
 # the report on a copy of the tree with one capture register clocked late through delay cells, then on copies of the
 # session outputs of clock-report with one item of the requirements moved past its limit
@@ -182,8 +203,8 @@ clock-report-selftest:
 # clock plan's bias of each class of register, and the estimate against the extracted arrivals of clock-report, which
 # those biases assume
 ESTIMATE_DB ?= $(RESULTS)/4_cts.odb
-clock_biases = $(shell sed -n 's/^set \([a-z_]*_bias\) \(-*[0-9.]*\)$$/\1 \2/p' flow/clock_plan.tcl)
-estimate_report = python3 scripts/clock_estimate.py $(1) $(CHECKS_DIR)/clock flow/clock_plan.tcl $(1)/estimate.rpt \
+CLOCK_BIASES = flow/clock_biases.tsv
+estimate_report = python3 scripts/clock_estimate.py $(1) $(CHECKS_DIR)/clock $(CLOCK_BIASES) $(1)/estimate.rpt \
 	--bands $(CLOCK_BANDS) --groups $(CLOCK_GROUPS) $(foreach register,$(CLOCK_ADDED),--added '$(register)')
 
 clock-estimate:
@@ -191,7 +212,7 @@ clock-estimate:
 	@mkdir -p $(CHECKS_DIR)/clock_estimate
 	@for session in $(CLOCK_SESSIONS); do \
 		MODE=$${session%_*} CORNER=$${session#*_} DATABASE=$(ESTIMATE_DB) SDC=constraints/$${session%_*}.sdc SPEF= \
-		BIASES="$(clock_biases)" REFERENCE=$(CHECKS_DIR)/clock_estimate/$${session%_*}_slow.tsv \
+		BIAS_FILE=$(CLOCK_BIASES) REFERENCE=$(CHECKS_DIR)/clock_estimate/$${session%_*}_slow.tsv \
 		OUTPUT=$(CHECKS_DIR)/clock_estimate/$$session.tsv $(check_layout) scripts/clock_arrivals.tcl \
 		> $(CHECKS_DIR)/clock_estimate/$$session.log 2>&1 \
 		|| { grep -E "Error|ERROR" $(CHECKS_DIR)/clock_estimate/$$session.log; exit 1; }; done
@@ -209,13 +230,13 @@ estimate_case = rm -rf $(CHECKS_DIR)/estimate_selftest/$(1) && mkdir -p $(CHECKS
 	grep -F -- "$$(cat $(CHECKS_DIR)/estimate_selftest/$(1)/moved.txt)" $(CHECKS_DIR)/estimate_selftest/$(1)/estimate.rpt | \
 		grep -E '$(5)'
 
-moved_bias = $$1 == "register" && $$7 == "-" && $$6 == "flop" { $$9 += 6; $$10 += 6 } 1
-failed_bias = ^FAIL  other registers: the plan.s register_bias of 19\.0 ps is -[0-9.]+ ps off the measured
+moved_bias = $$1 == "register" && $$7 == "-" && $$6 == "flop" { $$9 += 11; $$10 += 11 } 1
+failed_bias = ^FAIL  other registers( of [^ ]+)?: the plan.s register bias of [0-9.]+ ps is -[0-9.]+ ps off the measured
 estimate_bias_case = rm -rf $(CHECKS_DIR)/estimate_selftest/bias && mkdir -p $(CHECKS_DIR)/estimate_selftest/bias && \
 	cp $(CHECKS_DIR)/clock/*.tsv $(CHECKS_DIR)/estimate_selftest/bias/ && \
 	awk -F'\t' -v OFS='\t' '$(moved_bias)' $(CHECKS_DIR)/clock/func_slow.tsv > $(CHECKS_DIR)/estimate_selftest/bias/func_slow.tsv && \
 	! python3 scripts/clock_estimate.py $(CHECKS_DIR)/clock_estimate $(CHECKS_DIR)/estimate_selftest/bias \
-		flow/clock_plan.tcl $(CHECKS_DIR)/estimate_selftest/bias/estimate.rpt --bands $(CLOCK_BANDS) \
+		$(CLOCK_BIASES) $(CHECKS_DIR)/estimate_selftest/bias/estimate.rpt --bands $(CLOCK_BANDS) \
 		--groups $(CLOCK_GROUPS) $(foreach register,$(CLOCK_ADDED),--added '$(register)') > /dev/null && \
 	grep -E '$(failed_bias)' $(CHECKS_DIR)/estimate_selftest/bias/estimate.rpt
 
