@@ -98,6 +98,23 @@ proc output_of {inst} {
 
 proc feed_net {net} { [[[$net getFirstOutput] getInst] findITerm A] getNet }
 
+# a net and the nets above it up to the clock port, through buffers and gates
+proc nets_above {net} {
+    set found [list $net]
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+        set inst [$driver getInst]
+        if {[is_tree_buffer $inst]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[is_clock_gate $inst]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            break
+        }
+        lappend found $net
+    }
+    return $found
+}
+
 proc net_arrival {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} { return [clock_arrival [pin_name $iterm]] }
@@ -227,6 +244,14 @@ proc delay_behind {net_name target probes} {
 # one delay cell between each leaf and the sinks of a group on it, aimed at the target less the bias of the leaf's node
 proc delay_group {leaves wanted target} {
     global block delay_cell leaf_offsets
+    # a read after an insertion times the whole design again, so every leaf is read before the first insertion and
+    # read again only when an insertion was made on it or above it
+    set arrivals {}
+    foreach leaf $leaves {
+        set pins [lmap iterm [clock_sinks $leaf] { expr {[group_of $iterm] eq $wanted ? $iterm : [continue]} }]
+        if {[llength $pins]} { dict set arrivals $leaf [clock_arrival [pin_name [lindex $pins 0]]] }
+    }
+    set edited {}
     set added {}
     foreach leaf $leaves {
         set pins [lmap iterm [clock_sinks $leaf] { expr {[group_of $iterm] eq $wanted ? $iterm : [continue]} }]
@@ -236,11 +261,18 @@ proc delay_group {leaves wanted target} {
         if {$wanted ni {port_divided port_divided_crossing} && [dict exists $leaf_offsets $leaf]} {
             set goal [expr {$target + [dict get $leaf_offsets $leaf]}]
         }
-        set arrival [clock_arrival [pin_name [lindex $pins 0]]]
+        set arrival [dict get $arrivals $leaf]
+        foreach net [nets_above $leaf] {
+            if {$net in $edited} {
+                set arrival [clock_arrival [pin_name [lindex $pins 0]]]
+                break
+            }
+        }
         if {$arrival eq "" || $goal - $arrival < 5} continue
         set buffer [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [lmap iterm $pins { pin_name $iterm }]] \
             -location [centre_of $pins] -buffer_name clock_group -net_name clock_group]
         lappend added [list [get_full_name $buffer] [pin_name [lindex $pins 0]] $goal $arrival]
+        lappend edited $leaf
     }
     if {![llength $added]} return
     detailed_placement
