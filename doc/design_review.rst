@@ -259,6 +259,62 @@ under runs/ are named by their record.
      - none in release 1.4. Every functional gate has taken test_mode since release 1.0, and the fix that the review proposed (scan_en as the test enable of the functional gates, test_mode on the gates of the clock nodes only) changes the scan scheme of the whole block, which this power revision leaves as it is. The case is listed among the known weaknesses.
      - no test in the project, which generates no scan patterns. The defect was simulated (bench workload with that enable forced low, which fails), and the gate model passes every edge while its test enable is 1.
 
+   * - 50
+     - moving a node's enable register down to the datapath behind the data gates puts the counter decode (band A2, 384 ps) against a register at about 412 ps across regions, 28 ps of gap and 35 ps of OCV, 63 ps; clocking it through the data gate itself would stop it between passes, so its ck_div4 gate keeps a stale enable across an offset step
+     - serious
+     - every node's enable register stays beside its gates on the node's free-running ck_in branch and gets delay cells ahead of it up to band B1 (395 ps), 14 ps after the counter decode and inside band B; the items that joined it to the datapath were scan hops and are taken out by the scan order (row 51)
+     - the counter decode and sync_prev pairs into every node's enable register in the clock report of runs 043 to 046; the divided-gate checks of make sim (tb/kd_clock_check.sv), in CI
+   * - 51
+     - chains are stitched after global placement, and the floorplan check and the flush simulation read the placed database, so a reorder after the tree ships unchecked chains; sorting by band can split a synchronizer's two stages or cross a domain
+     - serious
+     - the chains get their final order when they are stitched after global placement: one domain a chain, region by region, by band inside each region, the enable registers in a segment of their own and each synchronizer's second stage straight after its first; nothing reorders them later, and the flow times shift-mode hold on every hop. The floorplan check also runs on the routed database and fails a split synchronizer or an enable register next to a register behind a functional gate; the flush simulation reads the routed database
+     - check-floorplan and sim-scan on the routed chains of runs 045 and 046, in make ci and make signoff; the new chain rules fail on run 041's routed chains (six chains with an enable register next to a gated register) and in check-floorplan-selftest on a split synchronizer and on an enable register moved next to a gated register; sim-scan-selftest fails on a cut chain
+   * - 52
+     - after three missed attempts the release would go on from the last signed-off layout, release 1.3 at 1,576.0 nJ, over the 1,418.4 nJ cap, and built by an ECO flow that has left main
+     - serious
+     - the release goes on from this release's best routed layout that keeps the standard-cell energy at or under 1,418.4 nJ and every other target, with its misses in the pending list and the README saying that the block is not signed off
+     - the power check of the closing build, run 046
+   * - 53
+     - CI's list omitted make sim, whose clock checks catch an enable register one ck_in edge late, which static timing cannot see, and this change moves the enable registers
+     - serious
+     - CI keeps make sim and every self-test of the own checks while its run time is cut
+     - make ci on a clean clone (runs/README.rst)
+   * - 54
+     - the estimate agreed with extraction within 3.5 ps on the unchanged tree of release 1.1, but changed trees moved the biases by 4.2 to 4.9 ps with about 2 ps of scatter at the port registers, so a port register predicted at 455 ps can extract at 461 ps
+     - serious
+     - the biases are measured again on routed layouts of the new structure and kept in a table (flow/clock_biases.tsv) by class and, where a node held its figure, by node; the estimate holds its prediction to 55 ps and 5 ps inside the windows once every figure agrees within 1 ps, and to 53 ps and 7 ps until then
+     - the clock estimate's bias check on runs 043 to 046; the figures moved by 2 to 5 ps between layouts and never agreed within 1 ps, so the estimate misses its aim, which stands in the pending list
+   * - 55
+     - the plan only adds delay to a leaf that is early and never takes it back from one that is late; u_clocks.phase[1] into u_delay.current_select[2] read 60.5 ps in run 041 because that leaf sat 12.7 ps above band C
+     - serious
+     - no pass for late leaves: a cell of its own for every late leaf would add a cell to most leaves, about 3 mW at 1.47 GHz against 2.4 mW of energy margin. The leaves are brought closer by the measured biases and by taking out group cells that overshoot; the pair is below the 45 ps watch line in run 045
+     - the clock report of runs 043 to 046
+   * - 56
+     - the estimate's port aim of 7 ps inside the window allows 377 to 383 ps, while bands A1 and A2 aimed at 383 and 384 ps, so a counter on its target fails the estimate
+     - serious
+     - bands A1 and A2 aim at 381 ps
+     - the port registers in the clock estimate and the clock report of runs 045 and 046
+   * - 57
+     - a node's figure does not carry from one layout to the next: between runs 038 and 041 u_node_front moved from +2.3 to -0.5 ps and u_bank.u_pair[7] from -1.2 to +2.1 ps against the figure of every register, so a table taken from one layout puts a node 4.8 ps off on the next
+     - serious
+     - a node keeps its own figure only where its distance from the figure of every register moved by 1.5 ps or less between the layouts measured, and the class figures are the mean over them; the movement remains, up to 5.3 ps on run 045, and is the cause of the one clock miss left
+     - the clock estimate's bias check on runs 044 and 045
+   * - 58
+     - the enable segment's entry hop runs from u_command.in_pass_local (about 418 ps) into the westernmost enable register across regions, about 58.4 ps on the arrivals of run 043
+     - minor
+     - the segment starts with u_node_control's own enable registers and ends with u_clocks'
+     - the scan hops in the clock report of runs 044 to 046
+   * - 59
+     - the node offsets reach the divided port registers through their group cells, while the estimate and the bias table give port registers their class figure, so port registers on group cells and on cells of their own aim 2.6 ps apart
+     - minor
+     - port registers keep their class figure on every leaf
+     - the port registers in the clock report of runs 044 to 046
+   * - 60
+     - CI ran the floorplan and scan checks after placement and before routing, so it never checked the routed chains of the commit under test
+     - minor
+     - CI runs them after the flow's last stage, on the routed database
+     - make ci
+
 Rows 39 to 42 come from the review of the release 1.2 change. The reviewer had only the specification and the change
 (the RTL difference and the ECO script), worked each reset through every phase of a statistics read and clear, and
 checked the ECO's gates against the changed next-state functions over every opcode, operand byte and response index.
@@ -280,3 +336,13 @@ reads a held metric. The review also synthesized the change and its parent and c
 row 48. On the routed layout of the parent, vector_valid reaches the first valid register of a pattern unit with 454
 ps of setup slack at SS, which leaves about 250 ps for the gate's enable once its earlier clock and the enable logic
 are allowed for.
+
+
+Rows 50 to 54 name the findings of the review of the plan for release 1.5, which closes the clock items of release
+1.4 at their causes. Rows 55 to 60 come from the review of the change to the clock structure that followed it. That
+review had the requirements, the specification's clock sections, the band table, the design review table and the
+change (the flow and check scripts), and worked its cases on the routed database and the clock sessions of runs 038
+and 041 and of release 1.3. It found that the change left one miss of run 041 untouched (row 55) and that the
+estimate's port aim and the node figures could not hold (rows 56 and 57). It found the delayed enable registers
+sound: the gate's latch takes the enable while its clock is low, the register now clocks 70 to 80 ps after the gate
+at SS, and test_mode opens every gate in shift and capture.

@@ -297,8 +297,13 @@ Each branch carries the delay that all of its regions need, so their clock paths
 hang on the trunk's fan-out. Each region has one clock node (kd_clock_node), fed by a cell of its own that carries the
 rest of the region's delay. A node holds a ck_in branch gate, whose enable is tied high, and the divided-clock gates
 that its region needs, all clocked from one net, so the ck_in branch and the divided branches of a region have the
-same cell delay at every corner. Each divided gate has its enable register beside it, clocked from the node's ck_in
-branch. Below each gate come the leaf levels of its region.
+same cell delay at every corner. Each divided gate has its enable register beside it, on the node's free-running ck_in
+branch. The enable register does not hang behind a data gate, since a closed data gate would leave its ck_div4 gate
+with a stale enable across an offset step. Below each gate come the leaf levels of its region.
+
+The trees below the gates are built without inverters, because the tree builder may otherwise build a gate's tree of
+inverter pairs, which the clock plan cannot follow. The trunk is built with inverters allowed, since without them it
+came 17 levels deep instead of 8 (run 043).
 
 .. table:: Clock nodes
 
@@ -345,22 +350,45 @@ each other, the gap between their targets plus the upper end of the traced OCV m
 5 ps of the limit for the difference between estimated and extracted clock wires.
 
 Each band holds the routed arrival that the clock plan aims its registers at, as its target, and runs 5 ps either
-side of it, because the plan adds a group cell only to a leaf that is at least 5 ps short of its target. The bands
-follow the plan's groups. The last stage of u_joint with its takers and the takers of the resets and aborts of
-u_clocks are in band C with the crossing registers, the response registers of u_command are in band E beside the
-divided port registers, and the crossing ck_in registers of u_clocks have a band of their own (C1). The earlier
+side of it, because the plan adds a group cell only to a leaf that is at least 5 ps short of its target. A group cell
+whose shortest delay overshoots the target by more than its leaf fell short is taken out again. The bands follow the
+plan's groups. The last stage of u_joint with its takers and the takers of the resets and aborts of u_clocks are in
+band C with the crossing registers. Band E holds the registers beside the divided port registers, the response
+registers of u_command and the divided crossing registers that face a divided port register (u_command.step,
+u_output.cross_valid and about 30 more). In band C, the pair of such a register with a command port register at
+452 ps inside u_node_control reached 61.9 ps (u_command.opcode[3] into u_command.step, run 041). The crossing ck_in
+registers of u_clocks have a band of their own (C1), and so do the enable registers of the nodes (B1). The earlier
 bands were drawn for 15 to 25 ps of OCV, and aiming every group at their centres raised the skew to 70.7 ps (run
-023), so the targets were kept and the bands redrawn around them with the OCV of run 022. The flow scripts keep this
-table as data (flow/clock_bands.tsv), from which the clock plan takes its targets, and the clock reports their bands.
+023), so the targets were kept and the bands redrawn around them with the OCV of run 022. Bands A1 and A2 aim at
+381 ps, so that the ck_in port registers and the divider counter sit near the middle of their window. The flow
+scripts keep this table as data (flow/clock_bands.tsv), from which the clock plan takes its targets, and the clock
+reports their bands.
+
+The datapath of a pattern unit lies one data gate below its pair's ck_in branch, and the delay that the plan puts
+behind the node's gates brings that datapath to its band. An enable register, which hangs on the branch itself, is
+then left ahead of the datapath and of the counter decode, by 40 to 60 ps in release 1.4 (run 041). Each enable
+register therefore gets delay cells ahead of it, still on the free-running branch, up to band B1 (395 ps). That is
+14 ps after the counter decode in band A2 (381 ps) and inside the range of band B (393 to 403 ps), so the counter
+decode and sync_prev reach the enable registers of every node within the budget, with 14 ps of gap and 35 ps of OCV
+across regions (49 ps).
+
+The ck_in port registers and the divider counter take a cell of their own, fed from the first net up the tree from
+their leaf that is early enough, at the highest from their gate's output. The delay on the branch and the node cell
+of a region that holds ck_in port registers is capped, so that their gate's output arrives no later than their
+target less 25 ps, the room that their own cell needs. The trunk's delay is not capped, because its common path is
+worth more than the cells that a cap would save. Where a feed is still too early for one cell, up to two delay cells
+go ahead of the port cell. A divided port register that is short of its window after the group cells gets a cell of
+its own and up to three delay cells ahead of it.
 
 .. table:: Clock arrival bands (SS, func mode, routed arrivals)
 
    ===== ===================================================================== ======== =============
    band  registers                                                             target   arrival
    ===== ===================================================================== ======== =============
-   A1    reader port registers                                                 383 ps   378 to 388 ps
-   A2    div_sync port register and its two stages, the divider counter        384 ps   379 to 389 ps
-   B     enable registers of the clock nodes, other ck_in registers            398 ps   393 to 403 ps
+   A1    reader port registers                                                 381 ps   376 to 386 ps
+   A2    div_sync port register and its two stages, the divider counter        381 ps   376 to 386 ps
+   B1    enable registers of the clock nodes                                   395 ps   390 to 400 ps
+   B     other ck_in registers                                                 398 ps   393 to 403 ps
    C1    crossing ck_in registers of u_clocks                                  404 ps   399 to 409 ps
    C     other crossing registers of ck_in and ck_div4, the last stage of      412 ps   407 to 417 ps
          u_joint and its takers, the takers of resets and aborts
@@ -379,8 +407,11 @@ table as data (flow/clock_bands.tsv), from which the clock plan takes its target
    ======== ================================================================ ===== ======== ===================
    bands    registers                                                        gap   OCV      total
    ======== ================================================================ ===== ======== ===================
-   A1, B    reader port registers into the second register stage of u_input  15    15       30
-   A2, B    counter decode into the enable registers of every node           14    35       49
+   A1, B    reader port registers into the second register stage of u_input  17    15       32
+   A2, B1   counter decode into the enable registers of every node           14    35       49
+   B1, C1   enable registers into the registers of u_clocks, by scan         9     35       44
+   B1, C    crossing ck_in registers of u_node_control into its enable       17    15       32
+            registers, by scan
    B, C     ck_in registers into crossing registers                          14    35       49
    C1, C    synchronized ck_in resets and aborts into their takers           8     35       43
    C1, E1   ck_in and divided-clock registers of u_clocks                    20    15       35
@@ -405,46 +436,39 @@ later across regions. On the extracted layout of run 026 every pair from u_clock
 below the common point than on the pair that run 022 traced before the branches. The pair is judged as every other
 pair is, by its own OCV below its common point.
 
-A ck_in port register never faces a crossing register: a crossing register that faces one stays in band B, and the
-second register stage on the reader pins lets the reader port registers sit at 380 ps without facing the pass
-framing. A divided port register faces a crossing register only inside u_node_control's region, where the pair is
-held to 38 ps nominal. The enable registers face only the counter's decode (band A2) and their gate, and the enable
-path has more than 400 ps of setup margin at SS.
+A ck_in port register never faces a crossing register. A crossing register that faces one stays in band B, and the
+second register stage on the reader pins lets the reader port registers sit at 381 ps without facing the pass
+framing. A divided port register faces a crossing register of ck_in only inside u_node_control's region, where the
+pair is held to 38 ps nominal, and the divided crossing registers that face one are in band E. In func mode the
+enable registers face only the counter's decode (band A2) and their gate, and the enable path has more than 400 ps of
+setup margin at SS. In shift mode they also face the registers at the two ends of their scan segment, the crossing
+ck_in registers of u_node_control (band C) and the registers of u_clocks (band C1).
 
-The bands are the clock plan's targets and a guide for reading the tree, not limits of their own. The items of the
-requirements are judged twice, with the same pair analysis and the same limits. At the clock-tree stage, the clock
-estimate report judges them on the predicted routed arrivals, which are the estimated arrivals less the plan's bias
-for each kind of register (run 023). At FF each bias is scaled by the register's own arrival at FF against SS, since
-the biases were measured at SS. On the extracted layout, the clock report judges them on the final arrivals. Both take
-every launch and capture pair within and across domains, each with its OCV below its own common point and the
-common-path credit, in func and shift mode at SS and FF, with every scan hop, against 60 ps, and the port registers
-and the divider counter against 380 +/- 10 ps and 450 +/- 10 ps at SS. The estimate report tests its own accuracy on
-the biases. It fails when the mean difference between estimated and extracted arrivals of any kind of register
-strays more than 5 ps from the plan's bias, and it prints the predicted worst pair, hop and port register beside the
-extracted ones. Both reports list each band's spread and the registers outside it, without a verdict.
+The bands are the clock plan's targets and a guide for reading the tree, not limits of their own. The plan works on
+clock wires estimated from the placement, which read later than the extracted routed tree, so it moves every target
+by a bias, the estimated less the extracted arrival at SS. The biases stand in a table (flow/clock_biases.tsv) that a
+script writes from the clock estimate and the clock report of routed layouts of this structure. Each class of
+register (reader port registers, other port registers and the divider counter, macros, other registers) has a figure,
+the mean over the layouts given. A node has a figure of its own for its other registers only where its distance from
+the figure of every register moved by 1.5 ps or less between those layouts. The port registers take the figure of
+their class in every node. The biases are not steady. Measured by node, they ranged from 10.5 to 20.2 ps on the
+layout of run 043. From one layout to the next a node moved by up to 6.3 ps against the figure of every register
+(runs 041 and 043) and by up to 5.3 ps from the figure it was aimed with (run 045), and a class by up to 7 ps (the
+reader port registers, runs 041 and 043).
 
-The tree of release 1.1 (run 026, rebuilt in run 031) meets every item in both reports. The prediction at the
-clock-tree stage is 54.8 ps worst pair at SS against 55.5 ps extracted, 44.7 ps at FF against 42.5 ps, and 57.5 ps worst
-scan hop against 58.2 ps, with every port register within 2.3 ps of its extracted arrival (clock estimate on the
-layout of run 031). Against the bands, the predicted arrivals lie mostly late.
-
-.. table:: Registers outside their band at the clock-tree stage, release 1.1 (SS, func mode, information)
-
-   ===== =========== ======= ======================
-   band  registers   outside arrival less bias, ps
-   ===== =========== ======= ======================
-   A1    21          0       383.4 to 385.2
-   A2    5           0       385.2 to 385.3
-   B     2,671       326     392.8 to 410.1
-   C1    1           0       408.6
-   C     8,808       3,077   405.3 to 424.4
-   D     3,269       1,128   409.1 to 428.8
-   E     417         328     423.2 to 433.4
-   M     42          10      420.1 to 438.8
-   E1    12          0       425.4 to 427.1
-   F     3           0       447.4 to 448.1
-   G     194         2       443.0 to 455.0
-   ===== =========== ======= ======================
+The items of the requirements are judged twice, with the same pair analysis. Both reports take every launch and
+capture pair within and across domains, each with its OCV below its own common point and the common-path credit, in
+func and shift mode at SS and FF, with every scan hop, and the port registers and the divider counter at SS. On the
+extracted layout, the clock report judges the final arrivals against 60 ps and against 380 +/- 10 ps and
+450 +/- 10 ps, and names every pair and port register past its limit. Its verdict is final. At the clock-tree
+stage, the clock estimate report judges the predicted routed arrivals, which are the estimated arrivals less each
+register's bias. At FF each bias is scaled by the register's own arrival at FF against SS, since the biases were
+measured at SS. The estimate report compares the measured difference of each class, and of each node with a figure
+of its own, with its bias, and fails where one is more than 5 ps off. Because the biases move between layouts, it
+holds the predicted pairs and hops to 55 ps and the port registers 5 ps inside their windows once every figure
+agrees with the extraction within 1 ps, and to 53 ps and 7 ps until then. It prints the predicted worst pair, hop and
+port register beside the extracted ones. Both reports list each band's spread and the registers outside it, without
+a verdict.
 
 Crossing paths are kept inside a region where the data flow allows. Those that must cross regions are the pass
 framing into u_command, u_command's configuration into the aligners and u_delay, the shadow load bus into the pattern
@@ -509,9 +533,16 @@ the new value from the cycle after the edge up to slot 0. A bench assertion (sta
 that no start comes without it.
 
 In shift mode every register is clocked by ck_shift through the same tree, so a scan hop is a launch and capture pair
-like any other. Chains keep to one domain, are ordered by region and by band inside each domain, and change region or
-band only where the two registers are within the budget above. No lockup latch is needed while every hop meets hold;
-a latch would serve hold only. The clock report covers every hop.
+like any other. The chains are stitched after global placement and are not reordered later. Each chain keeps to one
+domain. Inside a domain the chains run region by region along the data flow, and inside each region by band (band
+B, then the crossing registers of band C, then band E), in the reverse order in every other region, so that a hop
+between two regions joins registers of one band. The enable registers of the nodes form a segment of their own in
+the ck_in chains, between u_node_control and u_clocks. It starts with the enable registers of u_node_control and ends
+with those of u_clocks, so that no hop joins an enable register to a register behind a data gate. No lockup latch is
+needed while every hop meets hold, since a latch would serve hold only. The floorplan check, on the placed and on the
+routed database, fails a chain in which a synchronizer's first stage is not followed by its second, or in which an
+enable register is next to a register behind a functional clock gate. The scan flush simulation reads the routed
+database, and the clock report covers every hop.
 
 Resets
 ------

@@ -51,4 +51,7 @@ before the clock tree. Records of the runs that decided something are beside thi
    040   trial tree on 29fc4dc     clock tree   n/a        n/a        n/a       n/a        n/a     n/a           040
    041   29fc4dc                   sign-off     +45.0 SS   0          +9.4 FF   none       0       15,849 cells  041
    042   29fc4dc (run 041 layout)  release      +45.0 SS   0          +9.4 FF   none       0       15,849 cells  042
+   043   trial before 7a0eb81      clock items  n/a        n/a        n/a       none       n/a     n/a           043
+   044   trial before 7a0eb81      clock items  n/a        n/a        n/a       none       n/a     n/a           044
+   045   7a0eb81                   routing      met        0          met       none       0       n/a           045
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
