@@ -3,22 +3,21 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist links 107,660 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
+on M9. Its netlist links 104,387 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
-Figures in these notes come from run 041, the layout of release 1.4 that ``make signoff`` builds from commit 29fc4dc,
-unless another run is named; the tables read from run 016 (tag v1.0) are marked so and were not read again later,
-since the outline constants and pin script are unchanged. Figures that rest on the SRAM macros' models are estimates,
-because those models are abstract and have a typical view only.
+Figures in these notes come from run 046, the layout of release 1.5 that ``make signoff`` builds from commit 6c84f05,
+unless another run is named. The RTL of release 1.5 is that of release 1.4. Figures that rest on the SRAM macros'
+models are estimates, because those models are abstract and have a typical view only.
 
 Outline and pins
 ----------------
 
-The figures below were read from the abstract of run 016. Coordinates are in um from the lower left corner of the
-die, and the block is placed upright (R0) as its LEF gives it.
+The figures below were read from the abstract and the floorplan check of run 046. Coordinates are in um from the
+lower left corner of the die, and the block is placed upright (R0) as its LEF gives it.
 
-.. table:: Outline, run 016
+.. table:: Outline, run 046
 
    ========== =============================================== ==============================
    item       value                                           area
@@ -27,15 +26,15 @@ die, and the block is placed upright (R0) as its LEF gives it.
    core       2.052 2.16 to 226.692 140.94                    31,176 um2
    ========== =============================================== ==============================
 
-.. table:: Pins, run 016
+.. table:: Pins, run 046
 
    ============================================ ====== ====== ===================================
    ports                                        edge   layer  span along the edge
    ============================================ ====== ====== ===================================
    ck_in                                        west   M4     y 71.47
    rdr1_sample                                  west   M4     y 68.69 to 70.44
-   rdr0_sample, rdr_valid                       west   M4     y 75.02 to 86.76
-   div_sync, rst_ck_in_n, rst_ck_div2_n,        east   M4     y 80.21 to 103.27
+   rdr0_sample, rdr_valid                       west   M4     y 85.01 to 94.82
+   div_sync, rst_ck_in_n, rst_ck_div2_n,        east   M4     y 79.44 to 103.27
    rst_ck_div4_n, cmd_in_*, cmd_out_*, dec_*
    test_mode, scan_en, scan_in, scan_out        south  M5     x 59.47 to 111.72
    VDD, VSS                                     top    M9     eleven straps each (see Power)
@@ -88,36 +87,38 @@ are abstract macros with a typical view only (0.7 V, 25 C).
    all                                                                22                    20.0 mW
    ============================================== =================== ======= ============= ==========
 
-The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 149.0 mW at TT
-(sign-off power report of run 041) is 96.35 mW:
+The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 146.7 mW at TT
+(sign-off power report of run 046) is 96.36 mW:
 
-.. table:: Power at TT by part, bench workload (run 041)
+.. table:: Power at TT by part, bench workload (run 046)
 
    ================================= ============================ ============= ============ ==========
    part                              source                       from views    added        total
    ================================= ============================ ============= ============ ==========
-   standard cells                    the kit's Liberty, activity  52.65 mW                   52.65 mW
+   standard cells                    the kit's Liberty, activity  50.31 mW                   50.31 mW
                                      of the workload
-   fakeregfile_128x64, 18 instances  the macro's view (internal   69.88 mW      18.0 mW      87.88 mW
-                                     67.27, switching 0.29,
+   fakeregfile_128x64, 18 instances  the macro's view (internal   69.89 mW      18.0 mW      87.89 mW
+                                     67.27, switching 0.30,
                                      leakage 2.32 mW) and the
                                      table above
    fakeregfile_64x64, 2 instances    as above                     4.24 mW       1.0 mW       5.24 mW
    fakeram7_128x64, 2 instances      as above                     2.24 mW       1.0 mW       3.24 mW
-   all                                                            129.0 mW      20.0 mW      149.0 mW
+   all                                                            126.7 mW      20.0 mW      146.7 mW
    ================================= ============================ ============= ============ ==========
 
-The standard cells took 61.22 mW in release 1.3 (run 037), and the data gates of the pattern units, which stop their
-datapath between passes, take most of the difference. The macros' power does not depend on the design's own
-changes, since their clocks and accesses are those of release 1.3.
+The standard cells took 61.22 mW in release 1.3 (run 037) and 52.65 mW in release 1.4 (run 041), and the data gates
+of the pattern units, which stop their datapath between passes, take most of the first difference. With the same
+RTL, the layout of release 1.5 takes 2.34 mW less than that of run 041, with 1.17 mW less in the clock cells,
+1.26 mW less in the combinational cells and 0.09 mW more in the registers. The macros' power does not depend on the
+design's own changes, since their clocks and accesses are those of release 1.3.
 
 .. table:: Power and static IR drop, estimates
 
    ============================== ============ ============================= =====================
    figure                         limit        result                        run
    ============================== ============ ============================= =====================
-   power at TT, bench workload    none         149.0 mW                      041
-   static IR drop, worst rail     3%           2.74%                         041
+   power at TT, bench workload    none         146.7 mW                      046
+   static IR drop, worst rail     3%           2.74%                         046
    ============================== ============ ============================= =====================
 
 The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
@@ -145,20 +146,20 @@ divided-clock registers at 450 ps. The block's tree aims its port registers at t
 that a controller register and the block's port register that face each other are clocked together. The port budgets
 below hold only while the controller's tree keeps these figures.
 
-.. table:: Clock arrival at the port registers, SS, run 041
+.. table:: Clock arrival at the port registers, SS, run 046
 
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
-   ck_in port registers, divider counter    380 +- 10 ps 382.9 to 387.8 ps     24
-   ck_div4 port registers                   450 +- 10 ps 434.2 to 454.0 ps     197
+   ck_in port registers, divider counter    380 +- 10 ps 377.0 to 381.0 ps     24
+   ck_div4 port registers                   450 +- 10 ps 442.7 to 451.5 ps     197
    ======================================== ============ ===================== =============
 
-The figures come from the clock report on the layout and parasitics of run 041, whose crossing table ``make views``
-delivers. Eight of the 190 command port registers arrive before 440 ps, at 434.2 ps at the earliest, and this miss is
-open in the pending list. The block's mean ck_in arrival is 410.7 ps at SS in the clock report, so the ck_in port
-registers are at most 27.8 ps ahead of it, within the sign-off's 5% of the period, whose own clocks check passes. At
-FF the same registers arrive at 216.2 to 228.4 ps and 249.5 to 259.2 ps.
+The figures come from the clock report on the layout and parasitics of run 046, whose crossing table ``make views``
+delivers. Every port register is inside its window. The block's mean ck_in arrival is 408.4 ps at SS in the clock
+report, so the ck_in port registers are at most 31.4 ps ahead of it, within the sign-off's 5% of the period, whose own
+clocks check passes. At FF the same registers arrive at 216.4 to 226.1 ps and 257.2 to 263.2 ps. Every functional
+launch-capture pair is within the 60 ps skew bound, and one scan hop misses it by 1.1 ps at SS (Crossings and slack).
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -275,7 +276,7 @@ scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is l
 shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
 chain must be taken from the delivered netlist.
 
-.. table:: Scan chains, run 041
+.. table:: Scan chains, run 046
 
    ========= ========= ============= =======================
    chains    domain    flops each    shift at 100 MHz
@@ -356,7 +357,7 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
   clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
   folded into their delays and the multicycle paths above.
 
-.. table:: Views check on the views of run 041
+.. table:: Views check on the views of run 046
 
    ============ ========================================================================================
    session      result
@@ -364,22 +365,22 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 107,660 instances linked, every driver with a load annotated, worst setup
-                +40.5 ps, worst hold +31.5 ps
-   netlist_ff   loaded: as at SS, worst setup +197.3 ps, worst hold +11.4 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +882.0 ps
-                and hold +1495.3 ps, dec_valid setup +1348.3 ps and hold +126.8 ps
+   netlist_ss   loaded: 104,387 instances linked, every driver with a load annotated, worst setup
+                +38.2 ps, worst hold +29.3 ps
+   netlist_ff   loaded: as at SS, worst setup +191.6 ps, worst hold +11.0 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +855.7 ps
+                and hold +1519.8 ps, dec_valid setup +1324.7 ps and hold +158.8 ps
    ============ ========================================================================================
 
-The SPEF leaves 596 drivers unannotated, every one of them an output that meets no load (unused adder carries and
+The SPEF leaves 475 drivers unannotated, every one of them an output that meets no load (unused adder carries and
 SRAM read bits), so they are not counted against it. Through the SS view, the two ports of the wrapper top are timed
 against the controller's 450 ps rather than against the block's mean arrival, so their slacks differ from the
-netlist's (cmd_in_valid setup +815.9 ps and hold +1402.0 ps, dec_valid setup +1146.3 ps and hold +165.2 ps).
+netlist's (cmd_in_valid setup +791.8 ps and hold +1424.0 ps, dec_valid setup +1116.7 ps and hold +197.0 ps).
 
-The same check on a copy of the views of an earlier layout (tree 7 of run 015) with the LEF cut to its first half, the SS SPEF cut after 1,000 of its
-116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It reported the LEF's read error in
-the lef and top_ss sessions, the missing file in liberty_ff, and 115,025 drivers with a load unannotated in
-netlist_ss.
+The same check on a copy of the views of an earlier layout (tree 7 of run 015) with the LEF cut to its first half,
+the SS SPEF cut after 1,000 of its 116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It
+reported the LEF's read error in the lef and top_ss sessions, the missing file in liberty_ff, and 115,025 drivers
+with a load unannotated in netlist_ss.
 
 The check loads no GDS and no shift.sdc, binds the wrapper top at SS only, and does not time a chip.
 
@@ -391,39 +392,39 @@ launch-to-capture clock skew over the register-to-register paths between them, i
 parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
 pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 041
+.. table:: Crossings in func mode, run 046
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    46.85    38.91    -62.0    317.15   11.38    46.7
-   ck_in    ck_div2  66.52    41.82    55.4     315.46   13.82    35.7
-   ck_in    ck_div4  165.83   95.96    46.3     356.10   25.34    30.7
-   ck_div2  ck_in    406.87   144.52   -33.2    539.99   63.49    -17.1
-   ck_div2  ck_div2  94.07    46.56    54.7     522.34   13.43    -32.0
-   ck_div2  ck_div4  351.24   76.04    -56.4    797.18   21.67    -38.4
-   ck_div4  ck_in    40.48    70.67    54.9     307.17   25.91    38.5
-   ck_div4  ck_div2  453.81   78.92    56.7     873.64   27.07    31.6
-   ck_div4  ck_div4  1352.09  31.54    -61.9    2006.31  12.46    34.5
+   ck_in    ck_in    38.91    29.32    59.9     310.29   11.01    43.9
+   ck_in    ck_div2  61.97    39.91    58.7     310.07   15.21    35.1
+   ck_in    ck_div4  179.38   81.09    53.2     352.97   23.63    35.3
+   ck_div2  ck_in    430.28   125.42   -34.9    550.63   55.46    -18.2
+   ck_div2  ck_div2  52.20    43.15    50.9     502.63   11.66    -28.2
+   ck_div2  ck_div4  370.34   57.63    -46.4    798.60   16.21    30.8
+   ck_div4  ck_in    38.21    69.03    -40.6    303.75   25.46    27.1
+   ck_div4  ck_div2  392.47   91.23    51.2     865.26   32.80    30.9
+   ck_div4  ck_div4  1414.97  32.08    57.4     2045.34  12.29    31.9
    ======== ======== ======== ======== ======== ======== ======== ========
 
 Every path among ck_in, ck_div2 and ck_div4 is timed as synchronous: the block's constraints hold no false path,
 clock group or multicycle path among the three clocks. The only multicycle paths are the ones the top adds when it
-times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. Two pairs miss
-the 60 ps skew limit at SS: 62.0 ps from ck_in to ck_in (u_clocks.sync_prev to the ck_div4 enable register of
-u_bank.u_pair[5]) and 61.9 ps from ck_div4 to ck_div4 (u_command.opcode[3] to u_command.step), and these misses are
-open in the pending list. At FF every pair is within 46.7 ps. In shift mode, where every register runs on ck_shift,
-the worst register-to-register setup slack is +8,418 ps at SS, the worst hold slack +31.5 ps at SS and +11.4 ps at
-FF, and the largest skew 85.7 ps at SS (a scan hop into the enable register of u_bank.u_pair[3], open in the pending
-list) and 49.8 ps at FF.
+times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. Every pair is
+within the 60 ps skew limit, with 59.9 ps at SS as the worst (ck_in to ck_in, u_clocks.count[1] to the ck_div4 enable
+register of u_bank.u_pair[3]) and 43.9 ps at FF. In shift mode, where every register runs on ck_shift, the worst
+register-to-register setup slack is +8,435 ps at SS, the worst hold slack +29.3 ps at SS and +11.0 ps at FF, and the
+largest skew 61.1 ps at SS and 43.9 ps at FF. The 61.1 ps is one scan hop, from u_bank.u_pattern[9] to
+u_bank.u_pattern[10] between the regions of u_bank.u_pair[4] and u_bank.u_pair[5], which misses the 60 ps bound. It
+is the one miss of the clock report and is open in the pending list.
 
-.. table:: Block timing, run 041
+.. table:: Block timing, run 046
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +40.5 ps     +25.8 ps     +197.5 ps    +11.0 ps
-   views check, delivered constraints     +40.5 ps     +31.5 ps     +197.3 ps    +11.4 ps
+   final report of the layout flow        +38.2 ps     +23.0 ps     +191.7 ps    +4.7 ps
+   views check, delivered constraints     +38.2 ps     +29.3 ps     +191.6 ps    +11.0 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its hold
@@ -434,8 +435,8 @@ figures differ from the views check's.
    ============================== ============================= =====================
    figure                         result                        run
    ============================== ============================= =====================
-   worst setup slack, SS          +45.0 ps                      041
-   worst hold slack, all corners  +9.4 ps                       041
+   worst setup slack, SS          +42.5 ps                      046
+   worst hold slack, all corners  +8.3 ps                       046
    ============================== ============================= =====================
 
 Not measured
