@@ -55,4 +55,5 @@ before the clock tree. Records of the runs that decided something are beside thi
    044   trial before 7a0eb81      clock items  n/a        n/a        n/a       none       n/a     n/a           044
    045   7a0eb81                   routing      met        0          met       none       0       n/a           045
    046   6c84f05                   sign-off     +42.5 SS   0          +8.3 FF   none       0       15,473 cells  046
+   047   6c84f05 (run 046 layout)  release      +42.5 SS   0          +8.3 FF   none       0       15,473 cells  047
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
