@@ -83,7 +83,7 @@ Own checks
    clock-estimate-selftest pass    each moved item and the missed bias
    vt-report               pass    SLVT 23.62% of 104,365 standard cells
    route-gate              pass    0 router faults, no failing endpoint
-   equiv (eqcheck)         pass    EQUIVALENT
+   equiv                   pass    EQUIVALENT
    stats-sweep             pass    148 start cycles of a clear of every row, each reset
    power-breakdown         pass    group sums equal the sign-off's figures
    views, views-check      pass    6 of 6 sessions
