@@ -39,7 +39,6 @@ module kd_clocks (
   logic       reset_in_div2;
   logic       reset_div4_div2;
   logic       reset_in_div4;
-  logic       reset_div2_div4;
 
   // own clock node
   kd_clock_node u_node (
@@ -110,7 +109,6 @@ module kd_clocks (
 
   always_ff @(posedge clock_div4) begin
     reset_in_div4 <= reset_in;
-    reset_div2_div4 <= reset_div2;
   end
 
   // phase move
@@ -151,8 +149,10 @@ module kd_clocks (
     abort_div2 <= reset_div2 | reset_in_div2 | reset_div4_div2 | moved_active;
   end
 
+  // the ck_div2 reset clears the trellis valids, which reach u_output's crossing register one ck_div4 edge later,
+  // so abort_div4 takes that reset with no retiming stage and never arrives after the gap in the valids
   always_ff @(posedge clock_div4) begin
-    abort_div4 <= reset_div4 | reset_in_div4 | reset_div2_div4 | moved_active;
+    abort_div4 <= reset_div4 | reset_in_div4 | reset_div2 | moved_active;
   end
 
   // a divided period is never shorter than its nominal length

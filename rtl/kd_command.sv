@@ -115,6 +115,9 @@ module kd_command #(
   logic [1:0]   settle;
   logic         load_clean;
   logic         pass_aborted;
+  logic         pass_open;
+  logic         drain_end;
+  logic         pass_empty;
   logic         report;
 
   logic         register_write;
@@ -491,9 +494,23 @@ module kd_command #(
     end
   end
 
+  // a pass with no decided bit sends no group, so u_output never reports it and its end is taken from the drain
+  always_ff @(posedge clock) begin
+    if (reset_logic) begin
+      pass_open <= 1'b0;
+    end else if (in_pass_local && !in_pass_seen) begin
+      pass_open <= 1'b1;
+    end else if (pass_done || abort || drain_end) begin
+      pass_open <= 1'b0;
+    end
+  end
+
+  assign drain_end = (drain == 6'd1) & ~in_pass_local;
+  assign pass_empty = pass_open & drain_end;
+
   assign report = ~pass_aborted & ~abort;
-  assign flags_set = {pass_done & report, pass_short & report, sync_miss & report, sync_found & report,
-                      phase_moved, abort & in_flight};
+  assign flags_set = {(pass_done | pass_empty) & report, pass_short & report, (sync_miss | pass_empty) & report,
+                      sync_found & report, phase_moved, abort & in_flight};
   assign flags_clear = (register_write && operand[7:0] == 8'h01) ? payload[7:2] : 6'd0;
   assign lost_clear = register_write & (operand[7:0] == 8'h01) & payload[8];
   assign lost_sum = (lost_clear ? 9'd0 : {1'b0, lost}) + {7'd0, lost_add};
