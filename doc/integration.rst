@@ -173,8 +173,8 @@ example, a rise launched at edge 10 is captured at E0 = 11, and both dividers' c
 so on.
 
 A rise that finds the phases already aligned changes nothing. One that moves the phase suppresses the block's divided
-edges of the old phase from E0+2 to E0+4, so a divided period is only ever lengthened, and it aborts a pass in flight
-and sets STATUS.phase_moved.
+edges of the old phase from E0+2 to E0+4, so a divided period is only ever lengthened, and it disarms the block,
+aborts a pass in flight and sets STATUS.phase_moved.
 
 In scan shift, test_mode is 1. It opens both divided-clock gates and every functional clock gate, so every register
 runs on ck_shift from the ck_in pin and the dividers are bypassed.
@@ -190,7 +190,8 @@ reset. After power-up the controller:
 #. gives one div_sync pulse while the resets are low, since the divider counter starts unknown, and starts its own
    ck_div4 at E0+1 as above,
 #. holds every reset pin low for at least 16 ck_in cycles after E0 of that pulse, and releases the pins together or
-   in any order,
+   in any order. It takes no word on cmd_out before it has released rst_ck_div4_n, because cmd_out_valid keeps its
+   power-up value up to the third ck_div4 edge of the reset,
 #. sends a STEP. The block stays disarmed until a STEP accepted after the last release has loaded its shadows,
    STATES + 3 ck_div4 cycles after acceptance.
 
@@ -214,8 +215,8 @@ release.
    =================== ======================================= ===========================================
 
 Any reset alone aborts a pass in flight and disarms the block, and the memories keep their contents through every
-reset. cmd_in_ready and cmd_out_valid are low while the ck_div4 domain is in reset, so the command link needs no
-other guard. Inside the block each reset pin meets only the first register of its synchronizer, within one ck_in
+reset. cmd_in_ready and cmd_out_valid fall at the third ck_div4 edge of a ck_div4 reset and stay low until its
+release. Inside the block each reset pin meets only the first register of its synchronizer, within one ck_in
 period and without a hold check. The top bounds the wire from its reset source in the same way (set_max_delay 679
 -ignore_clock_latency with set_false_path -hold).
 

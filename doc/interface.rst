@@ -47,8 +47,8 @@ Let E0 be the ck_in edge at which the block's div_sync port register first captu
 ck_div4 then rises at E0+1+4k and ck_div2 at E0+1+2k for k >= 1, and the controller's ck_div4 must rise at E0+1+4k
 too. Edges of the old phase up to E0+1 still come, and those from E0+2 to E0+4 that the new phase does not give are
 suppressed, so a divided period is never shortened. A div_sync rise finds the phases already aligned when the old
-ck_div4 rises at E0+1, and it then changes nothing. One that moves the phase aborts a pass in flight and sets
-STATUS.phase_moved.
+ck_div4 rises at E0+1, and it then changes nothing. One that moves the phase disarms the block, aborts a pass in
+flight and sets STATUS.phase_moved.
 
 Reader samples
 --------------
@@ -92,14 +92,15 @@ opcode gives.
 
 A record of more than 31 bits is carried in payload words of 31 bits, word k holding bits [31k+30:31k], and bits
 beyond the record are zero. Header bits above an opcode's operand are ignored. A response starts with a header whose
-opcode and operand echo the request's, followed by its payload words, on cmd_out_*.
+opcode and operand echo the request's, with zeros in the bits above the operand, followed by its payload words on
+cmd_out_*.
 
 Row {offset, pattern} is offset in [6:4] and the pattern in [3:0]. At 8 states bit 3 must be zero.
 
-After a ck_div4 reset the parser discards words until the next header. A payload word when a header is expected, a
-header before a packet's payload is complete, and a header with an opcode not in the table each make the parser
-discard words up to the next header. Each discarded packet adds one to STATUS.lost (saturating at 255). A header that
-cuts a packet short then starts a packet of its own.
+After a ck_div4 reset the parser discards words until the next header, and such a run of payload words adds one to
+STATUS.lost. A payload word when a header is expected, a header before a packet's payload is complete, and a header
+with an opcode not in the table each make the parser discard words up to the next header. Each discarded packet adds
+one to STATUS.lost (saturating at 255). A header that cuts a packet short then starts a packet of its own.
 
 Commands run one at a time, in the order received. While a command waits or runs, cmd_in_ready is low after its
 last word.
@@ -107,9 +108,9 @@ last word.
 Registers
 ---------
 
-Registers are 31 bits wide at most; unused bits read as zero and ignore writes. Reset values apply after
-rst_ck_div4_n. A REG_READ returns the value that the register held one ck_div4 cycle before its payload word appears
-on cmd_out_data.
+Registers are 31 bits wide at most; unused bits read as zero and ignore writes. An address not in the table reads as
+zero and ignores writes. Reset values apply after rst_ck_div4_n. A REG_READ returns the value that the register held
+one ck_div4 cycle before its payload word appears on cmd_out_data.
 
 .. table:: Registers
 
@@ -124,6 +125,7 @@ on cmd_out_data.
    0x02    SYNC_MARK      R/W    0x4F1B    [15:0] sync mark, bit 15 the first bit on the medium
    0x03    DATA_LEN       R/W    0x8000    [15:0] data bits per pass, N (0 means 65,536)
    0x04    SYNC_POS       R      0         [15:0] decided-bit index of the last sync mark bit, i_s, of the last pass
+                                           that set sync_found; other passes leave it unchanged
    0x10    ALIGN0_LO      R/W    0x400000  [23:0] reader 0 staged taps 0 to 2, tap k in [8k+7:8k]
    0x11    ALIGN0_HI      R/W    0         [23:0] reader 0 staged taps 3 to 5
    0x12    ALIGN1_LO      R/W    0x400000  [23:0] reader 1 staged taps 0 to 2
@@ -131,13 +133,18 @@ on cmd_out_data.
    0x14    DELAY          R/W    0         [9:0] staged integer delay D, [10] staged leading reader L
    ======= ============== ====== ========= =========================================================================
 
-The reset taps (64 at tap 2) pass each reader through with a delay of two samples. STATUS bits 2 to 7 are sticky and
-are cleared by writing a one to them. A pass sets pass_done when its last group has left, and sync_found, sync_miss
-and short as the specification (Decision output) states. An aborted pass sets aborted and no other pass flag. A ck_div4 reset also leaves aborted set, since it aborts any
-pass in flight and clears the register that would otherwise record it.
-The staged settings (0x10 to 0x14) become active only when a step is accepted.
-STATUS.stats_cut is set by every ck_div4 reset, which ends any statistics command that is running or waiting, and
-falls when the next STATS_READ or STATS_CLEAR starts. Version 1 of the block (release 1.1) has no such bit.
+The reset taps (64 at tap 2) pass each reader through with a delay of two samples. The staged settings (0x10 to
+0x14) become active only when a step is accepted.
+
+STATUS bits 2 to 7 are sticky and are cleared by writing a one to them. A pass sets pass_done when its last group has
+left, sync_found with it when its sync mark was found (a short pass too), and sync_miss and short as the
+specification (Decision output) states. Every ck_div4 reset sets aborted, and so does a ck_in or ck_div2 reset or a
+phase-moving div_sync rise that comes while a pass runs or less than 44 ck_div4 cycles after its last sample slot. One
+that comes later, before the pass has drained (48 ck_div4 cycles after its last sample slot), may leave aborted
+clear. A pass aborted before its last group has left sets no other pass flag. One aborted later keeps the flags that
+it set, and its statistics rows may then hold only part of its updates. STATUS.stats_cut is set by every ck_div4
+reset, which ends any statistics command that is running or waiting, and falls when the next STATS_READ or
+STATS_CLEAR starts. Version 1 of the block (release 1.1) has no such bit.
 
 Parameter record
 ----------------
@@ -198,18 +205,32 @@ Requests that meet
    STATS_READ or STATS_CLEAR during a pass                  waits until the pass has drained, then reads or clears the
                                                             row with the pass's updates included
    STATS_READ or STATS_CLEAR while armed                    disarms the block, waits until a pass that the arming had
-                                                            already started has drained, then reads or clears; the
-                                                            next pass needs a new step
+                                                            already started has drained, then reads or clears; the next
+                                                            pass needs a new step; a pass still starts from the old
+                                                            arming at the slot 0 captured one ck_in cycle after the
+                                                            ck_div4 edge that takes the command's last word, and at no
+                                                            later one
    STEP during a pass                                       waits until the pass has drained, then is accepted
+   STEP while armed                                         disarms the block, waits until a pass that the arming had
+                                                            already started has drained, then is accepted; a pass still
+                                                            starts from the old arming at the slot 0 captured one ck_in
+                                                            cycle after the ck_div4 edge that takes the command's last
+                                                            word, and at no later one
    aligner or delay writes during a pass                    go to the staged registers, so the running pass keeps its
                                                             settings until the next step is accepted
+   SYNC_MARK or DATA_LEN written during a pass              the running pass may use the old or the new value, so they
+                                                            are written between passes
    a response stalled by cmd_out_ready                      the response waits word by word, and later commands wait
                                                             behind it; nothing is dropped or reordered
    same statistics row on back-to-back ck_div2 cycles       forwarded, so the row ends as if the updates had been applied
                                                             one at a time
    even and odd samples of one context in one cycle         go to different banks, so both are applied
    div_sync rise during a pass                              no effect if the phases agree; otherwise the pass is aborted
+                                                            and the block is disarmed
    any reset during a pass                                  the pass is aborted in every domain and the block is disarmed
+   a reset or a phase-moving div_sync rise at a pass's      the pass either does not start, or starts and is aborted at
+   slot 0                                                   once; no group is sent, STATUS.aborted may read either, and
+                                                            the block is disarmed (windows below)
    rst_ck_in_n during STATS_READ or STATS_CLEAR             no effect on the command
    rst_ck_div2_n during STATS_READ or STATS_CLEAR           the statistics engine reads the row again, or starts the clear
                                                             again, once its reset has ended; every response word is sent
@@ -223,3 +244,25 @@ Requests that meet
    REG_WRITE to STATUS during a pass                        clears the written sticky bits; a flag set in the same cycle
                                                             stays set
    ======================================================== =================================================================
+
+The windows below are counted in ck_in cycles from the fall of the reset pin to the ck_in edge at which the reader
+port registers capture slot 0. A pin that falls before its window keeps the pass from starting, and one that falls
+after it lets the pass start and aborts it. Each window is the ck_in cycle up to and including the edge of the pin's
+own domain that decides the outcome (the ck_in edge that captures slot 0, the ck_div2 edge three ck_in cycles before
+it, the ck_div4 edge five cycles before it), so it holds whatever the phase of the fall, also when the synchronizer
+takes a fall close to that edge at the next one.
+
+.. table:: Windows at slot 0
+
+   ============== =========================================
+   pin            window, ck_in cycles before slot 0
+   ============== =========================================
+   rst_ck_in_n    1 to 0
+   rst_ck_div2_n  4 to 3
+   rst_ck_div4_n  6 to 5
+   div_sync       none, it is timed against ck_in
+   ============== =========================================
+
+Reset pins that fall together follow the window nearest slot 0, so all three together follow that of rst_ck_in_n.
+A phase-moving div_sync rise that its port register captures before the edge that captures slot 0 keeps the pass
+from starting, and one captured at that edge or later lets the pass start and aborts it.

@@ -211,9 +211,9 @@ a gap, so the pass delivers one bit per ck_in cycle from the group that holds da
 Latency
 -------
 
-Latency runs from the trailing reader's sample at its pin to the ck_div4 edge that drives its decision on dec_bits,
-with the decision of joint sample n belonging to the trailing sample n-3. The bound is 60 ck_in cycles. The test
-bench measures it.
+Latency runs from the ck_in edge that puts the trailing reader's sample on its pin, one edge before the port register
+captures it, to the ck_div4 edge that drives its decision on dec_bits, with the decision of joint sample n belonging
+to the trailing sample n-3. The bound is 60 ck_in cycles. The testbench measures it.
 
 .. table:: Latency budget
 
@@ -273,8 +273,8 @@ of one kind opens on the same ck_in edge, also across a realignment. With E0 the
 captures a one, ck_div4 rises at E0+1+4k and ck_div2 at E0+1+2k for k >= 1, and the controller's divider must rise
 at E0+1+4k as well. Any edge that the old phase would have given at E0+2 to E0+4 is suppressed, so a realignment
 only ever lengthens a divided period. A div_sync rise that finds the counter at 0 when rise is set (the phases
-already agree) changes nothing. A rise at another count moves the phase, and aborts a pass in flight. The counter
-starts unknown, so the reset sequence holds one div_sync pulse while rst_ck_in_n is low.
+already agree) changes nothing. A rise at another count moves the phase, disarms the block and aborts a pass in
+flight. The counter starts unknown, so the reset sequence holds one div_sync pulse while rst_ck_in_n is low.
 
 In shift mode test_mode is 1, which opens every divided-clock gate and every functional clock gate through their test
 enables, so every register is clocked by ck_shift and the dividers are bypassed. In func mode test_mode and scan_en
@@ -571,8 +571,8 @@ handshake that it owns.
                   the statistics handshake
    rst_ck_div4_n  clears the command parser, every register to its reset value, the staging and
                   active configuration, the load sequencer, the output stage and the hold and delay
-                  pointers; cmd_in_ready and cmd_out_valid are low; ends any statistics command and
-                  sets STATUS.stats_cut
+                  pointers; cmd_in_ready and cmd_out_valid fall at its third ck_div4 edge; ends any
+                  statistics command and sets STATUS.stats_cut
    any of them    aborts a pass in flight and disarms the block
    ============== ================================================================================
 
@@ -597,9 +597,11 @@ ck_div2 cycle: it writes no further row and raises no acknowledge. No pass runs 
 the rows cannot change under it.
 
 A ck_div4 reset reaches the command ports through the two-register synchronizer. Counting from the first ck_div4 edge
-that samples rst_ck_div4_n low, a word can still move on cmd_in or cmd_out at that edge and the next; from the third
-edge on, cmd_in_ready and cmd_out_valid are low until the reset has been released. A word taken at one of the first
-two edges is dropped with the parser's state.
+that samples rst_ck_div4_n low, words are still taken on cmd_in and cmd_out at that edge and the next two, and
+cmd_in_ready and cmd_out_valid fall at the third edge and stay low until the reset has been released. A packet
+completed by a word taken before the third edge runs, so a PARAM_WRITE lands, and the reset then ends any other
+command: a STEP never arms, a response stops at the third edge, and a statistics command ends as the table below
+states. A word taken at the third edge is discarded with the parser's state.
 
 The outcomes below hold for a reset of at least the minimum length that starts in any ck_div2 cycle from the rise of
 the request to the last word sent or the last row cleared. A statistics command that arrives while rst_ck_in_n or
@@ -616,10 +618,10 @@ and then runs. In every case the first command after the reset runs as it would 
                   its reset has ended; the response waits at the first    once its reset has ended, so every row that it names
                   word not yet loaded and goes on from it, so every word  is cleared; the command ends later
                   is sent once, with the row's content
-   rst_ck_div4_n  the response ends: cmd_out_valid is low from the third  the clear ends: each row that it names is either
-                  ck_div4 edge of the reset, the words taken before it    cleared or unchanged; STATUS.stats_cut reads 1
-                  lead the response, and no later word belongs to it;
-                  STATUS.stats_cut reads 1
+   rst_ck_div4_n  the response ends: cmd_out_valid falls at the third     the clear ends: each row that it names is either
+                  ck_div4 edge of the reset, the words taken up to that   cleared or unchanged; STATUS.stats_cut reads 1
+                  edge lead the response, and no later word belongs to
+                  it; STATUS.stats_cut reads 1
    all three      as rst_ck_div4_n alone                                  as rst_ck_div4_n alone
    ============== ======================================================= =====================================================
 
@@ -682,6 +684,7 @@ expected with the trellis in the band. A guide into the band was not used: movin
 branch metric bus from the bank, which the requirements name as a risk. The pattern units of u_bank.u_pair[0] lie in
 the east band, and their metrics into u_pairing are one of the two worst pairs of run 024 (55.5 ps).
 
-Power uses M1 and M2 rails, M5 and M6 straps across the core and over the macros, and an M8 and M9 mesh with the
-block's supply pins on M9. Signals use M1 to M7. For analysis every statistics macro is taken at 1.0 mW and every
-other macro at 0.5 mW; the delay-line macros share the statistics macros' type and are analysed at 1.0 mW.
+Power uses M1 and M2 rails, M5 and M6 straps across the core and over the macros, M7 strap pairs under the M9 pairs,
+and an M8 and M9 mesh with the block's supply pins on M9. Signals use M1 to M7. For analysis every statistics macro
+is taken at 1.0 mW and every other macro at 0.5 mW; the delay-line macros share the statistics macros' type and are
+analysed at 1.0 mW.
