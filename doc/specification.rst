@@ -206,7 +206,8 @@ last group of the pass and carries dec_mark[1]. Its slots after data bit N-1 are
 If the decided bits end before data bit N-1, the group that holds d[NJ-1] is the last and the pass is reported short.
 If no sync mark is found, the natural groups run to the one that holds d[NJ-1], which carries dec_mark[1], and the
 pass is reported as a sync miss. dec_valid is high for every group of the pass, one group per ck_div4 cycle without
-a gap, so the pass delivers one bit per ck_in cycle from the group that holds data bit 0 to its last group.
+a gap, so the pass delivers one bit per ck_in cycle from the group that holds data bit 0 to its last group. A pass
+with no decided bit (J0 >= S) sends no group and sets pass_done and sync_miss by the end of its drain.
 
 Latency
 -------
@@ -553,13 +554,16 @@ release both happen on a clock edge, and every register of the domain enters and
 except the command logic of u_command, which follows the command port registers by one ck_div4 cycle so that no word
 is taken while the parser is in reset.
 Registers use the synchronized reset synchronously. The clocks never stop, because the divider counter is not reset.
-Each domain's synchronized reset is retimed by one register into the other two domains. The reader port register
+Each domain's synchronized reset clears registers of its own domain only and raises that domain's abort directly. It
+raises the aborts of the other two domains through one retiming register, except that the ck_div2 reset enters the
+ck_div4 abort with no retiming stage. That reset clears the trellis valids, and the gap reaches the crossing register
+of u_output one ck_div4 edge later, so the abort reaches u_output no later than the gap. The reader port register
 (port_valid) has no reset; the register behind it is the first that rst_ck_in_n clears, and no sample is taken while
 the reset lasts.
 
 Every reset pin must be held low for at least 16 ck_in cycles (four ck_div4 cycles), alone or together with the
-others, which covers the two synchronizer stages, the retiming and the clearing of every pipeline valid and
-handshake that it owns.
+others, which covers the two synchronizer stages, the retiming of the aborts and the clearing of every pipeline valid
+and handshake that it owns.
 
 .. table:: What each reset does alone
 
@@ -578,10 +582,12 @@ handshake that it owns.
 
 Memories keep their contents through every reset. An abort, by any reset or by a div_sync rise that moves the phase,
 ends the pass at once in every domain: samples are dropped, dec_valid stays low for the rest of the pass, no
-statistics row changes once the abort has reached u_stats, and STATUS reports the aborted pass. The rows of the pass's
-offset keep the updates of the decisions that reached u_stats before the abort, an unknown part of the pass, so
-firmware clears them before it reads them or repeats the pass. The block is disarmed, so detection restarts only with
-the first pass after a step that was accepted after every reset had been released and that finished its shadow load.
+statistics row changes once the abort has reached u_stats, and STATUS reports the aborted pass. No abort reaches
+u_output after the gap that its cause leaves in the decisions, so a pass aborted before its last group has left
+never shows dec_mark[1]. The rows of the pass's offset keep the updates of the decisions that reached u_stats before
+the abort, an unknown part of the pass, so firmware clears them before it reads them or repeats the pass. The block
+is disarmed, so detection restarts only with the first pass after a step that was accepted after every reset had
+been released and that finished its shadow load.
 
 Statistics commands and resets
 ------------------------------
