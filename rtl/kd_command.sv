@@ -508,7 +508,9 @@ module kd_command #(
   assign drain_end = (drain == 6'd1) & ~in_pass_local;
   assign pass_empty = pass_open & drain_end;
 
-  assign report = ~pass_aborted & ~abort;
+  // u_output sends nothing while abort is high, so flags that arrive in the first cycle of an abort come from a last
+  // group that has already left, and they stand
+  assign report = ~pass_aborted;
   assign flags_set = {(pass_done | pass_empty) & report, pass_short & report, (sync_miss | pass_empty) & report,
                       sync_found & report, phase_moved, abort & in_flight};
   assign flags_clear = (register_write && operand[7:0] == 8'h01) ? payload[7:2] : 6'd0;
