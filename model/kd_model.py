@@ -89,6 +89,13 @@ SYNC_KINDS = ("sync0", "sync1", "sync2", "sync3")
 # sample 16 of a pass finds no decision on its way to the statistics
 EARLY_ABORT = 16
 
+# injections in a pass stop 32 ck_in cycles before its last group can leave. That group left 55 to 58 cycles after
+# slot J0 + f in the simulator, f being its first decided bit, and a reset reaches the output within its minimum
+# length of 16 cycles, so 16 cycles of margin remain.
+GROUP_LATENCY = 55
+ABORT_REACH = 16
+ABORT_MARGIN = 16
+
 
 class UnknownContent(Exception):
     pass
@@ -430,7 +437,12 @@ class PassResult:
 
     @property
     def groups(self):
-        return self.output.groups if self.output else []
+        # an aborted pass stops before its last group, so none of its groups carries dec_mark[1]
+        if self.output is None:
+            return []
+        if self.aborted:
+            return self.output.groups[:-1]
+        return self.output.groups
 
     @property
     def sync_pos(self):
@@ -443,6 +455,20 @@ def pass_slots(length):
     return 4 * (length // 4 + 1)
 
 
+def last_group_bit(output):
+    count = len(output.groups)
+    sync = output.sync_pos
+    if sync is None or count == sync // 4 + 1:
+        return 4 * (count - 1)
+    return sync + 1 + 4 * (count - sync // 4 - 2)
+
+
+def latest_injection(result):
+    # the last slot of a pass at which an injection is sure to end it before its last group leaves
+    assert result.output.groups, "an injection in a pass that sends no group is not modelled"
+    return result.first_joint + last_group_bit(result.output) + GROUP_LATENCY - ABORT_REACH - ABORT_MARGIN
+
+
 def run_datapath(samples0, samples1, config, shadows, mark, data_len):
     slots = pass_slots(len(samples0))
     assert slots <= MAX_PASS
@@ -451,7 +477,9 @@ def run_datapath(samples0, samples1, config, shadows, mark, data_len):
     y0 = align(x0, config.taps0)
     y1 = align(x1, config.taps1)
     a, b = joint_samples(y0, y1, config.delay, config.lead)
-    assert len(a) >= 16, "pass shorter than its joint delay"
+    # a pass that ends by its J0 decides no bit and sends no group; 1 to 15 joint samples are not modelled
+    assert not a or len(a) >= 16, "pass of %d slots with J0 = %d leaves %d joint samples, and 1 to 15 are not " \
+        "modelled" % (slots, first_joint(config.delay), len(a))
     decisions = detect(a, b, shadows)
     output = output_groups(decisions, mark, data_len)
     updates = statistics(a, b, decisions, shadows)
@@ -728,7 +756,9 @@ class Detector:
                             (a, b), output, updates, offset=self.offset)
 
         if injection is not None and slot >= 0:
-            assert slot < length
+            assert slot <= latest_injection(result), (
+                "injection at slot %d may come after the last group has left, the latest is slot %d" % (
+                    slot, latest_injection(result)))
             if self.inject(kind, in_pass=True):
                 result.aborted = True
                 result.abort_slot = slot

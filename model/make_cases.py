@@ -298,8 +298,6 @@ class Case:
             self.group_lines.append("?")
         else:
             self.group_lines.append("a" if result.aborted else "-")
-        if result.started and injection is not None and result.aborted:
-            assert result.abort_slot < self.last_group_slot(result), (self.name, "abort after the last group")
         if result.started and not result.aborted and signal.data_count:
             self.score(signal, result)
         self.passes.append(result)
@@ -320,13 +318,6 @@ class Case:
         self.lines.append("W %d %08x" % (slot, word))
         for response in responses:
             self.lines.append("%s %08x" % ("Q" if cut else "R", response))
-
-    def last_group_slot(self, result):
-        count = len(result.output.groups)
-        sync = result.output.sync_pos
-        if sync is None:
-            return result.slots
-        return result.first_joint + sync + 4 * (count - sync // 4 - 1)
 
     def score(self, signal, result):
         first = signal.data_start
@@ -1269,11 +1260,16 @@ all three. Injections of one P may overlap on a pin, which then rises when the l
 div_sync pulse of dur ck_in cycles whose rise finds the divider counter at N in the cycle after the port register
 captures it, so sync0 finds the phases agreeing. Inside a pass the rise is captured at the first slot from ``slot``
 at which the counter reads N then (slot s gives (s + 2) mod 4), and one that moves the phase is never captured
-before slot 0. A P line that follows a STEP is always preceded by a STATUS read that
-shows the block armed, and a STATUS or SYNC_POS read after a pass is always preceded by a drain of 64 ck_div4
-cycles, so no expected word depends on the exact cycle of a command. The exception is a command sent on purpose
-against a pass start, with the P event 0 to 3 ck_div4 cycles behind it. A P line right after a C line starts in
-the ck_div4 cycle in which that word is taken. The words that depend on the outcome are given as Y and N lines.
+before slot 0. An injection may also start after the last sample slot of its pass, and the P event then lasts
+until the last pin rises. The model places none later than 32 ck_in cycles before the last group of its pass can
+leave. That group left 55 to 58 cycles after slot J0 + f in the simulator, f being its first decided bit, and a
+reset reaches the output within its minimum length of 16 cycles.
+
+A P line that follows a STEP is always preceded by a STATUS read that shows the block armed, and a STATUS or
+SYNC_POS read after a pass is always preceded by a drain of 64 ck_div4 cycles, so no expected word depends on the
+exact cycle of a command. The exception is a command sent on purpose against a pass start, with the P event 0 to
+3 ck_div4 cycles behind it. A P line right after a C line starts in the ck_div4 cycle in which that word is taken.
+The words that depend on the outcome are given as Y and N lines.
 
 Consecutive Q lines are the words of a response that a ck_div4 reset ends. The words that arrive before that
 reset's pin rises must match the leading Q lines in order, and no word of the response may come after it, so a
@@ -1287,12 +1283,13 @@ samples.txt holds one line per slot of every P event: rdr0_sample and rdr1_sampl
 
 groups.txt holds the dec_valid groups of every P event in order, one line each with dec_bits and dec_mark as
 hex digits, and a line ``-`` after the last group of the pass. A P event that starts no pass (the block not
-armed) has the ``-`` line alone. An aborted pass lists the groups of the whole pass followed by ``a``, and any
-prefix of them is accepted. Statistics rows of an aborted pass are cleared before they are read again, unless the
-abort came before joint sample 16 of the pass, before any decision, which leaves every row as it was. A pass that
-a command meets at its start lists its groups followed by ``?``, and either gives exactly those groups or none.
-The bench takes it as started at its first group, and as started none when no group has come 48 ck_div4 cycles
-after its last slot. Y and N words wait until then.
+armed) has the ``-`` line alone, and so has a pass that ends by its J0 and decides no bit. An aborted pass lists
+every group of the pass but its last, followed by ``a``, and any prefix of them is accepted. No listed group
+carries dec_mark[1], because every injection ends its pass before the last group can leave. Statistics rows of an
+aborted pass are cleared before they are read again, unless the abort came before joint sample 16 of the pass,
+before any decision, which leaves every row as it was. A pass that a command meets at its start lists its groups
+followed by ``?``, and either gives exactly those groups or none. The bench takes it as started at its first group,
+and as started none when no group has come 48 ck_div4 cycles after its last slot. Y and N words wait until then.
 
 Resets against statistics commands
 ----------------------------------

@@ -8,10 +8,11 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import channel
 import make_cases
 from kd_model import (MASK16, OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR, OP_STATS_READ,
-                      OP_STEP, REG_DATA_LEN, REG_ID, REG_STATUS, REG_SYNC_MARK, STATS_FIELDS, Config, Detector, Either,
-                      ParamRecord, UnknownContent, acs, align, best_state, detect, first_joint, header, joint_samples,
-                      modulo_less, output_groups, pack_stats, pack_words, pass_slots, pattern_metrics, run_datapath,
-                      sat, statistics, sync_capture_slot, taps_to_registers, unpack_stats, unpack_words)
+                      OP_STEP, REG_DATA_LEN, REG_ID, REG_STATUS, REG_SYNC_MARK, RESET_KINDS, STATS_FIELDS, Config,
+                      Detector, Either, ParamRecord, UnknownContent, acs, align, best_state, detect, first_joint,
+                      header, joint_samples, last_group_bit, latest_injection, modulo_less, output_groups, pack_stats,
+                      pack_words, pass_slots, pattern_metrics, run_datapath, sat, statistics, sync_capture_slot,
+                      taps_to_registers, unpack_stats, unpack_words)
 
 EXAMPLE = ParamRecord(ta0=100, ta1=-100, tb0=50, tb1=-50, tpa=20, tpb=-30, paa=32, pab=-16, pba=8, pbb=64,
                       laa=16, lba=-8, lbb=32, bias0=5, bias1=7)
@@ -254,6 +255,23 @@ class Output(unittest.TestCase):
         out = output_groups(decisions, 0x4F1B, 12)
         self.assertFalse(out.short)
         self.assertEqual(out.groups[-3:], [(0xF, 0), (0xF, 0), (0xF, 2)])
+
+    def test_last_group_bit(self):
+        out = output_groups([0, 1] * 16, 0x4F1B, 5)
+        self.assertEqual(last_group_bit(out), 28)
+        decisions = [0] * 5 + mark_bits(0x4F1B) + [1] * 11
+        out = output_groups(decisions, 0x4F1B, 8)
+        self.assertEqual(out.sync_pos, 20)
+        self.assertEqual(last_group_bit(out), 25)
+        out = output_groups(decisions, 0x4F1B, 9)
+        self.assertEqual(last_group_bit(out), 29)
+        out = output_groups(decisions, 0x4F1B, 0)
+        self.assertTrue(out.short)
+        self.assertEqual(last_group_bit(out), 29)
+        decisions = [0] * 4 + mark_bits(0x4F1B)
+        out = output_groups(decisions, 0x4F1B, 0)
+        self.assertEqual(out.groups[-1][1], 3)
+        self.assertEqual(last_group_bit(out), 16)
 
 
 def words_for(*packets):
@@ -526,6 +544,25 @@ class Waiting(unittest.TestCase):
                 self.assertEqual(status & 0xF0007, 0x10000)
 
 
+def stepped_detector(offset, delay=0):
+    setup = make_cases.setup_for(offset)
+    detector = Detector()
+    for p, record in enumerate(setup.records):
+        detector.params[(offset << 4) | p] = record.pack()
+    detector.stats = [[[0] * 15 for _ in range(128)] for _ in range(2)]
+    detector.write_register(REG_STATUS, 0xFC)
+    detector.stats_cut = False
+    detector.align = list(taps_to_registers(setup.taps[0]) + taps_to_registers(setup.taps[1]))
+    detector.delay_reg = delay
+    detector.step(offset)
+    return detector
+
+
+def leaving_signal(offset, label):
+    setup = make_cases.setup_for(offset)
+    return make_cases.make_signal(random.Random(label), setup, 0, 0, 96, sync=None)
+
+
 class Passes(unittest.TestCase):
     def test_abort_and_disarm(self):
         setup = make_cases.setup_for(1)
@@ -599,6 +636,79 @@ class Passes(unittest.TestCase):
         result = detector.run_pass(signal.samples0, signal.samples1, (16, "sync2"))
         self.assertEqual(result.abort_slot, 16)
         self.assertIsNone(detector.stats[1][(2 << 4) | 7])
+
+    def test_pass_without_decisions(self):
+        # passes that end by their J0 send no group, change no row and set pass_done and sync_miss
+        rng = random.Random(8)
+        for delay, length in ((200, 100), (64, 63), (1023, 1020)):
+            detector = stepped_detector(1, delay)
+            detector.sync_pos = 77
+            samples = [[rng.randint(-200, 199) for _ in range(length)] for _ in range(2)]
+            result = detector.run_pass(*samples)
+            self.assertTrue(result.started)
+            self.assertLessEqual(result.slots, first_joint(delay))
+            self.assertEqual((result.groups, result.decisions, result.updates), ([], [], {}))
+            self.assertEqual(detector.status(), 0x80 | 0x20 | (1 << 16))
+            self.assertEqual(detector.sync_pos, 77)
+            self.assertEqual(detector.stats[0][(1 << 4) | 3], [0] * 15)
+            self.assertFalse(detector.armed)
+
+        # 1 to 15 joint samples are refused
+        detector = stepped_detector(1, 64)
+        with self.assertRaisesRegex(AssertionError, "leaves 4 joint samples"):
+            detector.run_pass([0] * 64, [0] * 64)
+
+    def test_abort_while_groups_leave(self):
+        # an injection from 12 to 19 slots after the last sample slot of a sync miss ends the pass before its last
+        # group, so the groups that may leave carry no dec_mark[1]
+        signal = leaving_signal(6, "leaving")
+        slots = pass_slots(len(signal.samples0))
+        for kind in RESET_KINDS + ("sync1", "sync2", "sync3"):
+            for slot in range(slots + 12, slots + 20):
+                if kind.startswith("sync") and sync_capture_slot(slot, kind) > slots + 19:
+                    continue
+                detector = stepped_detector(6)
+                result = detector.run_pass(signal.samples0, signal.samples1, (slot, kind))
+                self.assertTrue(result.aborted, (kind, slot))
+                self.assertEqual(result.groups, result.output.groups[:-1])
+                self.assertEqual(len(result.output.groups), slots // 4)
+                self.assertEqual(result.output.groups[-1][1], 2)
+                self.assertTrue(all(mark == 0 for _, mark in result.groups), (kind, slot))
+                flags = 0x4 | (0x8 if kind.startswith("sync") else 0)
+                self.assertEqual(detector.status() & 0xFC, flags, (kind, slot))
+                self.assertFalse(detector.armed)
+                self.assertIsNone(detector.stats[1][(6 << 4) | 9])
+        detector = stepped_detector(6)
+        result = detector.run_pass(signal.samples0, signal.samples1, (slots + 12, "sync0"))
+        self.assertFalse(result.aborted)
+        self.assertEqual(result.groups[-1][1], 2)
+        self.assertEqual(detector.status() & 0xFC, 0x80 | 0x20)
+
+    def test_late_injection_bound(self):
+        # the last group of a sync miss leaves from slot S + 51, so the latest injection is S + 19
+        signal = leaving_signal(6, "leaving")
+        slots = pass_slots(len(signal.samples0))
+        detector = stepped_detector(6)
+        result = detector.run_pass(signal.samples0, signal.samples1, (slots + 19, "rst_div2"))
+        self.assertEqual(latest_injection(result), slots + 19)
+        for kind in ("rst_in", "sync0"):
+            detector = stepped_detector(6)
+            with self.assertRaisesRegex(AssertionError, "after the last group has left"):
+                detector.run_pass(signal.samples0, signal.samples1, (slots + 20, kind))
+
+        # with the sync mark found, the bound follows the group of the last data bit
+        detector = stepped_detector(1, 12)
+        detector.data_len = 150
+        setup = make_cases.setup_for(1)
+        signal = make_cases.make_signal(random.Random(4), setup, 12, 0, 200)
+        result = detector.run_pass(signal.samples0, signal.samples1)
+        sync = result.output.sync_pos
+        self.assertEqual(sync, signal.expected_sync)
+        last = sync + 1 + 4 * ((150 - 1) // 4)
+        self.assertEqual(latest_injection(result), 12 + last + 23)
+        detector.step(1)
+        with self.assertRaises(AssertionError):
+            detector.run_pass(signal.samples0, signal.samples1, (12 + last + 24, "rst_div4"))
 
     def test_decisions_at_case_snr(self):
         errors = 0
