@@ -11,8 +11,9 @@ import channel
 from kd_model import (OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR, OP_STATS_READ,
                       OP_STEP, PARAM_FIELDS, REG_ALIGN0_HI, REG_ALIGN0_LO, REG_ALIGN1_HI, REG_ALIGN1_LO, REG_DATA_LEN,
                       REG_DELAY, REG_ID, REG_STATUS, REG_SYNC_MARK, REG_SYNC_POS, RESET_KINDS, RESET_SYNC_MARK,
-                      RESET_TAPS, STATUS_ARMED, SYNC_KINDS, Detector, Either, ParamRecord, first_joint, header,
-                      pack_words, pass_slots, run_datapath, sync_capture_slot, taps_to_registers)
+                      RESET_TAPS, STATUS_ABORTED, STATUS_ARMED, STATUS_PASS_DONE, STATUS_PHASE_MOVED, STATUS_SYNC_MISS,
+                      SYNC_KINDS, Detector, Either, ParamRecord, first_joint, header, pack_words, pass_slots,
+                      run_datapath, sync_capture_slot, taps_to_registers)
 
 DIV4_KINDS = ("rst_div4", "rst_all")
 
@@ -27,6 +28,10 @@ RESET_LENGTH = 16
 SWEEP_READ = 56
 SWEEP_ROW = 24
 SWEEP_EVERY = 148
+
+# a sync miss of 96 random bits, aborted while its groups leave, then a pass with 40 data bits
+LEAVING_DATA = 96
+CLEAN_DATA = 40
 
 
 @dataclass
@@ -450,12 +455,33 @@ def build_sync_slots():
     case.clear_status()
     standard_pass(case, setup, 50, 1, 0, "short", data_count=300, sync_slot=3)
     after_pass(case)
+
+    # passes that end by their J0, which decide no bit, each followed by a clean pass
+    for index, (delay, lead, length) in enumerate(((200, 0, 100), (64, 1, 63))):
+        case.stage(other, delay, lead)
+        case.arm(other.offset)
+        result = empty_pass(case, delay, length, "empty%d" % index)
+        assert result.started and not result.groups, case.name
+        case.reg_read(REG_STATUS)
+        case.reg_read(REG_SYNC_POS)
+        case.clear_status()
+        standard_pass(case, setup, 50, 1, 200, "after_empty%d" % index, sync_slot=index)
+        after_pass(case)
     case.reg_write(REG_DATA_LEN, 0x8000)
     for setup_ in (setup, other):
         for p in (1, 7, 14):
             for bank in range(2):
                 case.stats_read(bank, (setup_.offset << 4) | p)
     return case
+
+
+def empty_pass(case, delay, length, label):
+    def make(attempt):
+        rng = seeded(case, "%s/%d" % (label, attempt))
+        samples = [[rng.randint(-200, 199) for _ in range(length)] for _ in range(2)]
+        return Signal(samples[0], samples[1], None, delay, 0, 0, None)
+
+    return case.run(make)
 
 
 def longest_records():
@@ -788,7 +814,32 @@ def build_reset_one(kind):
         late_abort(case, setup, ("rst_div4",))
     if kind in ("rst_in", "rst_div2"):
         waiting_statistics(case, kind, 6, 1)
+    if kind == "rst_div2":
+        # in mid-pass and after the last sample slot, in each ck_in cycle of two ck_div4 cycles
+        plan = [(kind, after, RESET_LENGTH) for after in list(range(-48, -40)) + list(range(12, 20))]
+        leaving_aborts(case, setup, plan, "leaving")
     return case
+
+
+def leaving_aborts(case, setup, plan, label):
+    # injections at a slot counted from the end of a sync miss, while its groups leave; each is followed by the
+    # status after the drain, which shows the abort and no other pass flag, and by a clean pass
+    length = signal_length(0, LEAVING_DATA, marked=False)
+    case.clear_status()
+    for index, (kind, after, duration) in enumerate(plan):
+        lead = index & 1
+        result = standard_pass(case, setup, 0, lead, 0, "%s%d" % (label, index),
+                               injection=(pass_slots(length) + after, kind, duration), sync=None,
+                               data_count=LEAVING_DATA)
+        assert result.aborted == (kind != "sync0"), (case.name, label, index)
+        status = case.reg_read(REG_STATUS)
+        flags = STATUS_SYNC_MISS | STATUS_PASS_DONE if kind == "sync0" else STATUS_ABORTED
+        if kind in ("sync1", "sync2", "sync3"):
+            flags |= STATUS_PHASE_MOVED
+        assert status & 0xFC == flags, (case.name, label, index, hex(status))
+        case.clear_status()
+        standard_pass(case, setup, 0, lead, CLEAN_DATA, "%s%d/clean" % (label, index), sync_slot=index % 4)
+        after_pass(case)
 
 
 def late_abort(case, setup, kinds):
@@ -889,6 +940,12 @@ def build_reset_all():
             case.stats_read(bank, (7 << 4) | p)
 
     waiting_statistics(case, "rst_all", 7, 2)
+
+    # after the last sample slot, while the groups leave
+    plan = ([("rst_all", after, RESET_LENGTH) for after in range(12, 20)]
+            + [("rst_in", after, RESET_LENGTH) for after in range(12, 16)]
+            + [("rst_div4", after, RESET_LENGTH) for after in range(16, 20)])
+    leaving_aborts(case, setup, plan, "leaving")
     return case
 
 
@@ -1008,6 +1065,13 @@ def build_div_sync():
     for p in (0, 5, 10, 15):
         for bank in range(2):
             case.stats_read(bank, (2 << 4) | p)
+
+    # rises after the last sample slot, while the groups leave, captured 12 to 19 slots after it
+    plan = []
+    for after in (12, 16):
+        for kind in ("sync2", "sync3", "sync0", "sync1"):
+            plan.append((kind, after, 1 + len(plan) % 3))
+    leaving_aborts(case, setup, plan, "leaving")
     return case
 
 
@@ -1193,17 +1257,19 @@ BUILDERS = {
 PURPOSES = {
     "workload": "eight passes at offsets 0 to 7 with their own parameters, delays and leading readers",
     "delays": "short passes at every delay from 0 to 20 and at 24 to 1023, with each leading reader",
-    "sync_slots": "sync mark in each slot, partial last group, other mark, exact end, sync miss, short pass",
+    "sync_slots": "sync mark in each slot, partial last group, other mark, exact end, sync miss, short pass, no "
+                  "decided bit",
     "commands": "every command and register, masks, ignored header bits, W1C, framing errors, lost counter",
     "collisions": "requests that meet on one resource, statistics commands while armed and against a pass start",
     "reset_in": "rst_ck_in_n alone in mid-pass and idle, a clean pass, steps right after idle resets, waiting "
                 "statistics commands",
-    "reset_div2": "rst_ck_div2_n in mid-pass and idle, steps right after it, also late in a pass, waiting statistics "
-                  "commands",
+    "reset_div2": "rst_ck_div2_n in mid-pass, idle and while the groups leave, steps right after it, also late in a "
+                  "pass, waiting statistics commands",
     "reset_div4": "rst_ck_div4_n in mid-pass and idle, in a parameter write and in statistics commands",
-    "reset_all": "the resets together and alone at minimum length, in each ck_in cycle of a group, waiting "
-                 "statistics commands",
-    "div_sync": "div_sync rises at each counter value, idle, in mid-pass and in each of the first 20 slots of a pass",
+    "reset_all": "the resets together and alone at minimum length in each ck_in cycle of a group, also while the "
+                 "groups leave, waiting statistics commands",
+    "div_sync": "div_sync rises at each counter value, idle, in mid-pass, in the first 20 slots of a pass and while "
+                "its groups leave",
     "metrics": "random records and samples, so that decisions rest on the exact metrics, then the longest pass",
     "reset_stats": "each reset alone and all three at minimum length in each ck_div2 cycle of statistics commands",
     "reset_stats_full": "reset_stats with a clear of every row swept in every ck_div2 cycle of its window",
@@ -1353,6 +1419,23 @@ offered in the first ck_div4 cycle after the reset pin rises, by statistics read
 second STATUS read. A read is read again. A one-row clear is followed by reads of its row and of a row that it did
 not name, and a clear of every row by reads of four rows of the aborted pass's offset and two rows that held data.
 Rows of the aborted pass that no clear has reached are not read.
+
+Aborts while the groups leave
+-----------------------------
+
+The runs reset_div2, reset_all and div_sync abort a sync miss of 96 random bits (145 slots, so S = 148, with
+D = 0) while its groups leave. In reset_div2, rst_ck_div2_n is held for its minimum length from each of eight
+consecutive slots, 100 to 107 in mid-pass and S + 12 to S + 19 after the last sample slot, so that its
+synchronizer meets both ck_div2 edges of a ck_div4 cycle from every ck_in phase. In reset_all, the three resets
+start together from S + 12 to S + 19, rst_ck_in_n alone from S + 12 to S + 15 and rst_ck_div4_n alone from
+S + 16 to S + 19. In div_sync, a rise of each counter value is captured twice between S + 12 and S + 19, and the
+sync0 rises leave the pass to end normally. Each of these passes is followed, after the drain, by a STATUS read
+and by a clean pass of 40 data bits. The read shows aborted (with phase_moved after a phase move) and no other
+pass flag, or pass_done and sync_miss after a sync0 rise.
+
+The sync_slots run holds two passes that end by their J0, of 100 slots at D = 200 and of 63 slots at D = 64, so
+that no bit is decided. Neither sends a group, and the STATUS read after the drain shows pass_done and sync_miss,
+while SYNC_POS keeps the value of the pass before. A clean pass follows each.
 
 Signals
 -------

@@ -454,6 +454,33 @@ class Commands(unittest.TestCase):
         self.assertEqual(detector.status(), 0x80004)
 
 
+class Leaving(unittest.TestCase):
+    def test_reset_div2_starts(self):
+        # rst_ck_div2_n from each ck_in cycle of two ck_div4 cycles, in mid-pass and after the last sample slot,
+        # each followed by the status after the drain, which shows the abort and no other pass flag
+        case = make_cases.BUILDERS["reset_div2"]()
+        lines = case.lines
+        leaving = make_cases.signal_length(0, make_cases.LEAVING_DATA, marked=False)
+        starts = []
+        for index, line in enumerate(lines):
+            if not (line.startswith("S ") and "rst_div2" in line and lines[index + 1].startswith("P ")):
+                continue
+            length = int(lines[index + 1].split()[1])
+            if length != leaving:
+                continue
+            starts.append(int(line.split()[1]) - pass_slots(length))
+            self.assertEqual(line.split()[3], "16")
+            self.assertEqual(lines[index + 2:index + 5], ["D 64", "C %08x" % header(OP_REG_READ, REG_STATUS),
+                                                          "R %08x" % header(OP_REG_READ, REG_STATUS)])
+            self.assertEqual(int(lines[index + 5].split()[1], 16) & 0xFC, 0x4)
+        self.assertEqual(starts, list(range(-48, -40)) + list(range(12, 20)))
+        aborted = [result for result in case.passes if result.aborted and result.length == leaving]
+        self.assertEqual(len(aborted), 16)
+        for result in aborted:
+            self.assertTrue(result.groups)
+            self.assertTrue(all(mark & 2 == 0 for _, mark in result.groups))
+
+
 def waiting_case(kind, behind, command):
     case = make_cases.Case("waiting")
     case.prologue()
