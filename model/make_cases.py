@@ -1409,7 +1409,7 @@ waits. Each command waits in two ways:
   another offset filled.
 * Behind another reset. With the block disarmed, the reset of another domain (rst_ck_in_n in reset_div2,
   rst_ck_div2_n in the others) is held for 32 ck_in cycles, and the word is taken 16 cycles after it falls, once
-  the two synchronizer stages and the retiming into ck_div4 have passed it on. The run's reset falls 24 to 27 cycles
+  the two synchronizer stages and the abort register of ck_div4 have passed it on. The run's reset falls 24 to 27 cycles
   after the other one, so in reset_all rst_ck_div2_n stays low until all three are released.
 
 rst_ck_in_n and rst_ck_div2_n alone let the command complete once the abort has ended, so a read returns the row's
