@@ -314,6 +314,36 @@ under runs/ are named by their record.
      - minor
      - CI runs them after the flow's last stage, on the routed database
      - make ci
+   * - 61
+     - rst_ck_div2_n whose synchronizer rises on an edge shared by both divided clocks, while the groups of a pass leave: u_output reads the gap in the valids as the end of the pass and sends dec_mark[1] on the last group before the abort
+     - serious
+     - abort_div4 takes the synchronized ck_div2 reset with no retiming stage, so it reaches u_output no later than the gap
+     - reset_div2 (sixteen passes, eight starts in mid-pass and eight after the last sample slot), reset_all, div_sync
+   * - 62
+     - a pass that ends by its J0 decides no bit and sends no group, and STATUS never shows that it ended
+     - serious
+     - u_command keeps the pass open until pass_done, an abort or the end of the drain, and sets pass_done and sync_miss at the end of the drain of a pass still open
+     - sync_slots (two passes that end by their J0)
+   * - 63
+     - pass flags that arrive in the first cycle of an abort, from a last group that has already left with dec_mark[1], were dropped, so STATUS read as if the pass had been cut
+     - minor
+     - only an abort recorded in an earlier cycle blocks the pass flags
+     - the review's own simulation of aborts at every ck_in offset around the last group; no bench run reaches that cycle
+   * - 64
+     - a ck_div4 reset after the last group has left returns STATUS to its reset value, so the pass keeps none of its flags, which the interface text did not allow for
+     - minor
+     - the interface specification (Registers) states it
+     - none; the behaviour is unchanged
+   * - 65
+     - in the ck_div4 cycle in which a ck_div4 reset clears dec_valid, dec_mark can hold 2 from the group that the reset cut off
+     - minor
+     - the interface specification (Decision output) states that dec_bits and dec_mark are read only while dec_valid is high, and this exception
+     - none; the behaviour is unchanged
+   * - 66
+     - rst_ck_in_n sampled 0 to 2 ck_in cycles after a phase-moving div_sync rise clears the move's timer before a ck_div4 edge has seen it, so STATUS.phase_moved stays clear; at slot 0 a pass can then start and be aborted with STATUS reading no flag at all
+     - serious
+     - none in this release; the behaviour is older than the change and is listed as a known weakness in the README
+     - none
 
 Rows 39 to 42 come from the review of the release 1.2 change. The reviewer had only the specification and the change
 (the RTL difference and the ECO script), worked each reset through every phase of a statistics read and clear, and
@@ -346,3 +376,14 @@ and 041 and of release 1.3. It found that the change left one miss of run 041 un
 estimate's port aim and the node figures could not hold (rows 56 and 57). It found the delayed enable registers
 sound: the gate's latch takes the enable while its clock is low, the register now clocks 70 to 80 ps after the gate
 at SS, and test_mode opens every gate in shift and capture.
+
+Rows 61 to 66 come from the review of the change that mends the abort path into u_output and the report of a pass
+with no decided bit. Rows 61 and 62 are the two faults that the change mends. The review had the requirements, the
+specification, the interface specification and the change (the RTL difference and its commit messages). It worked
+each reset alone and together and a phase-moving div_sync rise through the abort path in every ck_in phase, and ran
+them in the simulator with a bench of its own on six kinds of pass (natural, with data, short, one group, and two
+that end by their J0) at offsets from 24 cycles before slot 0 to 300 after it, beside the parent RTL, which gave 64
+cases of a spurious dec_mark[1]. It also ran eleven of the project's bench runs, but not reset_stats_full, a random
+start state or a netlist. Row 63 was found by reasoning while the documents were brought to the change, and the
+review saw its fix hold in simulation. The review found rows 64 and 65 in the documents, and row 66, which the parent
+RTL shows in the same way.

@@ -64,7 +64,9 @@ Decision output
 
 dec_valid is high for each group of a pass, in consecutive ck_div4 cycles. dec_mark[0] flags the group that holds the
 last bit of the sync mark, and data bit 0 is dec_bits[0] of the next group. dec_mark[1] flags the last group of the
-pass. The groups of a pass are laid out in the specification (Decision output).
+pass. The groups of a pass are laid out in the specification (Decision output). dec_bits and dec_mark are read only
+while dec_valid is high. They are zero at other times, except in the ck_div4 cycle in which a ck_div4 reset clears
+dec_valid, when they may still hold the group that the reset cut off.
 
 Packets
 -------
@@ -136,16 +138,17 @@ one ck_div4 cycle before its payload word appears on cmd_out_data.
 The reset taps (64 at tap 2) pass each reader through with a delay of two samples. The staged settings (0x10 to
 0x14) become active only when a step is accepted.
 
-STATUS bits 2 to 7 are sticky and are cleared by writing a one to them. A pass sets pass_done when its last group
-has left, and a pass with no decided bit sets it by the end of its drain. sync_found is set with pass_done when the
-pass's sync mark was found (a short pass too), and sync_miss and short as the specification (Decision output)
-states. Every ck_div4 reset sets aborted, and so does a ck_in or ck_div2 reset or a phase-moving div_sync rise that
-comes while a pass runs or less than 44 ck_div4 cycles after its last sample slot. One that comes later, before the
-pass has drained (48 ck_div4 cycles after its last sample slot), may leave aborted clear. A pass aborted before its
-last group has left sets no other pass flag. One aborted later keeps the flags that it set, and its statistics rows
-may then hold only part of its updates. STATUS.stats_cut is set by every ck_div4 reset, which ends any statistics
-command that is running or waiting, and falls when the next STATS_READ or STATS_CLEAR starts. Version 1 of the block
-(release 1.1) has no such bit.
+STATUS bits 2 to 7 are sticky and are cleared by writing a one to them. A pass sets pass_done when its last group has
+left, and a pass with no decided bit sets it by the end of its drain. sync_found is set with pass_done when the pass's
+sync mark was found (a short pass too), and sync_miss and short as the specification (Decision output) states. Every
+ck_div4 reset sets aborted, and so does a ck_in or ck_div2 reset or a phase-moving div_sync rise that comes while a
+pass runs or less than 44 ck_div4 cycles after its last sample slot. One that comes later, before the pass has drained
+(48 ck_div4 cycles after its last sample slot), may leave aborted clear. A pass aborted before its last group has left
+sets no other pass flag. One aborted later by a ck_in or ck_div2 reset or a div_sync rise keeps the flags that it set,
+and its statistics rows may then hold only part of its updates. A ck_div4 reset returns STATUS to its reset value, in
+which only aborted is set, also after a pass whose last group has left. STATUS.stats_cut is set by every ck_div4
+reset, which ends any statistics command that is running or waiting, and falls when the next STATS_READ or STATS_CLEAR
+starts. Version 1 of the block (release 1.1) has no such bit.
 
 Parameter record
 ----------------

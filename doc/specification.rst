@@ -583,10 +583,10 @@ and handshake that it owns.
 Memories keep their contents through every reset. An abort, by any reset or by a div_sync rise that moves the phase,
 ends the pass at once in every domain: samples are dropped, dec_valid stays low for the rest of the pass, no
 statistics row changes once the abort has reached u_stats, and STATUS reports the aborted pass. No abort reaches
-u_output after the gap that its cause leaves in the decisions, so a pass aborted before its last group has left
-never shows dec_mark[1]. The rows of the pass's offset keep the updates of the decisions that reached u_stats before
-the abort, an unknown part of the pass, so firmware clears them before it reads them or repeats the pass. The block
-is disarmed, so detection restarts only with the first pass after a step that was accepted after every reset had
+u_output after the gap that its cause leaves in the decisions, so a pass aborted before its last group has left never
+sends a group with dec_mark[1]. The rows of the pass's offset keep the updates of the decisions that reached u_stats
+before the abort, an unknown part of the pass, so firmware clears them before it reads them or repeats the pass. The
+block is disarmed, so detection restarts only with the first pass after a step that was accepted after every reset had
 been released and that finished its shadow load.
 
 Statistics commands and resets
