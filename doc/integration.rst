@@ -3,21 +3,22 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist links 104,387 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
+on M9. Its netlist links 105,651 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
-Figures in these notes come from run 046, the layout of release 1.5 that ``make signoff`` builds from commit 6c84f05,
-unless another run is named. The RTL of release 1.5 is that of release 1.4. Figures that rest on the SRAM macros'
-models are estimates, because those models are abstract and have a typical view only.
+Figures in these notes come from run 049, the layout that ``make signoff`` builds from commit aff2d5e, unless another
+run is named. Its RTL is that of commit 0960dc3, which differs from release 1.5 only in the abort path into u_output
+and the report of a pass with no decided bit. Figures that rest on the SRAM macros' models are estimates, because
+those models are abstract and have a typical view only.
 
 Outline and pins
 ----------------
 
-The figures below were read from the abstract and the floorplan check of run 046. Coordinates are in um from the
-lower left corner of the die, and the block is placed upright (R0) as its LEF gives it.
+The figures below were read from the routed layout and the floorplan check of run 049. Coordinates are in um from
+the lower left corner of the die, and the block is placed upright (R0) as its LEF gives it.
 
-.. table:: Outline, run 046
+.. table:: Outline, run 049
 
    ========== =============================================== ==============================
    item       value                                           area
@@ -26,15 +27,15 @@ lower left corner of the die, and the block is placed upright (R0) as its LEF gi
    core       2.052 2.16 to 226.692 140.94                    31,176 um2
    ========== =============================================== ==============================
 
-.. table:: Pins, run 046
+.. table:: Pins, run 049
 
    ============================================ ====== ====== ===================================
    ports                                        edge   layer  span along the edge
    ============================================ ====== ====== ===================================
    ck_in                                        west   M4     y 71.47
    rdr1_sample                                  west   M4     y 68.69 to 70.44
-   rdr0_sample, rdr_valid                       west   M4     y 85.01 to 94.82
-   div_sync, rst_ck_in_n, rst_ck_div2_n,        east   M4     y 79.44 to 103.27
+   rdr0_sample, rdr_valid                       west   M4     y 93.46 to 95.40
+   div_sync, rst_ck_in_n, rst_ck_div2_n,        east   M4     y 83.28 to 103.27
    rst_ck_div4_n, cmd_in_*, cmd_out_*, dec_*
    test_mode, scan_en, scan_in, scan_out        south  M5     x 59.47 to 111.72
    VDD, VSS                                     top    M9     eleven straps each (see Power)
@@ -146,20 +147,20 @@ divided-clock registers at 450 ps. The block's tree aims its port registers at t
 that a controller register and the block's port register that face each other are clocked together. The port budgets
 below hold only while the controller's tree keeps these figures.
 
-.. table:: Clock arrival at the port registers, SS, run 046
+.. table:: Clock arrival at the port registers, SS, run 049
 
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
-   ck_in port registers, divider counter    380 +- 10 ps 377.0 to 381.0 ps     24
-   ck_div4 port registers                   450 +- 10 ps 442.7 to 451.5 ps     197
+   ck_in port registers, divider counter    380 +- 10 ps 377.6 to 380.4 ps     24
+   ck_div4 port registers                   450 +- 10 ps 448.0 to 455.2 ps     197
    ======================================== ============ ===================== =============
 
-The figures come from the clock report on the layout and parasitics of run 046, whose crossing table ``make views``
-delivers. Every port register is inside its window. The block's mean ck_in arrival is 408.4 ps at SS in the clock
-report, so the ck_in port registers are at most 31.4 ps ahead of it, within the sign-off's 5% of the period, whose own
-clocks check passes. At FF the same registers arrive at 216.4 to 226.1 ps and 257.2 to 263.2 ps. Every functional
-launch-capture pair is within the 60 ps skew bound, and one scan hop misses it by 1.1 ps at SS (Crossings and slack).
+The figures come from the clock report on the layout and parasitics of run 049, whose crossing table ``make views``
+delivers. Every port register is inside its window. The block's mean ck_in arrival is 410.7 ps at SS in the clock
+report, so the ck_in port registers are at most 33.1 ps ahead of it, within the sign-off's 5% of the period (34.0 ps).
+At FF the same registers arrive at 221.8 to 226.8 ps and 263.3 to 268.5 ps. Every launch-capture pair in both modes,
+scan hops included, is within the 60 ps skew bound (Crossings and slack).
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -277,7 +278,7 @@ scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is l
 shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
 chain must be taken from the delivered netlist.
 
-.. table:: Scan chains, run 046
+.. table:: Scan chains, run 049
 
    ========= ========= ============= =======================
    chains    domain    flops each    shift at 100 MHz
@@ -393,31 +394,32 @@ launch-to-capture clock skew over the register-to-register paths between them, i
 parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
 pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 046
+.. table:: Crossings in func mode, run 049
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    38.91    29.32    59.9     310.29   11.01    43.9
-   ck_in    ck_div2  61.97    39.91    58.7     310.07   15.21    35.1
-   ck_in    ck_div4  179.38   81.09    53.2     352.97   23.63    35.3
-   ck_div2  ck_in    430.28   125.42   -34.9    550.63   55.46    -18.2
-   ck_div2  ck_div2  52.20    43.15    50.9     502.63   11.66    -28.2
-   ck_div2  ck_div4  370.34   57.63    -46.4    798.60   16.21    30.8
-   ck_div4  ck_in    38.21    69.03    -40.6    303.75   25.46    27.1
-   ck_div4  ck_div2  392.47   91.23    51.2     865.26   32.80    30.9
-   ck_div4  ck_div4  1414.97  32.08    57.4     2045.34  12.29    31.9
+   ck_in    ck_in    30.27    30.04    59.5     310.48   11.30    52.4
+   ck_in    ck_div2  45.76    44.09    56.3     308.93   13.71    34.2
+   ck_in    ck_div4  146.23   86.02    54.1     355.00   24.33    36.7
+   ck_div2  ck_in    317.19   200.49   -24.2    493.64   92.62    -15.2
+   ck_div2  ck_div2  52.15    42.90    52.5     501.41   13.80    34.8
+   ck_div2  ck_div4  372.44   64.07    -49.1    801.95   16.12    -32.1
+   ck_div4  ck_in    31.49    63.17    -41.2    299.87   26.73    -27.1
+   ck_div4  ck_div2  418.71   92.20    56.0     868.78   30.65    37.8
+   ck_div4  ck_div4  1413.77  34.95    59.5     2048.73  11.29    35.8
    ======== ======== ======== ======== ======== ======== ======== ========
 
 Every path among ck_in, ck_div2 and ck_div4 is timed as synchronous: the block's constraints hold no false path,
 clock group or multicycle path among the three clocks. The only multicycle paths are the ones the top adds when it
 times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. Every pair is
-within the 60 ps skew limit, with 59.9 ps at SS as the worst (ck_in to ck_in, u_clocks.count[1] to the ck_div4 enable
-register of u_bank.u_pair[3]) and 43.9 ps at FF. In shift mode, where every register runs on ck_shift, the worst
-register-to-register setup slack is +8,435 ps at SS, the worst hold slack +29.3 ps at SS and +11.0 ps at FF, and the
-largest skew 61.1 ps at SS and 43.9 ps at FF. The 61.1 ps is one scan hop, from u_bank.u_pattern[9] to
-u_bank.u_pattern[10] between the regions of u_bank.u_pair[4] and u_bank.u_pair[5], which misses the 60 ps bound. It
-is the one miss of the clock report and is open in the pending list.
+within the 60 ps skew limit. The worst at SS is 59.5 ps, on two pairs: ck_in to ck_in (u_clocks.count[0] to the
+ck_div4 enable register of u_node_front) and ck_div4 to ck_div4 (u_clocks.abort_div4 to u_output.dec_mark[0]). The
+worst at FF is 52.4 ps (ck_in to ck_in, u_clocks.count[0] to the ck_div4 enable register of u_bank.u_pair[0]). In
+shift mode, where every register runs on ck_shift, the worst register-to-register setup slack is +8,435 ps at SS, the
+worst hold slack +30.0 ps at SS and +11.3 ps at FF, and the largest skew 59.5 ps at SS and 52.4 ps at FF. The worst
+scan hop is 59.2 ps at SS (u_bank.u_pattern[14] to u_pairing) and 36.5 ps at FF. The clock report has no item past
+its limit.
 
 .. table:: Block timing, run 046
 
