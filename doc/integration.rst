@@ -15,8 +15,8 @@ those models are abstract and have a typical view only.
 Outline and pins
 ----------------
 
-The figures below were read from the routed layout and the floorplan check of run 049. Coordinates are in um from
-the lower left corner of the die, and the block is placed upright (R0) as its LEF gives it.
+The figures below were read from the abstract and the floorplan check of run 049. Coordinates are in um from the
+lower left corner of the die, and the block is placed upright (R0) as its LEF gives it.
 
 .. table:: Outline, run 049
 
@@ -88,38 +88,37 @@ are abstract macros with a typical view only (0.7 V, 25 C).
    all                                                                22                    20.0 mW
    ============================================== =================== ======= ============= ==========
 
-The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 146.7 mW at TT
-(sign-off power report of run 046) is 96.36 mW:
+The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 146.9 mW at TT
+(sign-off power report of run 049) is 96.36 mW:
 
-.. table:: Power at TT by part, bench workload (run 046)
+.. table:: Power at TT by part, bench workload (run 049)
 
    ================================= ============================ ============= ============ ==========
    part                              source                       from views    added        total
    ================================= ============================ ============= ============ ==========
-   standard cells                    the kit's Liberty, activity  50.31 mW                   50.31 mW
+   standard cells                    the kit's Liberty, activity  50.50 mW                   50.50 mW
                                      of the workload
-   fakeregfile_128x64, 18 instances  the macro's view (internal   69.89 mW      18.0 mW      87.89 mW
-                                     67.27, switching 0.30,
+   fakeregfile_128x64, 18 instances  the macro's view (internal   69.88 mW      18.0 mW      87.88 mW
+                                     67.27, switching 0.29,
                                      leakage 2.32 mW) and the
                                      table above
    fakeregfile_64x64, 2 instances    as above                     4.24 mW       1.0 mW       5.24 mW
    fakeram7_128x64, 2 instances      as above                     2.24 mW       1.0 mW       3.24 mW
-   all                                                            126.7 mW      20.0 mW      146.7 mW
+   all                                                            126.9 mW      20.0 mW      146.9 mW
    ================================= ============================ ============= ============ ==========
 
-The standard cells took 61.22 mW in release 1.3 (run 037) and 52.65 mW in release 1.4 (run 041), and the data gates
-of the pattern units, which stop their datapath between passes, take most of the first difference. With the same
-RTL, the layout of release 1.5 takes 2.34 mW less than that of run 041, with 1.17 mW less in the clock cells,
-1.26 mW less in the combinational cells and 0.09 mW more in the registers. The macros' power does not depend on the
-design's own changes, since their clocks and accesses are those of release 1.3.
+Of the standard cells' 50.50 mW, the clock cells take 11.12 mW, the registers 19.18 mW and the combinational cells
+20.20 mW. The standard cells took 61.22 mW in release 1.3 (run 037), and the data gates of the pattern units, which
+stop their datapath between passes, take most of the difference. The macros' power does not depend on the design's
+own changes, since their clocks and accesses are those of release 1.3.
 
 .. table:: Power and static IR drop, estimates
 
    ============================== ============ ============================= =====================
    figure                         limit        result                        run
    ============================== ============ ============================= =====================
-   power at TT, bench workload    none         146.7 mW                      046
-   static IR drop, worst rail     3%           2.74%                         046
+   power at TT, bench workload    none         146.9 mW                      049
+   static IR drop, worst rail     3%           2.74%                         049
    ============================== ============ ============================= =====================
 
 The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
@@ -158,9 +157,9 @@ below hold only while the controller's tree keeps these figures.
 
 The figures come from the clock report on the layout and parasitics of run 049, whose crossing table ``make views``
 delivers. Every port register is inside its window. The block's mean ck_in arrival is 410.7 ps at SS in the clock
-report, so the ck_in port registers are at most 33.1 ps ahead of it, within the sign-off's 5% of the period (34.0 ps).
-At FF the same registers arrive at 221.8 to 226.8 ps and 263.3 to 268.5 ps. Every launch-capture pair in both modes,
-scan hops included, is within the 60 ps skew bound (Crossings and slack).
+report, so the ck_in port registers are at most 33.1 ps ahead of it, within the sign-off's 5% of the period (34.0 ps),
+whose own clocks check passes. At FF the same registers arrive at 221.8 to 226.8 ps and 263.3 to 268.5 ps. Every
+launch-capture pair in both modes, scan hops included, is within the 60 ps skew bound (Crossings and slack).
 
 Divider alignment
 ~~~~~~~~~~~~~~~~~
@@ -359,7 +358,7 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
   clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
   folded into their delays and the multicycle paths above.
 
-.. table:: Views check on the views of run 046
+.. table:: Views check on the views of run 049
 
    ============ ========================================================================================
    session      result
@@ -367,17 +366,18 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 104,387 instances linked, every driver with a load annotated, worst setup
-                +38.2 ps, worst hold +29.3 ps
-   netlist_ff   loaded: as at SS, worst setup +191.6 ps, worst hold +11.0 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +855.7 ps
-                and hold +1519.8 ps, dec_valid setup +1324.7 ps and hold +158.8 ps
+   netlist_ss   loaded: 105,651 instances linked, every driver with a load annotated, worst setup
+                +30.3 ps, worst hold +30.0 ps
+   netlist_ff   loaded: as at SS, worst setup +188.6 ps, worst hold +11.3 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +782.4 ps
+                and hold +1525.7 ps, dec_valid setup +1322.0 ps and hold +152.3 ps
    ============ ========================================================================================
 
-The SPEF leaves 475 drivers unannotated, every one of them an output that meets no load (unused adder carries and
-SRAM read bits), so they are not counted against it. Through the SS view, the two ports of the wrapper top are timed
-against the controller's 450 ps rather than against the block's mean arrival, so their slacks differ from the
-netlist's (cmd_in_valid setup +791.8 ps and hold +1424.0 ps, dec_valid setup +1116.7 ps and hold +197.0 ps).
+The SPEF leaves 568 drivers unannotated, every one of them an output that meets no load (375 adder carries, 32 adder
+sums, 160 SRAM read bits and one clock-tree buffer, clock_group7889), so they are not counted against it. Through the
+SS view, the two ports of the wrapper top are timed against the controller's 450 ps rather than against the block's
+mean arrival, so their slacks differ from the netlist's (cmd_in_valid setup +718.2 ps and hold +1429.7 ps, dec_valid
+setup +1104.5 ps and hold +193.2 ps).
 
 The same check on a copy of the views of an earlier layout (tree 7 of run 015) with the LEF cut to its first half,
 the SS SPEF cut after 1,000 of its 116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It
@@ -421,13 +421,13 @@ worst hold slack +30.0 ps at SS and +11.3 ps at FF, and the largest skew 59.5 ps
 scan hop is 59.2 ps at SS (u_bank.u_pattern[14] to u_pairing) and 36.5 ps at FF. The clock report has no item past
 its limit.
 
-.. table:: Block timing, run 046
+.. table:: Block timing, run 049
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +38.2 ps     +23.0 ps     +191.7 ps    +4.7 ps
-   views check, delivered constraints     +38.2 ps     +29.3 ps     +191.6 ps    +11.0 ps
+   final report of the layout flow        +30.3 ps     +26.7 ps     +188.8 ps    +8.5 ps
+   views check, delivered constraints     +30.3 ps     +30.0 ps     +188.6 ps    +11.3 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its hold
@@ -438,8 +438,8 @@ figures differ from the views check's.
    ============================== ============================= =====================
    figure                         result                        run
    ============================== ============================= =====================
-   worst setup slack, SS          +42.5 ps                      046
-   worst hold slack, all corners  +8.3 ps                       046
+   worst setup slack, SS          +36.3 ps                      049
+   worst hold slack, all corners  +7.9 ps                       049
    ============================== ============================= =====================
 
 Not measured
