@@ -58,4 +58,5 @@ before the clock tree. Records of the runs that decided something are beside thi
    047   6c84f05 (run 046 layout)  release      +42.5 SS   0          +8.3 FF   none       0       15,473 cells  047
    048   0960dc3                   routing      +30.3 SS   0          +8.5 FF   none       0       n/a           048
    049   aff2d5e                   sign-off     +36.3 SS   0          +7.9 FF   none       0       15,570 cells  049
+   050   dd81afe (run 049 layout)  release      +36.3 SS   0          +7.9 FF   none       0       15,570 cells  050
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
