@@ -55,7 +55,7 @@ the ECO configuration passed, equiv and frozen among them.
                                   extraction; stats_cut left out as added by the ECO)
    vt-report               pass   SLVT 20,166 of 107,317 standard cells, 18.79%
    route-gate              pass   0 router faults, no failing endpoint
-   equiv (eqcheck)         pass   ECO netlist EQUIVALENT to the patched RTL
+   equiv                   pass   ECO netlist EQUIVALENT to the patched RTL
    eco-bench-frozen        pass   reset_stats fails on the frozen RTL (cmd_out word 1: expected
                                   4b440210, got 4b440110)
    views, views-check      pass   every view written from the ECO layout; 6 of 6 loading sessions

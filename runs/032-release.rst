@@ -17,6 +17,6 @@ the ECO configuration's [[retimed]] entry. It took 29.0 minutes.
 
 The record check found the figures of run 031 again. The rtl check failed as in runs 030 and 031, on the 592 noise
 registers of u_stats that its second reading of the RTL names by a flattened index. A release run allows no open
-item, so the pending row for it does not count here, and the release is made with that check open: eqcheck proves
+item, so the pending row for it does not count here, and the release is made with that check open: the equivalence checker proves
 the ECO netlist equal to the patched RTL, and the sign-off's equiv check proves it equal to the synthesis of the
 patched RTL.

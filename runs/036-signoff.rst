@@ -43,7 +43,7 @@ of 10 (run 034), kept its first reading and passed in 65 minutes, which sets the
    clock-estimate-selftest pass       (not run)  every judged item and the bias miss fail
    vt-report               pass       pass       SLVT 20,166 of 107,317 standard cells, 18.79%
    route-gate              pass       pass       0 router faults, no failing endpoint
-   equiv (eqcheck)         pass       pass       ECO netlist EQUIVALENT to the patched RTL
+   equiv                   pass       pass       ECO netlist EQUIVALENT to the patched RTL
    eco-bench-frozen        n/a        pass       reset_stats fails on the frozen RTL (cmd_out word 1:
                                                  expected 4b440210, got 4b440110)
    eco-sweep               n/a        pass       reset_stats_full, 148 start cycles of a clear of every row

@@ -65,7 +65,7 @@ Own checks
    clock-estimate-selftest fail    as for the clock report
    vt-report               pass    SLVT 24.01% of 107,638 standard cells
    route-gate              pass    0 router faults, no failing endpoint
-   equiv (eqcheck)         pass    EQUIVALENT
+   equiv                   pass    EQUIVALENT
    stats-sweep             pass    reset_stats_full, 148 start cycles of a clear of every
                                    row for each reset kind
    power-breakdown         pass    group sums equal the sign-off's figures
