@@ -1,5 +1,5 @@
 The statistics reset change as an ECO on the 1.1 database
-========================================================
+=========================================================
 
 Release 1.2 adds STATUS.stats_cut and moves ID to version 2 (run 029 gives the reason). The frozen RTL and scripts
 still build the 1.1 database. The change is made on a copy of the repository (eco/stats_cut.patch) and on the routed
@@ -86,16 +86,16 @@ and 156 nets rerouted (the script's 52 and up to two neighbours of each that the
 The rtl check
 -------------
 
-Every failing register lies behind the noise registers of u_stats, which the check could not pair. Its first
-reading of the RTL names them as the netlist does, and the same check on the 1.1 layout and RTL passes from that
-reading alone (18.8 minutes). On the ECO it leaves the first reading after about 14 minutes and reports from a
-second, optimised reading that names the two-dimensional array by a flattened index. The reason for leaving the
-first reading is not printed, and it was not found: the first reading of the patched RTL holds the same register
-names as that of the 1.1 RTL, with stats_cut added; the equivalence check of the sign-off proves the ECO netlist
-equal to the synthesis of the patched RTL register by register, and the equivalence checker proves it equal to the patched RTL
-(EQUIVALENT, and NOT-EQUIVALENT against the 1.1 RTL). The same failure came with relative paths to the copy. A
-[[retimed]] entry for u_stats.add_noise* was tried (commit ab96cf1): the check then notes that no register of
-[[retimed]] reaches the failing points and fails as before (19.6 minutes). The entry was taken out again, and the
-check stands in signoff/pending as a fault of the command, with the equivalence checker on the ECO netlist against the patched RTL
+Every failing register lies behind the noise registers of u_stats, which the check could not pair. Its first reading
+of the RTL names them as the netlist does, and the same check on the 1.1 layout and RTL passes from that reading alone
+(18.8 minutes). On the ECO it leaves the first reading after about 14 minutes and reports from a second, optimised
+reading that names the two-dimensional array by a flattened index. The reason for leaving the first reading is not
+printed, and it was not found: the first reading of the patched RTL holds the same register names as that of the 1.1
+RTL, with stats_cut added; the equivalence check of the sign-off proves the ECO netlist equal to the synthesis of the
+patched RTL register by register, and the equivalence checker proves it equal to the patched RTL (EQUIVALENT, and NOT-
+EQUIVALENT against the 1.1 RTL). The same failure came with relative paths to the copy. A [[retimed]] entry for
+u_stats.add_noise* was tried (commit ab96cf1): the check then notes that no register of [[retimed]] reaches the
+failing points and fails as before (19.6 minutes). The entry was taken out again, and the check stands in
+signoff/pending as a fault of the command, with the equivalence checker on the ECO netlist against the patched RTL
 (make eco-checks) as the own check in its place. 592 registers of u_stats that release 1.1 proved with this check are
 covered on the ECO only by the two equivalence proofs.
