@@ -92,8 +92,8 @@ of the RTL names them as the netlist does, and the same check on the 1.1 layout 
 reading that names the two-dimensional array by a flattened index. The reason for leaving the first reading is not
 printed, and it was not found: the first reading of the patched RTL holds the same register names as that of the 1.1
 RTL, with stats_cut added; the equivalence check of the sign-off proves the ECO netlist equal to the synthesis of the
-patched RTL register by register, and the equivalence checker proves it equal to the patched RTL (EQUIVALENT, and NOT-
-EQUIVALENT against the 1.1 RTL). The same failure came with relative paths to the copy. A [[retimed]] entry for
+patched RTL register by register, and the equivalence checker proves it equal to the patched RTL (EQUIVALENT, and
+NOT-EQUIVALENT against the 1.1 RTL). The same failure came with relative paths to the copy. A [[retimed]] entry for
 u_stats.add_noise* was tried (commit ab96cf1): the check then notes that no register of [[retimed]] reaches the
 failing points and fails as before (19.6 minutes). The entry was taken out again, and the check stands in
 signoff/pending as a fault of the command, with the equivalence checker on the ECO netlist against the patched RTL
