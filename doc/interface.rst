@@ -145,10 +145,10 @@ ck_div4 reset sets aborted, and so does a ck_in or ck_div2 reset or a phase-movi
 pass runs or less than 44 ck_div4 cycles after its last sample slot. One that comes later, before the pass has drained
 (48 ck_div4 cycles after its last sample slot), may leave aborted clear. A pass aborted before its last group has left
 sets no other pass flag. One aborted later by a ck_in or ck_div2 reset or a div_sync rise keeps the flags that it set,
-and its statistics rows may then hold only part of its updates. A ck_div4 reset returns STATUS to its reset value, in
-which only aborted is set, also after a pass whose last group has left. STATUS.stats_cut is set by every ck_div4
-reset, which ends any statistics command that is running or waiting, and falls when the next STATS_READ or STATS_CLEAR
-starts. Version 1 of the block (release 1.1) has no such bit.
+and its statistics rows may then hold only part of its updates. A ck_div4 reset returns STATUS to its reset value
+(0x80004, with aborted and stats_cut set), also after a pass whose last group has left. STATUS.stats_cut is set by
+every ck_div4 reset, which ends any statistics command that is running or waiting, and falls when the next STATS_READ
+or STATS_CLEAR starts. Version 1 of the block (release 1.1) has no such bit.
 
 Parameter record
 ----------------
