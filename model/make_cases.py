@@ -45,12 +45,12 @@ class Setup:
 _setups = {}
 
 
-def setup_for(offset):
-    if offset not in _setups:
+def setup_for(offset, states=16):
+    if (offset, states) not in _setups:
         geometry = channel.offset_geometry(offset)
-        records, taps = channel.derive_params(geometry, "training/%d" % offset)
-        _setups[offset] = Setup(offset, geometry, records, tuple(taps))
-    return _setups[offset]
+        records, taps = channel.derive_params(geometry, "training/%d" % offset, states=states)
+        _setups[(offset, states)] = Setup(offset, geometry, records, tuple(taps))
+    return _setups[(offset, states)]
 
 
 @dataclass
@@ -87,9 +87,10 @@ def make_signal(rng, setup, delay, lead, data_count, sync_slot=0, sync=RESET_SYN
 
 
 class Case:
-    def __init__(self, name):
+    def __init__(self, name, states=16):
         self.name = name
-        self.detector = Detector()
+        self.folder = name if states == 16 else os.path.join("states%d" % states, name)
+        self.detector = Detector(states)
         self.lines = []
         self.sample_lines = []
         self.group_lines = []
@@ -337,7 +338,7 @@ class Case:
 
     def write(self):
         self.lines.append("E")
-        folder = os.path.join(CASES, self.name)
+        folder = os.path.join(CASES, self.folder)
         os.makedirs(folder, exist_ok=True)
         for name, lines in (("stimulus.txt", self.lines), ("samples.txt", self.sample_lines),
                             ("groups.txt", self.group_lines)):
@@ -1018,10 +1019,27 @@ def idle_pass(case, injection, more, command):
     return case.run(make, injection, False, more, command=command)
 
 
-def build_div_sync():
-    case = Case("div_sync")
+def phase_move_resets(case):
+    # a phase-moving rise with rst_ck_in_n at its minimum length, first sampled low from 16 cycles before the edge
+    # that captures the rise to 3 after it; the move must reach STATUS.phase_moved in every case
+    case.clear_status()
+    for kind in ("sync1", "sync2", "sync3"):
+        capture = sync_capture_slot(RESET_LENGTH, kind)
+        for offset in range(-RESET_LENGTH, 4):
+            rise = (capture, kind, 2)
+            reset = (capture + offset, "rst_in", RESET_LENGTH)
+            first, second = (reset, rise) if offset < 0 else (rise, reset)
+            idle_pass(case, first, (second,), None)
+            case.drain(10)
+            status = case.reg_read(REG_STATUS)
+            assert status & 0xFC == STATUS_PHASE_MOVED, (case.name, kind, offset, hex(status))
+            case.clear_status()
+
+
+def build_div_sync(states=16):
+    case = Case("div_sync", states)
     case.prologue()
-    setup = setup_for(2)
+    setup = setup_for(2, states)
     case.write_offset(setup)
     case.clear_status()
 
@@ -1045,7 +1063,7 @@ def build_div_sync():
     after_pass(case)
     for p in (6, 9):
         for bank in range(2):
-            case.stats_read(bank, (2 << 4) | p)
+            case.stats_read(bank, (2 << 4) | (p % states))
 
     # a rise captured in each of the first twenty slots of a pass; those at slots 2, 6, 10 and so on find the phases
     # agreeing, the others move the phase and abort the pass before joint sample 16, so no row may change
@@ -1064,7 +1082,7 @@ def build_div_sync():
 
     for p in (0, 5, 10, 15):
         for bank in range(2):
-            case.stats_read(bank, (2 << 4) | p)
+            case.stats_read(bank, (2 << 4) | (p % states))
 
     # rises after the last sample slot, while the groups leave, captured 12 to 19 slots after it
     plan = []
@@ -1072,6 +1090,8 @@ def build_div_sync():
         for kind in ("sync2", "sync3", "sync0", "sync1"):
             plan.append((kind, after, 1 + len(plan) % 3))
     leaving_aborts(case, setup, plan, "leaving")
+
+    phase_move_resets(case)
     return case
 
 
@@ -1254,6 +1274,11 @@ BUILDERS = {
 }
 
 
+# runs that are also written for the design at 8 states, each into a folder of its own under states8
+SMALL_BUILDERS = {
+    "div_sync": lambda: build_div_sync(8),
+}
+
 PURPOSES = {
     "workload": "eight passes at offsets 0 to 7 with their own parameters, delays and leading readers",
     "delays": "short passes at every delay from 0 to 20 and at 24 to 1023, with each leading reader",
@@ -1269,20 +1294,25 @@ PURPOSES = {
     "reset_all": "the resets together and alone at minimum length in each ck_in cycle of a group, also while the "
                  "groups leave, waiting statistics commands",
     "div_sync": "div_sync rises at each counter value, idle, in mid-pass, in the first 20 slots of a pass and while "
-                "its groups leave",
+                "its groups leave, and under rst_ck_in_n",
     "metrics": "random records and samples, so that decisions rest on the exact metrics, then the longest pass",
     "reset_stats": "each reset alone and all three at minimum length in each ck_div2 cycle of statistics commands",
     "reset_stats_full": "reset_stats with a clear of every row swept in every ck_div2 cycle of its window",
 }
 
+SMALL_PURPOSES = {
+    "div_sync": "div_sync for the design at 8 states",
+}
+
 README = """Bench cases
 ===========
 
-Each directory holds one run of the testbench. The files are written by the reference model
-(model/make_cases.py) from the specification and the interface specification, and are committed so that the
-bench needs no Python. Rebuild them with ``make cases``, which runs ``python3 model/make_cases.py``. A single run
-is rebuilt with ``python3 model/make_cases.py NAME``. Seeds are fixed, so a rebuild gives the same files byte for
-byte. The model's own tests run with ``python3 model/test_model.py``.
+Each directory holds one run of the testbench, and the folder states8 holds the runs for the design at 8 states.
+The files are written by the reference model (model/make_cases.py) from the specification and the interface
+specification, and are committed so that the bench needs no Python. Rebuild them with ``make cases``, which runs
+``python3 model/make_cases.py``. A single run is rebuilt with ``python3 model/make_cases.py NAME``, at both sizes
+where it has both, and ``--states 16`` or ``--states 8`` keeps to one size. Seeds are fixed, so a rebuild gives the
+same files byte for byte. The model's own tests run with ``python3 model/test_model.py``.
 
 Runs
 ----
@@ -1321,14 +1351,16 @@ stimulus.txt holds one event a line, executed in order.
    ``E``                   end of the run
    ======================= ==========================================================================================
 
-An injection of kind rst_in, rst_div2 or rst_div4 holds that reset pin low for dur ck_in cycles, and rst_all holds
-all three. Injections of one P may overlap on a pin, which then rises when the last of them ends. Kind syncN is a
-div_sync pulse of dur ck_in cycles whose rise finds the divider counter at N in the cycle after the port register
-captures it, so sync0 finds the phases agreeing. Inside a pass the rise is captured at the first slot from ``slot``
-at which the counter reads N then (slot s gives (s + 2) mod 4), and one that moves the phase is never captured
-before slot 0. An injection may also start after the last sample slot of its pass, and the P event then lasts
-until the last pin rises. The model places none later than 32 ck_in cycles before the last group of its pass can
-leave. That group left 55 to 58 cycles after slot J0 + f in the simulator, f being its first decided bit, and a
+An injection at slot s changes its pin in the ck_in cycle before the edge that captures sample slot s, so a reset
+pin is first sampled low by its synchronizer, and a div_sync pulse is first captured by its port register, at that
+edge. An injection of kind rst_in, rst_div2 or rst_div4 holds that reset pin low for dur ck_in cycles, and rst_all
+holds all three. Injections of one P may overlap on a pin, which then rises when the last of them ends. Kind syncN
+is a div_sync pulse of dur ck_in cycles whose rise finds the divider counter at N in the cycle after the port
+register captures it, so sync0 finds the phases agreeing. Inside a pass the rise is captured at the first slot from
+``slot`` at which the counter reads N then (slot s gives (s + 2) mod 4), and one that moves the phase is never
+captured before slot 0. An injection may also start after the last sample slot of its pass, and the P event then
+lasts until the last pin rises. The model places none later than 32 ck_in cycles before the last group of its pass
+can leave. That group left 55 to 58 cycles after slot J0 + f in the simulator, f being its first decided bit, and a
 reset reaches the output within its minimum length of 16 cycles.
 
 A P line that follows a STEP is always preceded by a STATUS read that shows the block armed, and a STATUS or
@@ -1437,6 +1469,30 @@ The sync_slots run holds two passes that end by their J0, of 100 slots at D = 20
 that no bit is decided. Neither sends a group, and the STATUS read after the drain shows pass_done and sync_miss,
 while SYNC_POS keeps the value of the pass before. A clean pass follows each.
 
+Phase moves under a ck_in reset
+-------------------------------
+
+The div_sync run ends with 60 cases in which a phase-moving div_sync rise meets rst_ck_in_n, while rst_ck_div2_n
+and rst_ck_div4_n stay high. The rise is a pulse of two ck_in cycles of kind sync1, sync2 or sync3, captured at
+slot 19, 16 or 17 of a P event (edge E0 in the interface specification, Divider alignment). rst_ck_in_n is held
+low for its minimum length of 16 cycles and first sampled low at E0 + k, for each k from -16 to 3. The range runs
+from a reset that ends just before the capture to one that starts three cycles after it. Only a ck_div4 reset
+returns STATUS to its reset value, so the move must be reported in every case.
+
+The block is disarmed throughout, so rdr_valid is high over the P event's slots while no pass starts and every
+sample is dropped. rdr_valid then plays no part in the outcome. The event ends when the last pin returns to its
+idle level, and after a wait of 10 ck_div4 cycles a STATUS read must show phase_moved and no other sticky flag. A
+clear of STATUS precedes each case.
+
+Runs at 8 states
+----------------
+
+The bench instantiates the design with its parameter STATES, 16 by default. Built with STATES = 8 and run with
++case_root=tests/cases/states8, it takes the runs of that folder, and ``make sim`` runs them besides the runs of
+the sign-off bench. Only div_sync is written at 8 states. It is the whole 16-state run, with parameter records
+derived for eight pattern contexts, and its statistics reads name pattern p mod 8 where the 16-state run names
+pattern p.
+
 Signals
 -------
 
@@ -1469,23 +1525,36 @@ def write_readme(rows):
         handle.write(README.format(table=table))
 
 
+def summary(case, purpose):
+    rate = case.errors / case.bits if case.bits else 0.0
+    words_in = sum(line.startswith("C") for line in case.lines)
+    words_out = sum(line.startswith(("R", "Y", "Q", "U")) for line in case.lines)
+    groups = sum(len(result.groups) for result in case.passes)
+    print("%-16s %3d passes %6d slots %6d groups %5d words in %5d out, %d/%d data bit errors (%.1e)" % (
+        case.folder, len(case.passes), case.slots(), groups, words_in, words_out, case.errors, case.bits, rate))
+    return (case.folder, len(case.passes), "{:,}".format(case.slots()), "{:,}".format(groups),
+            "{:,}".format(words_in), "{:,}".format(words_out), purpose)
+
+
 def main():
     parser = argparse.ArgumentParser(description="write the bench cases from the reference model")
     parser.add_argument("names", nargs="*", help="runs to write (all by default)")
-    names = parser.parse_args().names or list(BUILDERS)
+    parser.add_argument("--states", type=int, choices=(8, 16), help="write only the runs for this size")
+    options = parser.parse_args()
+    unknown = [name for name in options.names if name not in BUILDERS]
+    if unknown:
+        parser.error("unknown runs: %s" % ", ".join(unknown))
     rows = []
-    for name in names:
-        case = BUILDERS[name]()
-        case.write()
-        rate = case.errors / case.bits if case.bits else 0.0
-        words_in = sum(line.startswith("C") for line in case.lines)
-        words_out = sum(line.startswith(("R", "Y", "Q", "U")) for line in case.lines)
-        groups = sum(len(result.groups) for result in case.passes)
-        rows.append((name, len(case.passes), "{:,}".format(case.slots()), "{:,}".format(groups),
-                     "{:,}".format(words_in), "{:,}".format(words_out), PURPOSES[name]))
-        print("%-14s %3d passes %6d slots %6d groups %5d words in %5d out, %d/%d data bit errors (%.1e)" % (
-            name, len(case.passes), case.slots(), groups, words_in, words_out, case.errors, case.bits, rate))
-    if set(names) == set(BUILDERS):
+    for states in (16, 8) if options.states is None else (options.states,):
+        builders, purposes = (BUILDERS, PURPOSES) if states == 16 else (SMALL_BUILDERS, SMALL_PURPOSES)
+        names = [name for name in options.names if name in builders] if options.names else list(builders)
+        if options.states is not None and len(names) < len(options.names):
+            parser.error("runs written at %d states: %s" % (states, ", ".join(builders)))
+        for name in names:
+            case = builders[name]()
+            case.write()
+            rows.append(summary(case, purposes[name]))
+    if not options.names and options.states is None:
         write_readme(rows)
 
 
