@@ -5,11 +5,10 @@ SIMULATOR := $(shell command -v poppy)
 simulate = $(SIMULATOR) sim -f rtl/files.f -f rtl/models.f tb/models/ICGx2_ASAP7_75t_L.sv tb/kelibia_det_tb.sv \
 	tb/kd_clock_check.sv --top kelibia_det_tb
 
-# the runs written for the design at 8 states, which make sim takes before the runs of the sign-off bench
+# the runs written for the design at 8 states, which make sim takes after the runs of the sign-off bench
 SMALL_RUNS = div_sync
 
 .PHONY: sim-states8
-sim: sim-states8
 
 sim-states8:
 	mkdir -p $(BUILD)/sim/states8
