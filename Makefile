@@ -165,7 +165,8 @@ sim:
 	@failed=0; for run in $(BENCH_RUNS); do \
 		$(simulate) +test=$$run +seed=1 +period_ns=0.679 > $(BUILD)/sim/$$run.log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -1 $(BUILD)/sim/$$run.log)" = "BENCH PASS" ]; then echo "pass  $$run"; \
-		else echo "FAIL  $$run (see $(BUILD)/sim/$$run.log)"; failed=1; fi; done; exit $$failed
+		else echo "FAIL  $$run (see $(BUILD)/sim/$$run.log)"; failed=1; fi; done; \
+	$(MAKE) --no-print-directory sim-states8 || failed=1; exit $$failed
 
 bench:
 	signoff run signoff/kelibia_det.toml --only lock,design,bench --out $(SIGNOFF_OUT)/bench
