@@ -340,10 +340,10 @@ under runs/ are named by their record.
      - the interface specification (Decision output) states that dec_bits and dec_mark are read only while dec_valid is high, and this exception
      - none; the behaviour is unchanged
    * - 66
-     - rst_ck_in_n sampled 0 to 2 ck_in cycles after a phase-moving div_sync rise clears the move's timer before a ck_div4 edge has seen it, so STATUS.phase_moved stays clear; at slot 0 a pass can then start and be aborted with STATUS reading no flag at all
+     - a phase-moving div_sync rise captured while rst_ck_in_n is low, or up to 2 ck_in cycles before the pin is first sampled low, loses STATUS.phase_moved, because the synchronized ck_in reset clears the move's timer before a ck_div4 edge has seen it; at slot 0 a pass can then start and be aborted with STATUS reading no flag at all
      - serious
-     - none in this release; the behaviour is older than the change and is listed as a known weakness in the README
-     - none
+     - only the ck_div4 reset, which also returns STATUS to its reset value, clears the move's timer
+     - div_sync run: each phase-moving kind with rst_ck_in_n first sampled low from 16 ck_in cycles before its capture to 3 after it, each followed by a STATUS read, at 16 states and, in make sim, at 8 states
 
 Rows 39 to 42 come from the review of the release 1.2 change. The reviewer had only the specification and the change
 (the RTL difference and the ECO script), worked each reset through every phase of a statistics read and clear, and

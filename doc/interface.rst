@@ -48,7 +48,8 @@ ck_div4 then rises at E0+1+4k and ck_div2 at E0+1+2k for k >= 1, and the control
 too. Edges of the old phase up to E0+1 still come, and those from E0+2 to E0+4 that the new phase does not give are
 suppressed, so a divided period is never shortened. A div_sync rise finds the phases already aligned when the old
 ck_div4 rises at E0+1, and it then changes nothing. One that moves the phase disarms the block, aborts a pass in
-flight and sets STATUS.phase_moved.
+flight and sets STATUS.phase_moved. It does so also while a ck_in or ck_div2 reset is in progress, since only a
+ck_div4 reset returns STATUS to its reset value.
 
 Reader samples
 --------------
