@@ -116,8 +116,8 @@ module kd_clocks (
 
   // the timer holds the move for sixteen ck_in cycles, so that the divided domains see it at two edges or more and the
   // framing checks downstream are excused while marks of the aborted pass drain from the bank
-  // only the ck_div4 reset clears it, since that reset also clears STATUS, and a move under a ck_in or ck_div2 reset
-  // must still reach STATUS.phase_moved
+  // only the ck_div4 reset clears it, because that reset also clears STATUS and aborts by itself, while a move under a
+  // ck_in or ck_div2 reset must still reach STATUS.phase_moved
   always_ff @(posedge clock) begin
     if (reset_div4) begin
       moved_timer <= 4'd0;
