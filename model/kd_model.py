@@ -96,6 +96,13 @@ GROUP_LATENCY = 55
 ABORT_REACH = 16
 ABORT_MARGIN = 16
 
+# a phase move against a ck_div4 reset, counted in ck_in cycles from the first edge that samples the reset pin high
+# again to the edge that captures the rise. The ck_div4 synchronizer releases up to about 8 cycles after the pin,
+# later when the move suppresses a ck_div4 edge, so a move captured up to 3 cycles after the pin is lost with the
+# rest of STATUS and one captured 6 or more cycles after is reported. At 4 and 5 the outcome depends on the phase.
+MOVE_LOST_LAST = 3
+MOVE_KEPT_FIRST = 6
+
 
 class UnknownContent(Exception):
     pass
@@ -518,6 +525,7 @@ class Detector:
         self.stats = [[None] * 128 for _ in range(2)]
         self.armed = False
         self.shadows = None
+        self.div4_release = None
         self.reset_div4()
 
     # resets and injections
@@ -537,22 +545,35 @@ class Detector:
         self.armed = False
         self.stats_cut = True
 
-    def inject(self, kind, in_pass=False):
+    def inject(self, kind, in_pass=False, slot=None, length=None):
+        # slot and length are those of an S line, given only for the injections of one P event in their order
         if kind in RESET_KINDS:
             self.armed = False
             if in_pass:
                 self.sticky |= STATUS_ABORTED
             if kind in ("rst_div4", "rst_all"):
                 self.reset_div4()
+                self.div4_release = None if slot is None else slot + length
             return True
         assert kind in SYNC_KINDS, kind
         if kind == "sync0":
             return False
-        self.sticky |= STATUS_PHASE_MOVED
+        if slot is None or self.move_reported(sync_capture_slot(slot, kind)):
+            self.sticky |= STATUS_PHASE_MOVED
         if in_pass:
             self.armed = False
             self.sticky |= STATUS_ABORTED
         return in_pass
+
+    def move_reported(self, capture):
+        # whether a move outlasts a ck_div4 reset of the same P event
+        if self.div4_release is None:
+            return True
+        distance = capture - self.div4_release
+        assert not MOVE_LOST_LAST < distance < MOVE_KEPT_FIRST, (
+            "phase move captured %d ck_in cycles after the ck_div4 reset pin is sampled high again, which may or "
+            "may not be reported" % distance)
+        return distance >= MOVE_KEPT_FIRST
 
     # command link
 
@@ -734,19 +755,24 @@ class Detector:
     # passes
 
     def run_pass(self, samples0, samples1, injection=None):
+        # injection is (slot, kind), or (slot, kind, length) as its S line gives it
         length = len(samples0)
         slot = kind = None
+        timing = {}
+        self.div4_release = None
         if injection is not None:
-            slot, kind = injection
+            slot, kind = injection[:2]
+            if len(injection) > 2:
+                timing = {"slot": slot, "length": injection[2]}
             if kind in SYNC_KINDS:
                 slot = sync_capture_slot(slot, kind)
                 # a pass is framed on the phase that held before it, so a move may come only once it has started
                 assert kind == "sync0" or slot >= 0, "phase move before the pass's slot 0"
             if slot < 0:
-                self.inject(kind, in_pass=False)
+                self.inject(kind, in_pass=False, **timing)
         if not self.armed:
             if injection is not None and slot >= 0:
-                self.inject(kind, in_pass=False)
+                self.inject(kind, in_pass=False, **timing)
             return PassResult(False, length, first_joint=first_joint(self.active.delay))
 
         self.armed = False
@@ -759,7 +785,7 @@ class Detector:
             assert slot <= latest_injection(result), (
                 "injection at slot %d may come after the last group has left, the latest is slot %d" % (
                     slot, latest_injection(result)))
-            if self.inject(kind, in_pass=True):
+            if self.inject(kind, in_pass=True, **timing):
                 result.aborted = True
                 result.abort_slot = slot
                 if slot >= result.first_joint + EARLY_ABORT:

@@ -8,12 +8,12 @@ from dataclasses import dataclass
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import channel
-from kd_model import (OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR, OP_STATS_READ,
-                      OP_STEP, PARAM_FIELDS, REG_ALIGN0_HI, REG_ALIGN0_LO, REG_ALIGN1_HI, REG_ALIGN1_LO, REG_DATA_LEN,
-                      REG_DELAY, REG_ID, REG_STATUS, REG_SYNC_MARK, REG_SYNC_POS, RESET_KINDS, RESET_SYNC_MARK,
-                      RESET_TAPS, STATUS_ABORTED, STATUS_ARMED, STATUS_PASS_DONE, STATUS_PHASE_MOVED, STATUS_SYNC_MISS,
-                      SYNC_KINDS, Detector, Either, ParamRecord, first_joint, header, pack_words, pass_slots,
-                      run_datapath, sync_capture_slot, taps_to_registers)
+from kd_model import (MOVE_KEPT_FIRST, OP_PARAM_READ, OP_PARAM_WRITE, OP_REG_READ, OP_REG_WRITE, OP_STATS_CLEAR,
+                      OP_STATS_READ, OP_STEP, PARAM_FIELDS, REG_ALIGN0_HI, REG_ALIGN0_LO, REG_ALIGN1_HI, REG_ALIGN1_LO,
+                      REG_DATA_LEN, REG_DELAY, REG_ID, REG_STATUS, REG_SYNC_MARK, REG_SYNC_POS, RESET_KINDS,
+                      RESET_SYNC_MARK, RESET_TAPS, STATUS_ABORTED, STATUS_ARMED, STATUS_PASS_DONE, STATUS_PHASE_MOVED,
+                      STATUS_STATS_CUT, STATUS_SYNC_MISS, SYNC_KINDS, Detector, Either, ParamRecord, first_joint,
+                      header, pack_words, pass_slots, run_datapath, sync_capture_slot, taps_to_registers)
 
 DIV4_KINDS = ("rst_div4", "rst_all")
 
@@ -277,8 +277,7 @@ class Case:
             self.lines.append("C %08x" % race)
             none = self.other.word(race)
             assert not self.other.run_pass(signal.samples0, signal.samples1).started, self.name
-        result = self.detector.run_pass(signal.samples0, signal.samples1,
-                                        None if injection is None else injection[:2])
+        result = self.detector.run_pass(signal.samples0, signal.samples1, injection)
         if race is not None:
             started = self.detector.word(race)
             assert started != none, (self.name, "the race's outcomes give the same response")
@@ -288,10 +287,10 @@ class Case:
         elif self.other is not None:
             alternative = self.other.run_pass(signal.samples0, signal.samples1)
             assert alternative.groups == result.groups and alternative.updates == result.updates, self.name
-        for slot, kind, _ in more:
+        for slot, kind, length in more:
             joins = result.aborted or not result.started
             assert slot >= injection[0] and joins, (self.name, "further injections join an abort")
-            self.detector.inject(kind, in_pass=result.started)
+            self.detector.inject(kind, in_pass=result.started, slot=slot, length=length)
         if command is not None:
             self.waiting_command(command, (injection,) + tuple(more))
         self.lines.append("P %d %d %d" % (len(signal.samples0), result.first_joint, result.sync_pos))
@@ -1019,21 +1018,47 @@ def idle_pass(case, injection, more, command):
     return case.run(make, injection, False, more, command=command)
 
 
-def phase_move_resets(case):
-    # a phase-moving rise with rst_ck_in_n at its minimum length, first sampled low from 16 cycles before the edge
-    # that captures the rise to 3 after it; the move must reach STATUS.phase_moved in every case
-    case.clear_status()
+def phase_move_event(case, reset, kind, capture, start):
+    # an idle P event with a phase-moving rise captured at slot capture and a reset at its minimum length first
+    # sampled low at slot start, then the STATUS read after the event
+    rise = (capture, kind, 2)
+    held = (start, reset, RESET_LENGTH)
+    first, second = (held, rise) if start < capture else (rise, held)
+    idle_pass(case, first, (second,), None)
+    case.drain(10)
+    return case.reg_read(REG_STATUS)
+
+
+def phase_move_resets(case, reset):
+    # a phase-moving rise with rst_ck_in_n or rst_ck_div2_n first sampled low from 16 cycles before the edge that
+    # captures the rise to 3 after it; only a ck_div4 reset clears STATUS, so the move is reported in every case
     for kind in ("sync1", "sync2", "sync3"):
         capture = sync_capture_slot(RESET_LENGTH, kind)
         for offset in range(-RESET_LENGTH, 4):
-            rise = (capture, kind, 2)
-            reset = (capture + offset, "rst_in", RESET_LENGTH)
-            first, second = (reset, rise) if offset < 0 else (rise, reset)
-            idle_pass(case, first, (second,), None)
-            case.drain(10)
-            status = case.reg_read(REG_STATUS)
-            assert status & 0xFC == STATUS_PHASE_MOVED, (case.name, kind, offset, hex(status))
+            status = phase_move_event(case, reset, kind, capture, capture + offset)
+            assert status & 0xFC == STATUS_PHASE_MOVED, (case.name, reset, kind, offset, hex(status))
             case.clear_status()
+
+
+# rises captured this many ck_in cycles after the ck_div4 reset pin is first sampled high again, the first while
+# the pin is still low
+DIV4_DISTANCES = (-8, 0, 3, 6, 9)
+
+
+def phase_move_div4_resets(case):
+    # the move is lost with the rest of STATUS up to 3 cycles after the pin and reported from 6 cycles on; the
+    # clear of every row lets stats_cut fall, so that each case starts from the same STATUS
+    for reset in DIV4_KINDS:
+        for kind in ("sync1", "sync2", "sync3"):
+            capture = sync_capture_slot(RESET_LENGTH + max(DIV4_DISTANCES), kind)
+            for distance in DIV4_DISTANCES:
+                status = phase_move_event(case, reset, kind, capture, capture - distance - RESET_LENGTH)
+                expected = STATUS_STATS_CUT | STATUS_ABORTED
+                if distance >= MOVE_KEPT_FIRST:
+                    expected |= STATUS_PHASE_MOVED
+                assert status == expected, (case.name, reset, kind, distance, hex(status))
+                case.stats_clear(every=True)
+                case.clear_status()
 
 
 def build_div_sync(states=16):
@@ -1091,7 +1116,10 @@ def build_div_sync(states=16):
             plan.append((kind, after, 1 + len(plan) % 3))
     leaving_aborts(case, setup, plan, "leaving")
 
-    phase_move_resets(case)
+    case.clear_status()
+    phase_move_resets(case, "rst_in")
+    phase_move_resets(case, "rst_div2")
+    phase_move_div4_resets(case)
     return case
 
 
@@ -1294,7 +1322,7 @@ PURPOSES = {
     "reset_all": "the resets together and alone at minimum length in each ck_in cycle of a group, also while the "
                  "groups leave, waiting statistics commands",
     "div_sync": "div_sync rises at each counter value, idle, in mid-pass, in the first 20 slots of a pass and while "
-                "its groups leave, and under rst_ck_in_n",
+                "its groups leave, and under every reset",
     "metrics": "random records and samples, so that decisions rest on the exact metrics, then the longest pass",
     "reset_stats": "each reset alone and all three at minimum length in each ck_div2 cycle of statistics commands",
     "reset_stats_full": "reset_stats with a clear of every row swept in every ck_div2 cycle of its window",
@@ -1469,20 +1497,31 @@ The sync_slots run holds two passes that end by their J0, of 100 slots at D = 20
 that no bit is decided. Neither sends a group, and the STATUS read after the drain shows pass_done and sync_miss,
 while SYNC_POS keeps the value of the pass before. A clean pass follows each.
 
-Phase moves under a ck_in reset
--------------------------------
+Phase moves under a reset
+-------------------------
 
-The div_sync run ends with 60 cases in which a phase-moving div_sync rise meets rst_ck_in_n, while rst_ck_div2_n
-and rst_ck_div4_n stay high. The rise is a pulse of two ck_in cycles of kind sync1, sync2 or sync3, captured at
-slot 19, 16 or 17 of a P event (edge E0 in the interface specification, Divider alignment). rst_ck_in_n is held
-low for its minimum length of 16 cycles and first sampled low at E0 + k, for each k from -16 to 3. The range runs
-from a reset that ends just before the capture to one that starts three cycles after it. Only a ck_div4 reset
-returns STATUS to its reset value, so the move must be reported in every case.
+The div_sync run ends with 150 cases in which a phase-moving div_sync rise meets a reset held low for its minimum
+length of 16 ck_in cycles. The rise is a pulse of two ck_in cycles of kind sync1, sync2 or sync3, and the edge that
+captures it is E0 in the interface specification (Divider alignment). The reset and the rise are the two S lines of
+one P event.
+
+In the first 60 cases rst_ck_in_n, and in the next 60 rst_ck_div2_n, is first sampled low at E0 + k for each k from
+-16 to 3, with the rise captured at slot 19, 16 or 17. The range runs from a reset that ends just before the capture
+to one that starts three cycles after it. Neither reset returns STATUS to its reset value, so STATUS must show
+phase_moved as its only sticky flag in every case.
+
+In the last 30 cases rst_ck_div4_n alone, or all three pins together, are first sampled high again d cycles before
+E0, for d = -8, 0, 3, 6 and 9, with the rise captured at slot 27, 28 or 25. At d = -8 the rise is captured while the
+pins are low. The ck_div4 reset holds STATUS at its reset value (0x80004) until its synchronizer releases, up to
+about 8 cycles after the pin, so a move captured up to d = 3 is lost and STATUS reads that value. From d = 6 on the
+move is reported, and STATUS reads 0x8000c. At d = 4 and 5 the outcome depends on the phases, and the model refuses
+such a case.
 
 The block is disarmed throughout, so rdr_valid is high over the P event's slots while no pass starts and every
 sample is dropped. rdr_valid then plays no part in the outcome. The event ends when the last pin returns to its
-idle level, and after a wait of 10 ck_div4 cycles a STATUS read must show phase_moved and no other sticky flag. A
-clear of STATUS precedes each case.
+idle level, and a STATUS read follows after a wait of 10 ck_div4 cycles. A clear of STATUS precedes each case, and
+after a ck_div4 reset a STATS_CLEAR of every row comes first, so that stats_cut has fallen and every case starts
+from the same STATUS.
 
 Runs at 8 states
 ----------------

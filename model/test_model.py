@@ -772,5 +772,89 @@ class Passes(unittest.TestCase):
             self.assertLess(fields["m_ab"], 0)
 
 
+def idle_event(detector, injections):
+    # the injections of one P event in their order, with the block disarmed
+    first, *more = injections
+    detector.run_pass([0] * 40, [0] * 40, first)
+    for slot, kind, length in more:
+        detector.inject(kind, slot=slot, length=length)
+    return detector.status()
+
+
+def reset_and_rise(reset, kind, start, capture):
+    held = (start, reset, 16)
+    rise = (capture, kind, 2)
+    return [held, rise] if start < capture else [rise, held]
+
+
+class PhaseMoves(unittest.TestCase):
+    def test_in_and_div2_resets_keep_the_move(self):
+        for reset in ("rst_in", "rst_div2"):
+            for kind in ("sync1", "sync2", "sync3"):
+                capture = sync_capture_slot(16, kind)
+                for offset in range(-16, 4):
+                    detector = stepped_detector(2)
+                    detector.armed = False
+                    status = idle_event(detector, reset_and_rise(reset, kind, capture + offset, capture))
+                    self.assertEqual(status & 0xFC, 0x8, (reset, kind, offset))
+
+    def test_div4_reset_against_a_move(self):
+        # distance from the edge that first samples the pin high again to the edge that captures the rise
+        for reset in ("rst_div4", "rst_all"):
+            for kind in ("sync1", "sync2", "sync3"):
+                capture = sync_capture_slot(40, kind)
+                for distance in list(range(-24, 4)) + list(range(6, 12)):
+                    detector = stepped_detector(2)
+                    detector.armed = False
+                    injections = reset_and_rise(reset, kind, capture - distance - 16, capture)
+                    moved = 0x8 if distance >= 6 else 0
+                    self.assertEqual(idle_event(detector, injections), 0x80004 | moved, (reset, kind, distance))
+                for distance in (4, 5):
+                    detector = stepped_detector(2)
+                    detector.armed = False
+                    injections = reset_and_rise(reset, kind, capture - distance - 16, capture)
+                    with self.assertRaisesRegex(AssertionError, "may or may not be reported"):
+                        idle_event(detector, injections)
+
+    def test_div4_reset_of_another_event(self):
+        # a reset of an earlier P event, or one injected by itself, does not hide a move
+        detector = Detector()
+        idle_event(detector, [(0, "rst_div4", 16)])
+        self.assertEqual(idle_event(detector, [(16, "sync2", 2)]), 0x8000C)
+        detector = Detector()
+        detector.inject("rst_all")
+        detector.inject("sync3")
+        self.assertEqual(detector.status(), 0x8000C)
+
+    def test_builder_refuses_open_distances(self):
+        case = make_cases.Case("moves")
+        capture = sync_capture_slot(25, "sync1")
+        for distance in (-8, 0, 3, 6, 9):
+            make_cases.phase_move_event(case, "rst_div4", "sync1", capture, capture - distance - 16)
+        for distance in (4, 5):
+            with self.assertRaisesRegex(AssertionError, "may or may not be reported"):
+                make_cases.phase_move_event(case, "rst_all", "sync1", capture, capture - distance - 16)
+
+    def test_div_sync_cases(self):
+        # each ck_div4 case: the reset's slot, the rise's capture slot, and STATUS after the event
+        case = make_cases.BUILDERS["div_sync"]()
+        lines = case.lines
+        seen = []
+        for index, line in enumerate(lines):
+            if not (line.startswith("S ") and line.split()[2] in ("rst_div4", "rst_all")):
+                continue
+            _, start, reset, length = line.split()
+            _, capture, kind, _ = lines[index + 1].split()
+            distance = int(capture) - int(start) - int(length)
+            self.assertEqual(lines[index + 3:index + 6], ["D 10", "C %08x" % header(OP_REG_READ, REG_STATUS),
+                                                          "R %08x" % header(OP_REG_READ, REG_STATUS)])
+            status = int(lines[index + 6].split()[1], 16)
+            self.assertEqual(status, 0x8000C if distance >= 6 else 0x80004, (reset, kind, distance))
+            seen.append((reset, kind, distance))
+        expected = [(reset, kind, distance) for reset in ("rst_div4", "rst_all")
+                    for kind in ("sync1", "sync2", "sync3") for distance in (-8, 0, 3, 6, 9)]
+        self.assertEqual(seen, expected)
+
+
 if __name__ == "__main__":
     unittest.main()
