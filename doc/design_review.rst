@@ -344,6 +344,16 @@ under runs/ are named by their record.
      - serious
      - only the ck_div4 reset, which also returns STATUS to its reset value, clears the move's timer
      - div_sync run: each phase-moving kind with rst_ck_in_n first sampled low from 16 ck_in cycles before its capture to 3 after it, each followed by a STATUS read, at 16 states and, in make sim, at 8 states
+   * - 67
+     - with row 66 mended, a phase-moving rise captured up to 3 ck_in cycles after rst_ck_div4_n is first sampled high (up to 5 in some phases) leaves STATUS.phase_moved clear, because the synchronized ck_div4 reset still holds the move's timer clear and the move itself suppresses the ck_div4 edge that would release it; the parent reported such a move
+     - minor
+     - none in the RTL, because only the synchronizer's first stage follows the pin sooner and no other logic may take it; the interface specification (Divider alignment) states the window, and STATUS.aborted is set by the reset in any case
+     - div_sync run: rst_ck_div4_n alone and all three resets, with the rise captured 8 cycles before and 0, 3, 6 and 9 cycles after the pin is first sampled high, each followed by a STATUS read, at both sizes
+   * - 68
+     - the specification (Resets) said that each synchronized reset clears registers of its own domain only, while the move's timer, a ck_in register, now takes the ck_div4 reset
+     - minor
+     - the specification names that register and the reason
+     - none; documents
 
 Rows 39 to 42 come from the review of the release 1.2 change. The reviewer had only the specification and the change
 (the RTL difference and the ECO script), worked each reset through every phase of a statistics read and clear, and
@@ -387,3 +397,13 @@ cases of a spurious dec_mark[1]. It also ran eleven of the project's bench runs,
 start state or a netlist. Row 63 was found by reasoning while the documents were brought to the change, and the
 review saw its fix hold in simulation. The review found rows 64 and 65 in the documents, and row 66, which the parent
 RTL shows in the same way.
+
+Rows 67 and 68 come from the review of the change that mends row 66. The review had the requirements, the
+specification, the interface specification, the integration notes and the change (the RTL difference and its commit
+message). It worked a phase-moving rise of each kind against each reset alone and all three together, at every ck_in
+offset from 24 cycles before to 40 after the reset's fall and at reset lengths of 16, 20 and 23 cycles, the power-up
+sequence in four states with the pulse in each cycle of the reset, and STEPs, passes and statistics reads right after
+a reset that covered a move, in the simulator beside the parent RTL. The abort levels after a move under a ck_in reset
+lasted no longer than after a move right at its release, which the parent already allowed. It also ran the twelve
+bench runs on both RTLs and the new div_sync cases at both sizes. It did not run synthesis, the layout flow, timing,
+equivalence, reset_stats_full, a random start state or a netlist.

@@ -49,7 +49,10 @@ too. Edges of the old phase up to E0+1 still come, and those from E0+2 to E0+4 t
 suppressed, so a divided period is never shortened. A div_sync rise finds the phases already aligned when the old
 ck_div4 rises at E0+1, and it then changes nothing. One that moves the phase disarms the block, aborts a pass in
 flight and sets STATUS.phase_moved. It does so also while a ck_in or ck_div2 reset is in progress, since only a
-ck_div4 reset returns STATUS to its reset value.
+ck_div4 reset returns STATUS to its reset value. A ck_div4 reset holds STATUS at that value until its synchronized
+release, so a move whose rise is captured before, or up to 3 ck_in cycles after, the edge that first samples
+rst_ck_div4_n high again leaves phase_moved clear. A rise captured 6 or more cycles after that edge sets it, and at 4
+or 5 cycles either outcome can occur, depending on the two phases.
 
 Reader samples
 --------------

@@ -557,7 +557,9 @@ Registers use the synchronized reset synchronously. The clocks never stop, becau
 Each domain's synchronized reset clears registers of its own domain only and raises that domain's abort directly. It
 raises the aborts of the other two domains through one retiming register, except that the ck_div2 reset enters the
 ck_div4 abort with no retiming stage. That reset clears the trellis valids, and the gap reaches the crossing register
-of u_output one ck_div4 edge later, so the abort reaches u_output no later than the gap. The reader port register
+of u_output one ck_div4 edge later, so the abort reaches u_output no later than the gap. The timer in u_clocks that
+holds a phase move is a ck_in register that the ck_div4 reset clears instead, because a move must reach
+STATUS.phase_moved through a ck_in or ck_div2 reset and only the ck_div4 reset clears STATUS. The reader port register
 (port_valid) has no reset; the register behind it is the first that rst_ck_in_n clears, and no sample is taken while
 the reset lasts.
 
