@@ -1526,9 +1526,9 @@ from the same STATUS.
 Runs at 8 states
 ----------------
 
-The bench instantiates the design with its parameter STATES, 16 by default. Built with STATES = 8 and run with
-+case_root=tests/cases/states8, it takes the runs of that folder, and ``make sim`` runs them besides the runs of
-the sign-off bench. Only div_sync is written at 8 states. It is the whole 16-state run, with parameter records
+The bench instantiates the design with its own STATES of 16. Built with the second top kelibia_det_states8
+(tb/kelibia_det_states8.sv), which sets STATES to 8, and run with +case_root=tests/cases/states8, it takes the
+runs of that folder, and ``make sim`` runs them after the runs of the sign-off bench. Only div_sync is written at 8 states. It is the whole 16-state run, with parameter records
 derived for eight pattern contexts, and its statistics reads name pattern p mod 8 where the 16-state run names
 pattern p.
 

@@ -1,8 +1,6 @@
 `timescale 1ns / 1ps
 
-module kelibia_det_tb #(
-  parameter int STATES = 16
-);
+module kelibia_det_tb;
 
   localparam int WAIT_LIMIT = 20000;
   localparam int ABORT_WINDOW = 16;
@@ -32,9 +30,7 @@ module kelibia_det_tb #(
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  kelibia_det #(
-    .STATES(STATES)
-  ) dut (
+  kelibia_det dut (
     .ck_in         (ck_in),
     .rdr0_sample   (rdr0_sample),
     .rdr1_sample   (rdr1_sample),
