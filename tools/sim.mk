@@ -13,8 +13,8 @@ SMALL_RUNS = div_sync
 sim-states8:
 	mkdir -p $(BUILD)/sim/states8
 	@failed=0; for run in $(SMALL_RUNS); do \
-		$(simulate) -G STATES=8 +test=$$run +case_root=tests/cases/states8 +seed=1 +period_ns=0.679 \
-			> $(BUILD)/sim/states8/$$run.log 2>&1; status=$$?; \
+		$(simulate) tb/kelibia_det_states8.sv --top kelibia_det_states8 +test=$$run +case_root=tests/cases/states8 \
+			+seed=1 +period_ns=0.679 > $(BUILD)/sim/states8/$$run.log 2>&1; status=$$?; \
 		if [ $$status -eq 0 ] && [ "$$(tail -1 $(BUILD)/sim/states8/$$run.log)" = "BENCH PASS" ]; then \
 			echo "pass  states8/$$run"; \
 		else echo "FAIL  states8/$$run (see $(BUILD)/sim/states8/$$run.log)"; failed=1; fi; done; exit $$failed
