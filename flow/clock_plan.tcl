@@ -313,10 +313,14 @@ proc own_cell {name pins feed target} {
     $net setSigType CLOCK
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
+    # a group cell whose every sink moves here would be left driving nothing, so it goes
+    set old_nets {}
     foreach iterm $pins {
+        lappend old_nets [$iterm getNet]
         $iterm disconnect
         $iterm connect $net
     }
+    drop_empty $old_nets
     lassign [centre_of $pins] x y
     $buffer setLocation [expr {int($x * [$block getDbUnitsPerMicron])}] [expr {int($y * [$block getDbUnitsPerMicron])}]
     $buffer setPlacementStatus PLACED
