@@ -59,4 +59,8 @@ before the clock tree. Records of the runs that decided something are beside thi
    048   0960dc3                   routing      +30.3 SS   0          +8.5 FF   none       0       n/a           048
    049   aff2d5e                   sign-off     +36.3 SS   0          +7.9 FF   none       0       15,570 cells  049
    050   dd81afe (run 049 layout)  release      +36.3 SS   0          +7.9 FF   none       0       15,570 cells  050
+   051   83df915                   routing      +34.3 SS   0          +3.9 FF   none       0       n/a           051
+   052   83df915, run 051 biases   clock tree   +30.1 SS   0          +4.8 FF   none       0       n/a           051
+   053   83df915, run 052 biases   clock tree   +36.9 SS   0          +5.7 FF   none       0       n/a           051
+   054   cb7f975 (trial)           clock tree   +36.0 SS   0          +8.0 FF   none       0       n/a           051
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
