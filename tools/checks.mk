@@ -166,6 +166,10 @@ failed_region = ^FAIL  pair skew 60\.5 ps in shift at FF \(.+ -> .+\), hold side
 moved_hop = function size(x) { return x < 0 ? -x : x } \
 	$$1 == "pair" && !moved && size($$10) < 60 && size($$11) < 60 && $$12 ~ /scan/ { $$11 = "60.20"; $(pair_record) } 1
 failed_hop = ^FAIL  pair skew 60\.2 ps in shift at SS \(.+ -> .+\), hold side, (functional link and )?scan hop, domains .+$$
+# the estimate holds hops to 53 ps until its biases agree with extraction within 1 ps, so its hop is taken inside that
+# aim on both sides; one past it on its setup side would fail on both sides and give another line
+moved_hop_estimate = function size(x) { return x < 0 ? -x : x } \
+	$$1 == "pair" && !moved && size($$10) < 53 && size($$11) < 53 && $$12 ~ /scan/ { $$11 = "60.20"; $(pair_record) } 1
 # one reader port register late, one counter register early and one command port register early, each taken from
 # inside its window, func SS
 register_record = print $$4 > record; moved = 1
@@ -247,7 +251,7 @@ clock-estimate-selftest:
 	@$(call estimate_case,within,$(CHECKS_DIR)/clock_estimate,func_slow,$(moved_within),$(failed_within))
 	@$(call estimate_case,across,$(CHECKS_DIR)/clock_estimate,func_fast,$(moved_across),$(failed_across))
 	@$(call estimate_case,region,$(CHECKS_DIR)/clock_estimate,shift_fast,$(moved_region),$(failed_region))
-	@$(call estimate_case,hop,$(CHECKS_DIR)/clock_estimate,shift_slow,$(moved_hop),$(failed_hop))
+	@$(call estimate_case,hop,$(CHECKS_DIR)/clock_estimate,shift_slow,$(moved_hop_estimate),$(failed_hop))
 	@$(call estimate_case,port_in,$(CHECKS_DIR)/clock_estimate,func_slow,$(moved_port_in),$(failed_port_in))
 	@$(call estimate_case,counter,$(CHECKS_DIR)/clock_estimate,func_slow,$(moved_counter),$(failed_counter))
 	@$(call estimate_case,port_divided,$(CHECKS_DIR)/clock_estimate,func_slow,$(moved_port_divided),$(failed_port_divided))
