@@ -1,21 +1,21 @@
 name,figure,value
 kelibia_det,bench_latency_cycles,58
 kelibia_det,bench_pass_bits_per_cycle,1
-kelibia_det,cell_area_um2,15570.2
-kelibia_det,cell_energy_nj,1299.99
+kelibia_det,cell_area_um2,15666.3
+kelibia_det,cell_energy_nj,1292.4
 kelibia_det,core_area_um2,31175.5
 kelibia_det,die_area_um2,32718.4
 kelibia_det,die_aspect,1.6
 kelibia_det,excepted_endpoints,12
 kelibia_det,exceptions,8
-kelibia_det,hold_slack_ns,0.007897
+kelibia_det,hold_slack_ns,0.00597
 kelibia_det,max_delays_ns,0.679
 kelibia_det,period_ns,0.679
-kelibia_det,power_mw,146.856
-kelibia_det,setup_slack_ns,0.03629
-kelibia_det,synth_cells,93629
+kelibia_det,power_mw,146.557
+kelibia_det,setup_slack_ns,0.039569
+kelibia_det,synth_cells,93951
 kelibia_det,timed_endpoints,80593
-kelibia_det,wire_length_um,607170
+kelibia_det,wire_length_um,596755
 kelibia_det-eco,bench_latency_cycles,58
 kelibia_det-eco,bench_pass_bits_per_cycle,1
 kelibia_det-eco,cell_area_um2,15721
