@@ -3,22 +3,23 @@ Kelibia-DET integration notes
 
 Kelibia-DET is delivered to the SoC as the hardened ASAP7 block kelibia_det. It is a 228.8 x 143.0 um rectangle
 with one clock pin (ck_in), three reset pins, the signal ports of the interface specification and one supply pair
-on M9. Its netlist links 105,651 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
+on M9. Its netlist links 106,223 instances, 22 of them SRAM macros, without fill, decap and tap cells. The
 divided clocks ck_div2 and ck_div4 are made on the block from ck_in, and the controller keeps its own ck_div4 in
 phase with them through div_sync.
 
-Figures in these notes come from run 049, the layout that ``make signoff`` builds from commit aff2d5e, unless another
-run is named. Its RTL is that of commit 0960dc3, which differs from release 1.5 only in the abort path into u_output
-and the report of a pass with no decided bit. Figures that rest on the SRAM macros' models are estimates, because
-those models are abstract and have a typical view only.
+Figures in these notes come from run 055, the layout that ``make signoff`` builds from commit cb7f975, unless another
+run is named. Its RTL is that of commit 83df915, which differs from release 1.6 only in that the phase-move timer of
+u_clocks is cleared by the synchronized ck_div4 reset alone, so a phase move reaches STATUS.phase_moved through a
+ck_in or ck_div2 reset. Figures that rest on the SRAM macros' models are estimates, because those models are abstract
+and have a typical view only.
 
 Outline and pins
 ----------------
 
-The figures below were read from the abstract and the floorplan check of run 049. Coordinates are in um from the
+The figures below were read from the abstract and the floorplan check of run 055. Coordinates are in um from the
 lower left corner of the die, and the block is placed upright (R0) as its LEF gives it.
 
-.. table:: Outline, run 049
+.. table:: Outline, run 055
 
    ========== =============================================== ==============================
    item       value                                           area
@@ -27,7 +28,7 @@ lower left corner of the die, and the block is placed upright (R0) as its LEF gi
    core       2.052 2.16 to 226.692 140.94                    31,176 um2
    ========== =============================================== ==============================
 
-.. table:: Pins, run 049
+.. table:: Pins, run 055
 
    ============================================ ====== ====== ===================================
    ports                                        edge   layer  span along the edge
@@ -35,7 +36,7 @@ lower left corner of the die, and the block is placed upright (R0) as its LEF gi
    ck_in                                        west   M4     y 71.47
    rdr1_sample                                  west   M4     y 68.69 to 70.44
    rdr0_sample, rdr_valid                       west   M4     y 93.46 to 95.40
-   div_sync, rst_ck_in_n, rst_ck_div2_n,        east   M4     y 83.28 to 103.27
+   div_sync, rst_ck_in_n, rst_ck_div2_n,        east   M4     y 88.27 to 103.27
    rst_ck_div4_n, cmd_in_*, cmd_out_*, dec_*
    test_mode, scan_en, scan_in, scan_out        south  M5     x 59.47 to 111.72
    VDD, VSS                                     top    M9     eleven straps each (see Power)
@@ -88,27 +89,27 @@ are abstract macros with a typical view only (0.7 V, 25 C).
    all                                                                22                    20.0 mW
    ============================================== =================== ======= ============= ==========
 
-The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 146.9 mW at TT
-(sign-off power report of run 049) is 96.36 mW:
+The 20.0 mW above is only the part that the analysis adds. The macros' total in the power figure of 146.6 mW at TT
+(sign-off power report of run 055) is 96.35 mW:
 
-.. table:: Power at TT by part, bench workload (run 049)
+.. table:: Power at TT by part, bench workload (run 055)
 
    ================================= ============================ ============= ============ ==========
    part                              source                       from views    added        total
    ================================= ============================ ============= ============ ==========
-   standard cells                    the kit's Liberty, activity  50.50 mW                   50.50 mW
+   standard cells                    the kit's Liberty, activity  50.21 mW                   50.21 mW
                                      of the workload
    fakeregfile_128x64, 18 instances  the macro's view (internal   69.88 mW      18.0 mW      87.88 mW
                                      67.27, switching 0.29,
                                      leakage 2.32 mW) and the
                                      table above
-   fakeregfile_64x64, 2 instances    as above                     4.24 mW       1.0 mW       5.24 mW
+   fakeregfile_64x64, 2 instances    as above                     4.23 mW       1.0 mW       5.23 mW
    fakeram7_128x64, 2 instances      as above                     2.24 mW       1.0 mW       3.24 mW
-   all                                                            126.9 mW      20.0 mW      146.9 mW
+   all                                                            126.6 mW      20.0 mW      146.6 mW
    ================================= ============================ ============= ============ ==========
 
-Of the standard cells' 50.50 mW, the clock cells take 11.12 mW, the registers 19.18 mW and the combinational cells
-20.20 mW. The standard cells took 61.22 mW in release 1.3 (run 037), and the data gates of the pattern units, which
+Of the standard cells' 50.21 mW, the clock cells take 11.37 mW, the registers 19.12 mW and the combinational cells
+19.72 mW. The standard cells took 61.22 mW in release 1.3 (run 037), and the data gates of the pattern units, which
 stop their datapath between passes, take most of the difference. The macros' power does not depend on the design's
 own changes, since their clocks and accesses are those of release 1.3.
 
@@ -117,8 +118,8 @@ own changes, since their clocks and accesses are those of release 1.3.
    ============================== ============ ============================= =====================
    figure                         limit        result                        run
    ============================== ============ ============================= =====================
-   power at TT, bench workload    none         146.9 mW                      049
-   static IR drop, worst rail     3%           2.74%                         049
+   power at TT, bench workload    none         146.6 mW                      055
+   static IR drop, worst rail     3%           2.72%                         055
    ============================== ============ ============================= =====================
 
 The drop was computed with the grid fed over all of its M9 pins. The chip's own drop to those pins adds to the
@@ -146,19 +147,19 @@ divided-clock registers at 450 ps. The block's tree aims its port registers at t
 that a controller register and the block's port register that face each other are clocked together. The port budgets
 below hold only while the controller's tree keeps these figures.
 
-.. table:: Clock arrival at the port registers, SS, run 049
+.. table:: Clock arrival at the port registers, SS, run 055
 
    ======================================== ============ ===================== =============
    registers                                target       result                count
    ======================================== ============ ===================== =============
-   ck_in port registers, divider counter    380 +- 10 ps 377.6 to 380.4 ps     24
-   ck_div4 port registers                   450 +- 10 ps 448.0 to 455.2 ps     197
+   ck_in port registers, divider counter    380 +- 10 ps 380.2 to 380.9 ps     24
+   ck_div4 port registers                   450 +- 10 ps 443.2 to 454.6 ps     197
    ======================================== ============ ===================== =============
 
-The figures come from the clock report on the layout and parasitics of run 049, whose crossing table ``make views``
-delivers. Every port register is inside its window. The block's mean ck_in arrival is 410.7 ps at SS in the clock
-report, so the ck_in port registers are at most 33.1 ps ahead of it, within the sign-off's 5% of the period (34.0 ps),
-whose own clocks check passes. At FF the same registers arrive at 221.8 to 226.8 ps and 263.3 to 268.5 ps. Every
+The figures come from the clock report on the layout and parasitics of run 055, whose crossing table ``make views``
+delivers. Every port register is inside its window. The block's mean ck_in arrival is 408.8 ps at SS in the clock
+report, so the ck_in port registers are at most 28.6 ps ahead of it, within the sign-off's 5% of the period (34.0 ps),
+whose own clocks check passes. At FF the same registers arrive at 218.1 to 227.6 ps and 257.1 to 263.6 ps. Every
 launch-capture pair in both modes, scan hops included, is within the 60 ps skew bound (Crossings and slack).
 
 Divider alignment
@@ -277,7 +278,7 @@ scan_en at 1. scan_out[i] is the last flop's output gated by scan_en, so it is l
 shift through their inverting output (QN), and repair has put inverters into some chains, so the polarity of each
 chain must be taken from the delivered netlist.
 
-.. table:: Scan chains, run 049
+.. table:: Scan chains, run 055
 
    ========= ========= ============= =======================
    chains    domain    flops each    shift at 100 MHz
@@ -358,7 +359,7 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
   clock pin and the arcs of cmd_in_valid and dec_valid, and timing those two ports with the controller's 450 ps
   folded into their delays and the multicycle paths above.
 
-.. table:: Views check on the views of run 049
+.. table:: Views check on the views of run 055
 
    ============ ========================================================================================
    session      result
@@ -366,18 +367,18 @@ and fails on a missing file, a read or link that fails, or a SPEF that leaves a 
    lef          loaded: 228.8 x 143.0 um, 135 signal pins equal to the netlist's ports, VDD and VSS on M9
    liberty_ss   loaded: ck_in the only clock pin, 59 setup, 56 hold and 82 clock-to-output arc sets
    liberty_ff   loaded: as at SS
-   netlist_ss   loaded: 105,651 instances linked, every driver with a load annotated, worst setup
-                +30.3 ps, worst hold +30.0 ps
-   netlist_ff   loaded: as at SS, worst setup +188.6 ps, worst hold +11.3 ps
-   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +782.4 ps
-                and hold +1525.7 ps, dec_valid setup +1322.0 ps and hold +152.3 ps
+   netlist_ss   loaded: 106,223 instances linked, every driver with a load annotated, worst setup
+                +36.0 ps, worst hold +28.6 ps
+   netlist_ff   loaded: as at SS, worst setup +182.2 ps, worst hold +10.6 ps
+   top_ss       loaded: u_block bound to kelibia_det_ss, clock pin ck_in, cmd_in_valid setup +894.2 ps
+                and hold +1531.5 ps, dec_valid setup +1319.1 ps and hold +152.9 ps
    ============ ========================================================================================
 
-The SPEF leaves 568 drivers unannotated, every one of them an output that meets no load (375 adder carries, 32 adder
-sums, 160 SRAM read bits and one clock-tree buffer, clock_group7889), so they are not counted against it. Through the
-SS view, the two ports of the wrapper top are timed against the controller's 450 ps rather than against the block's
-mean arrival, so their slacks differ from the netlist's (cmd_in_valid setup +718.2 ps and hold +1429.7 ps, dec_valid
-setup +1104.5 ps and hold +193.2 ps).
+The SPEF leaves 528 drivers unannotated, every one of them an output that meets no load (345 adder carries, 23 adder
+sums and 160 SRAM read bits), so they are not counted against it. No clock-tree cell is among them. Through the SS
+view, the two ports of the wrapper top are timed against the controller's 450 ps rather than against the block's mean
+arrival, so their slacks differ from the netlist's (cmd_in_valid setup +837.0 ps and hold +1433.8 ps, dec_valid
+setup +1111.5 ps and hold +197.2 ps).
 
 The same check on a copy of the views of an earlier layout (tree 7 of run 015) with the LEF cut to its first half,
 the SS SPEF cut after 1,000 of its 116,025 nets and the FF Liberty removed loaded two of six sessions and failed. It
@@ -394,40 +395,39 @@ launch-to-capture clock skew over the register-to-register paths between them, i
 parasitics and 5% OCV derates. Skew is the late launch arrival less the early capture arrival, less common-path
 pessimism, and its sign shows which end is later. Figures are in ps.
 
-.. table:: Crossings in func mode, run 049
+.. table:: Crossings in func mode, run 055
 
    ======== ======== ======== ======== ======== ======== ======== ========
    launch   capture  SS setup SS hold  SS skew  FF setup FF hold  FF skew
    ======== ======== ======== ======== ======== ======== ======== ========
-   ck_in    ck_in    30.27    30.04    59.5     310.48   11.30    52.4
-   ck_in    ck_div2  45.76    44.09    56.3     308.93   13.71    34.2
-   ck_in    ck_div4  146.23   86.02    54.1     355.00   24.33    36.7
-   ck_div2  ck_in    317.19   200.49   -24.2    493.64   92.62    -15.2
-   ck_div2  ck_div2  52.15    42.90    52.5     501.41   13.80    34.8
-   ck_div2  ck_div4  372.44   64.07    -49.1    801.95   16.12    -32.1
-   ck_div4  ck_in    31.49    63.17    -41.2    299.87   26.73    -27.1
-   ck_div4  ck_div2  418.71   92.20    56.0     868.78   30.65    37.8
-   ck_div4  ck_div4  1413.77  34.95    59.5     2048.73  11.29    35.8
+   ck_in    ck_in    39.75    28.64    51.7     315.88   10.59    42.2
+   ck_in    ck_div2  58.82    38.89    -51.2    317.82   14.66    -29.5
+   ck_in    ck_div4  191.65   87.78    54.9     379.32   24.28    36.6
+   ck_div2  ck_in    188.71   307.60   -29.7    441.40   136.92   -15.4
+   ck_div2  ck_div2  62.32    43.05    56.5     527.20   10.94    35.5
+   ck_div2  ck_div4  245.83   66.17    52.5     753.27   22.73    -33.1
+   ck_div4  ck_in    36.04    62.06    -53.4    304.72   30.87    27.5
+   ck_div4  ck_div2  403.96   93.82    48.8     875.94   29.90    34.6
+   ck_div4  ck_div4  1310.65  37.40    -49.7    1994.02  11.41    32.5
    ======== ======== ======== ======== ======== ======== ======== ========
 
 Every path among ck_in, ck_div2 and ck_div4 is timed as synchronous: the block's constraints hold no false path,
 clock group or multicycle path among the three clocks. The only multicycle paths are the ones the top adds when it
 times the ck_div4 ports through a view (Views). Every crossing meets setup and hold at both corners. Every pair is
-within the 60 ps skew limit. The worst at SS is 59.5 ps, on two pairs: ck_in to ck_in (u_clocks.count[0] to the
-ck_div4 enable register of u_node_front) and ck_div4 to ck_div4 (u_clocks.abort_div4 to u_output.dec_mark[0]). The
-worst at FF is 52.4 ps (ck_in to ck_in, u_clocks.count[0] to the ck_div4 enable register of u_bank.u_pair[0]). In
-shift mode, where every register runs on ck_shift, the worst register-to-register setup slack is +8,435 ps at SS, the
-worst hold slack +30.0 ps at SS and +11.3 ps at FF, and the largest skew 59.5 ps at SS and 52.4 ps at FF. The worst
-scan hop is 59.2 ps at SS (u_bank.u_pattern[14] to u_pairing) and 36.5 ps at FF. The clock report has no item past
-its limit.
+within the 60 ps skew limit. The worst at SS is 56.5 ps (ck_div2 to ck_div2, u_trellis.decision[1] to
+u_stats.request_decision[1]), and the worst at FF is 42.2 ps (ck_in to ck_in, u_clocks.phase[1] to
+u_input.sample0[8]). In shift mode, where every register runs on ck_shift, the worst register-to-register setup slack
+is +8,376 ps at SS, the worst hold slack +28.6 ps at SS and +10.6 ps at FF, and the largest skew 56.5 ps at SS and
+42.2 ps at FF. The worst scan hop is 55.7 ps at SS (u_pairing to u_stats) and 37.7 ps at FF. The clock report has no
+item past its limit.
 
-.. table:: Block timing, run 049
+.. table:: Block timing, run 055
 
    ====================================== ============ ============ ============ ============
    source                                 SS setup     SS hold      FF setup     FF hold
    ====================================== ============ ============ ============ ============
-   final report of the layout flow        +30.3 ps     +26.7 ps     +188.8 ps    +8.5 ps
-   views check, delivered constraints     +30.3 ps     +30.0 ps     +188.6 ps    +11.3 ps
+   final report of the layout flow        +36.0 ps     +10.2 ps     +181.4 ps    +8.0 ps
+   views check, delivered constraints     +36.0 ps     +28.6 ps     +182.2 ps    +10.6 ps
    ====================================== ============ ============ ============ ============
 
 The layout flow times its own constraints, which also hold every input to a zero minimum delay, so its hold
@@ -438,8 +438,8 @@ figures differ from the views check's.
    ============================== ============================= =====================
    figure                         result                        run
    ============================== ============================= =====================
-   worst setup slack, SS          +36.3 ps                      049
-   worst hold slack, all corners  +7.9 ps                       049
+   worst setup slack, SS          +39.6 ps                      055
+   worst hold slack, all corners  +6.0 ps                       055
    ============================== ============================= =====================
 
 Not measured
