@@ -37,9 +37,9 @@ then passes, with every case failing as it should, which ran in the working buil
 
 .. table:: Release 1.6 against this build
 
-   ============================= ==================== ====================
+   ============================= ==================== ====================================
    item                          run 049 (1.6)        run 055
-   ============================= ==================== ====================
+   ============================= ==================== ====================================
    setup, worst (SS)             +36.3 ps             +39.6 ps
    hold, worst (shift, FF)       +7.9 ps              +6.0 ps
    standard-cell energy          1,300.0 nJ           1,292.4 nJ
@@ -56,7 +56,7 @@ then passes, with every case failing as it should, which ran in the working buil
    rtl check, random points      3,295                1,910
    own checks failed             1 (clock estimate)   2 (clock estimate and its self-test)
    make signoff                  62 minutes           56.9 minutes
-   ============================= ==================== ====================
+   ============================= ==================== ====================================
 
 The energy is 82.0% of release 1.3's 1,576.0 nJ, within the cap of 1,418.4 nJ. The standard cells take 11.37 mW in the
 clock tree, 19.12 mW in the registers and 19.72 mW in the combinational cells (power breakdown). The SLVT share fell

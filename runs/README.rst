@@ -64,4 +64,5 @@ before the clock tree. Records of the runs that decided something are beside thi
    053   83df915, run 052 biases   clock tree   +36.9 SS   0          +5.7 FF   none       0       n/a           051
    054   cb7f975 (trial)           clock tree   +36.0 SS   0          +8.0 FF   none       0       n/a           051
    055   cb7f975                   sign-off     +39.6 SS   0          +6.0 FF   none       0       15,666 cells  055
+   056   347af1f (run 055 layout)  release      +39.6 SS   0          +6.0 FF   none       0       15,666 cells  056
    ===== ========================= ============ ========== ========== ========= ========== ======= ============= =========
